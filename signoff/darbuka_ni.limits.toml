@@ -99,3 +99,8 @@ max = 7
 [[goal]]
 figure = "bench_response_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: the 194.40 um square that bounds the L, from 50% utilization of the L core
+[[goal]]
+figure = "die_area_um2"
+max = 37792
