@@ -80,6 +80,49 @@ proc clock_of {pin} {
   return [expr {"csr_clk" in $names ? "csr_clk" : "clk"}]
 }
 
+# Report the tree level by level from the clock pin
+# A level is every cell whose clock input is driven from the level above. Each line gives the cells, their mean
+# fanout, the wire of their input nets and the arrival at their outputs.
+set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+proc net_length {net} {
+  set box [$net getTermBBox]
+  if {$box eq "NULL"} {
+    return 0.0
+  }
+  return [expr {([$box getDX] + [$box getDY]) / $::units}]
+}
+set level_nets [list $clock_net]
+set level 0
+while {[llength $level_nets] > 0} {
+  set next {}
+  set cells 0
+  set fanout 0
+  set wire 0.0
+  set arrivals {}
+  foreach net $level_nets {
+    set wire [expr {$wire + [net_length $net]}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|ICG|CKINV|INV)} $master]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend next [$output getNet]
+        incr fanout [expr {[llength [[$output getNet] getITerms]] - 1}]
+        lappend arrivals [arrival [get_pins "[$inst getName]/[[$output getMTerm] getName]"]]
+      }
+      incr cells
+    }
+  }
+  if {$cells == 0} break
+  incr level
+  puts [format "clock: %s tree level %d, %d cells, mean fanout %.1f, input wire %.0f um, output arrival %.1f to %.1f ps" \
+            $corner $level $cells [expr {double($fanout) / $cells}] $wire [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals]]
+  set level_nets $next
+}
+
 # Report the insertion delay of every flop by clock
 set all_flops [flop_clock_pins [all_registers -edge_triggered -clock_pins]]
 set by_clock [dict create clk {} csr_clk {}]

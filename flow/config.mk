@@ -35,6 +35,11 @@ PIN_END_CLEARANCE ?= 3.0
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 
+# Port buffers
+# Every input port meets a buffer of its own, which hold repair may swap for a delay cell, shortest first.
+PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+PORT_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # Routing layers
 MIN_ROUTING_LAYER ?= M2
 MIN_CLOCK_ROUTING_LAYER ?= M4
@@ -73,5 +78,7 @@ BUMP_PITCH ?= 45.36
 BUMP_PAD ?= 16.0
 
 # ECO margins on the extracted wires, in ps
+# On the wires of signoff-2, the ECO's functional pass at FF read -8.6 ps of hold, as sign-off did, so the flow's
+# figure and sign-off's agree. The hold margin covers the nets that each round routes again.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2

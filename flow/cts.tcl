@@ -156,6 +156,108 @@ estimate_parasitics -placement
 puts [format "cts: register clock gate moved to %s, csr_clk registers from %.1f to %.1f ps" $net $csr_arrival \
     [mean_clock_arrival csr_clk ss]]
 
+# Order the scan chains along the tree's leaves
+# Chains stitched by place alone link flops on different leaves, whose clocks differ by up to the tree's skew, and
+# those links took most of the hold cells. Each chain is now cut from the flops sorted by their leaf, with the leaves
+# ordered from west to east, and runs up the west half of its strip and down the east half, one leaf after another.
+# The chains keep their scan_in nets and their lengths, which differ by one at most.
+set chain_file [open $build/scan_chains.txt]
+set scan_inputs {}
+foreach line [split [read $chain_file] \n] {
+  if {[regexp {^(\d+) 0 (\S+)$} $line -> chain name]} {
+    dict set scan_inputs $chain [[[$block findInst $name] findITerm SI] getNet]
+  }
+}
+close $chain_file
+set chain_count [dict size $scan_inputs]
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+}
+set sorted {}
+dict for {leaf flops} $leaves {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set centre_x [expr {$sum_x / [llength $flops]}]
+  set centre_y [expr {$sum_y / [llength $flops]}]
+  foreach flop [lsort -integer -index 2 $flops] {
+    lappend sorted [list {*}$flop $leaf $centre_x $centre_y]
+  }
+}
+set sorted [lsort -integer -index 4 $sorted]
+progress cts "[llength $sorted] scan flops on [dict size $leaves] leaves"
+
+set flop_count [llength $sorted]
+set start 0
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set strip [lrange $sorted $start [expr {$start + $length - 1}]]
+  incr start $length
+  set middle [lindex [lsort -integer [lmap flop $strip {lindex $flop 4}]] [expr {$length / 2}]]
+  set west {}
+  set east {}
+  foreach flop $strip {
+    if {[lindex $flop 4] < $middle} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  set west [lsort -integer -index 5 [lsort -index 3 [lsort -integer -index 2 $west]]]
+  set east [lsort -integer -decreasing -index 5 [lsort -index 3 [lsort -integer -decreasing -index 2 $east]]]
+  lappend chains [concat $west $east]
+}
+
+# Stitch the new order and give each scan_out a buffer at its pin
+set chain_file [open $build/scan_chains_tree.txt w]
+puts $chain_file "# chain position instance (scan_in\[chain\] feeds position 0, the last QN drives scan_out\[chain\])"
+set links 0
+set shared 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set previous_net [dict get $scan_inputs $chain]
+  set previous_leaf ""
+  set position 0
+  foreach flop [lindex $chains $chain] {
+    set inst [lindex $flop 0]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set qn [$inst findITerm QN]
+    set previous_net [$qn getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_[$inst getName]_QN"]
+      $qn connect $previous_net
+    }
+    if {[lindex $flop 3] eq $previous_leaf} {
+      incr shared
+    }
+    set previous_leaf [lindex $flop 3]
+    incr links
+    puts $chain_file "$chain $position [$inst getName]"
+    incr position
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  $scan_out disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_net_$chain]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  lassign [$scan_out getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+close $chain_file
+progress cts "chains stitched again, $shared of $links links within one leaf"
+
 # Remove the tree buffers left without loads
 set removed 1
 set removed_count 0

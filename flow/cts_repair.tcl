@@ -19,6 +19,43 @@ set_wire_rc -signal -layer M3
 estimate_parasitics -placement
 report_timing_summary cts "$steps, before"
 
+# Size the input port buffers for hold
+# The input budgets count from the mean clock arrival, and the port registers at the west edge are clocked up to about
+# 30 ps after it. Each input meets one buffer at its pin, so where a port misses hold, that buffer is swapped for the
+# shortest delay cell that covers the miss, in place of a chain of hold cells at the register. A swap that would
+# leave less than the setup margin at this corner is taken back.
+proc size_port_delays {steps} {
+  set cells [concat $::env(PORT_BUFFER) $::env(PORT_DELAY_CELLS)]
+  set block [ord::get_db_block]
+  set swapped 0
+  set short 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set index [lsearch -exact $cells [[$inst getMaster] getName]]
+    if {$index < 0} continue
+    set pin [get_pins [$inst getName]/Y]
+    set start $index
+    while {[get_property $pin slack_min] < $::env(HOLD_MARGIN) && $index < [llength $cells] - 1} {
+      incr index
+      replace_cell [get_cells [$inst getName]] [get_lib_cells [lindex $cells $index]]
+      if {"setup" in $steps && [get_property $pin slack_max] < $::env(SETUP_MARGIN)} {
+        incr index -1
+        replace_cell [get_cells [$inst getName]] [get_lib_cells [lindex $cells $index]]
+        break
+      }
+    }
+    if {$index != $start} {
+      incr swapped
+    }
+    if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
+      incr short
+    }
+  }
+  progress cts "$swapped input port buffers resized for hold, $short still short"
+}
+
 # Repair slew, setup and hold at this pass's corner
 # Hold repair may use the HB delay cells, which the list of congested cells bars elsewhere. A delay cell is slower than
 # a buffer of its size, so fewer cells are inserted.
@@ -32,6 +69,8 @@ if {"setup" in $steps} {
 }
 if {"hold" in $steps} {
   unset_dont_use [get_lib_cells HB*]
+  size_port_delays $steps
+  report_timing_summary cts "input port buffers sized"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
   report_timing_summary cts "hold repaired"
 }

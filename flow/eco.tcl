@@ -9,11 +9,11 @@ unset_dont_use [get_lib_cells HB*]
 set block [ord::get_db_block]
 set steps $::env(ECO_STEPS)
 
-# Extract the routed wires once
-# Every pass reads the parasitics of the routed design. Nets that an earlier pass added carry none, which leaves
-# their short wires out. The cuts take the platform's via resistances, given there in kilohms, because the technology
-# LEF has none and sign-off counts them.
-set spef $build/eco.spef
+# Extract the routed wires once a round
+# Every pass of a round reads the parasitics of the round's routed design. Nets that an earlier pass added carry
+# none, which leaves their short wires out. The cuts take the platform's via resistances, given there in kilohms,
+# because the technology LEF has none and sign-off counts them.
+set spef $build/$::env(ECO_SPEF)
 if {![file exists $spef]} {
   set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
   foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc]] {
@@ -72,6 +72,16 @@ proc net_signatures {} {
   return $signatures
 }
 set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Track the changes for incremental global routing
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
+set_macro_extension 2
+global_route -start_incremental
 
 # Buffer the ports that share their net with several cells
 # A port should meet one cell of its own. Scan stitching and repair left some ports on nets that also feed logic,
@@ -120,18 +130,35 @@ if {"hold" in $steps} {
   report_timing_summary eco "hold repaired"
 }
 
-# Legalize the new cells and list the nets to route again
-detailed_placement
-check_placement -verbose
-set after [net_signatures]
-set changed {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend changed $name
+# Legalize the new and resized cells only
+# Every other cell is locked while the legalizer runs, so that no routed net moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set list [open $build/eco_nets.txt a]
-puts $list [join $changed \n]
-close $list
-progress eco "[llength $changed] nets changed or moved"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute the nets whose pins changed or moved, and route them again globally
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$::env(ECO_OUTPUT).rpt
+progress eco "$changed nets changed or moved, routed again globally"
 write_db $build/$::env(ECO_OUTPUT).odb

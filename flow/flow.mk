@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/load.tcl constraints/func.sdc
 
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
-export TAP_DISTANCE PLACE_DENSITY DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
 export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(abspath $(DESIGN_DIR))
@@ -22,7 +22,7 @@ export TMPDIR := /tmp
 # stamp is rewritten only when that hash changes, so a new checkout, whose files all carry new dates, reruns no stage
 # whose inputs are unchanged. Paths that move with the checkout are left out of the hash.
 STAMP_DIR := $(DESIGN_DIR)/stamps
-UNSTAMPED_SETTINGS := BUILD_DIR CHECK_ODB DESIGN_JSON ECO_INPUT ECO_MODE ECO_OUTPUT ECO_STEPS FLOW_CORNERS FLOW_DIR PIN_ORDER \
+UNSTAMPED_SETTINGS := BUILD_DIR CHECK_ODB DESIGN_JSON ECO_INPUT ECO_MODE ECO_OUTPUT ECO_SPEF ECO_STEPS FLOW_CORNERS FLOW_DIR PIN_ORDER \
     REPAIR_INPUT REPAIR_OUTPUT REPAIR_STEPS SDC_FUNC SDC_SHIFT
 stage_settings = $(filter-out $(UNSTAMPED_SETTINGS),$(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Z_0-9]*)' $(filter %.tcl,$(1))))))
 
@@ -118,17 +118,17 @@ $(DESIGN_DIR)/4_scan.odb: $(DESIGN_DIR)/4_place.odb $(STAMP_DIR)/scan
 
 $(DESIGN_DIR)/4_scan.v $(DESIGN_DIR)/scan_chains.txt: $(DESIGN_DIR)/4_scan.odb ;
 
-# Shift simulation of every chain on the stitched netlist
+# Shift simulation of every chain on the final netlist, in the order that the clock tree stage gave the chains
 # The cell models are copied at run time outside the checkout.
 SCAN_SHIFT_WORK ?= /tmp/darbuka_ni_scan_shift
-SCAN_SHIFT := python3 tests/scan_shift/scan_shift.py --netlist $(DESIGN_DIR)/4_scan.v \
-    --chains $(DESIGN_DIR)/scan_chains.txt --macro macros/fakeregfile_128x64.v
+SCAN_SHIFT := python3 tests/scan_shift/scan_shift.py --netlist $(DESIGN_DIR)/6_final.v \
+    --chains $(DESIGN_DIR)/scan_chains_tree.txt --macro macros/fakeregfile_128x64.v
 
-scan-shift: $(DESIGN_DIR)/4_scan.v $(DESIGN_DIR)/scan_chains.txt
+scan-shift: $(DESIGN_DIR)/6_final.v
 	$(SCAN_SHIFT) --work $(SCAN_SHIFT_WORK)
 
 # The same simulation on a copy whose chains 2 and 11 exchange their tails, which it must fail
-scan-shift-fault: $(DESIGN_DIR)/4_scan.v $(DESIGN_DIR)/scan_chains.txt
+scan-shift-fault: $(DESIGN_DIR)/6_final.v
 	if $(SCAN_SHIFT) --work $(SCAN_SHIFT_WORK)_fault --swap 2:300 11:300; then \
 	  echo "scan-shift: the exchanged links were not caught"; exit 1; \
 	fi
@@ -168,28 +168,37 @@ $(DESIGN_DIR)/6_2_route.odb: $(DESIGN_DIR)/6_1_grt.odb $(STAMP_DIR)/detail_route
 	set -o pipefail; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_2_route.log | $(PROGRESS)
 
 # Timing ECO on the routed design
-# The routed wires are extracted once, and six passes of one mode and one corner each repair them, as sign-off times
+# A round extracts the routed wires, and six passes of one mode and one corner each repair them, as sign-off times
 # them: hold in shift mode at SS, TT and FF, with a buffer on each port that shares its net, then hold in functional
 # mode at FF and TT, and slew, setup and hold at SS. With several corners loaded, the port budgets count from a
 # register that is nearest the mean at every corner together, not at each one, and hold misses at the register port
-# in shift mode went unseen. The nets that the passes changed or moved are then routed again, the rest of the wiring
-# kept.
+# in shift mode went unseen. Each pass routes the nets that it changed again globally, and the round ends by routing
+# them in detail with the rest of the wiring kept. The second round repairs what the new wires of the first left.
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:hold func:TT:hold func:SS:design_setup_hold
-ECO_LAST := $(DESIGN_DIR)/6_eco_$(words $(ECO_PASSES)).odb
+ECO_ROUNDS := 1 2
 
 define eco_pass
-$(DESIGN_DIR)/6_eco_$(1).odb: $(2) $(STAMP_DIR)/eco
-	$(if $(filter 1,$(1)),rm -f $(DESIGN_DIR)/eco.spef $(DESIGN_DIR)/eco_nets.txt)
-	set -o pipefail; ECO_MODE=$(word 1,$(subst :, ,$(3))) FLOW_CORNERS=$(word 2,$(subst :, ,$(3))) \
-	    ECO_STEPS="$(subst _, ,$(word 3,$(subst :, ,$(3))))" ECO_INPUT=$(basename $(notdir $(2))) ECO_OUTPUT=6_eco_$(1) \
-	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_$(1).log | $(PROGRESS)
+$(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(STAMP_DIR)/eco
+	$(if $(filter 1,$(2)),rm -f $(DESIGN_DIR)/eco_$(1).spef)
+	set -o pipefail; ECO_MODE=$(word 1,$(subst :, ,$(4))) FLOW_CORNERS=$(word 2,$(subst :, ,$(4))) \
+	    ECO_STEPS="$(subst _, ,$(word 3,$(subst :, ,$(4))))" ECO_INPUT=$(basename $(notdir $(3))) \
+	    ECO_OUTPUT=6_eco_$(1)_$(2) ECO_SPEF=eco_$(1).spef \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_$(1)_$(2).log | $(PROGRESS)
 endef
-$(foreach index,1 2 3 4 5 6,$(eval $(call eco_pass,$(index),$(if $(filter 1,$(index)),$(DESIGN_DIR)/6_2_route.odb,$(DESIGN_DIR)/6_eco_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_PASSES)))))
+define eco_round
+$(foreach index,1 2 3 4 5 6,$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_PASSES)))))
+$(DESIGN_DIR)/6_eco_$(1)_route.odb: $(DESIGN_DIR)/6_eco_$(1)_6.odb $(STAMP_DIR)/eco_route
+	set -o pipefail; ECO_INPUT=6_eco_$(1)_6 ECO_OUTPUT=6_eco_$(1)_route $(OPENROAD) flow/eco_route.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_4_eco_$(1)_route.log | $(PROGRESS)
+endef
+$(eval $(call eco_round,1,$(DESIGN_DIR)/6_2_route.odb))
+$(eval $(call eco_round,2,$(DESIGN_DIR)/6_eco_1_route.odb))
+ECO_LAST := $(DESIGN_DIR)/6_eco_$(lastword $(ECO_ROUNDS))_route.odb
 
-$(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST) $(STAMP_DIR)/eco_route
-	set -o pipefail; ECO_INPUT=$(basename $(notdir $(ECO_LAST))) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_4_eco_route.log | $(PROGRESS)
+$(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
+	cp $< $@
 
 $(DESIGN_DIR)/6_final.odb: $(DESIGN_DIR)/6_2_route_eco.odb $(STAMP_DIR)/fill
 	set -o pipefail; $(OPENROAD) flow/fill.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_fill.log | $(PROGRESS)

@@ -17,6 +17,34 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 progress place "tie cells split"
 
+# Buffer every input port
+# Each input must meet a buffer of its own. buffer_ports skips the scan controls, which are under case analysis, and
+# inputs that it takes for clock enables, such as clk_csr_en, so those get a buffer from insert_buffer. Hold repair
+# may later swap a port buffer for a delay cell.
+free_scan_controls
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set inserted 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $::env(PORT_BUFFER)] || [llength [$net getITerms]] > 1} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -load_pins $loads \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name port_buffer_$name -net_name port_net_$name
+  incr inserted
+}
+progress place "input ports buffered, $inserted of them by insert_buffer"
+read_constraints
+
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 progress place "global placement done"

@@ -79,16 +79,22 @@ def pair_centres(straps, layer, power, ground, vertical):
     return sorted(set(pairs))
 
 
-def every(pairs, pitch, low, high, half):
-    """Pair middles one bump pitch apart, from the first whose pad clears the low edge."""
+def lattice(pairs, pitch, low, high, half, shift):
+    """Bump centres one pitch apart over the whole span, counted from the first strap pair whose pad clears the low
+    edge and moved by shift pitches, keeping every pad that reaches into the span."""
     if len(pairs) < 2:
         fail("fewer than two strap pairs")
     step = pairs[1] - pairs[0]
     if abs(pitch / step - round(pitch / step)) > 1e-3:
         fail(f"the bump pitch {pitch} um is no whole multiple of the strap pitch {step:.4g} um")
-    stride = round(pitch / step)
-    first = next(index for index, value in enumerate(pairs) if value - half >= low)
-    return [value for value in pairs[first::stride] if value + half <= high]
+    origin = next(value for value in pairs if value - half >= low) + shift * pitch
+    first = -int((origin - low + half) // pitch) - 1
+    centres = []
+    for index in range(first, first + int((high - low) / pitch) + 4):
+        centre = origin + index * pitch
+        if centre + half > low and centre - half < high:
+            centres.append((index, round(centre, 4)))
+    return centres
 
 
 def main():
@@ -98,6 +104,8 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="side of the bump pad in um")
     parser.add_argument("--layer", default="M9", help="layer of the straps under the bumps")
     parser.add_argument("--across", default="M8", help="layer of the straps that cross them")
+    parser.add_argument("--shift-x", type=float, default=0.0, help="array moved east by this share of a pitch")
+    parser.add_argument("--shift-y", type=float, default=0.0, help="array moved north by this share of a pitch")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     options = parser.parse_args()
@@ -112,43 +120,41 @@ def main():
         fail(f"{options.def_file} has no straps of {options.power} and {options.ground}")
     progress(f"read {options.def_file}: outline of {len(outline)} corners, {len(straps)} strap segments")
 
-    # Place the bumps over strap pairs, VDD and VSS alternating
-    # A bump sits where a pair of top straps crosses a pair of the straps below, so that its own net's via stack
-    # lies under the pad.
+    # Place the bumps on a regular array, VDD and VSS alternating
+    # The chip's array runs on past the block's edges, so a pad that overlaps an edge feeds the straps under its
+    # part inside the die. A pad wholly outside the die is not counted, because the chip's wire from it to the edge
+    # is not the block's.
     half = options.pad / 2
     left = min(x for x, _ in outline)
     right = max(x for x, _ in outline)
     bottom = min(y for _, y in outline)
     top = max(y for _, y in outline)
-    columns = every(pair_centres(straps, options.layer, options.power, options.ground, True), options.pitch, left, right, half)
-    rows = every(pair_centres(straps, options.across, options.power, options.ground, False), options.pitch, bottom, top, half)
-    progress(f"{len(columns)} bump columns at x = {', '.join(f'{x:g}' for x in columns)}")
-    progress(f"{len(rows)} bump rows at y = {', '.join(f'{y:g}' for y in rows)}")
+    columns = lattice(pair_centres(straps, options.layer, options.power, options.ground, True), options.pitch, left,
+                      right, half, options.shift_x)
+    rows = lattice(pair_centres(straps, options.across, options.power, options.ground, False), options.pitch, bottom,
+                   top, half, options.shift_y)
+    progress(f"{len(columns)} bump columns at x = {', '.join(f'{x:g}' for _, x in columns)}")
+    progress(f"{len(rows)} bump rows at y = {', '.join(f'{y:g}' for _, y in rows)}")
 
     # Put feed points along each strap under each pad
     sources = {options.power: [], options.ground: []}
-    for row, y in enumerate(rows):
-        for column, x in enumerate(columns):
-            pad = (x - half, y - half, x + half, y + half)
-            if not pad_inside(pad, outline):
-                continue
+    for row, y in rows:
+        for column, x in columns:
             net = options.power if (row + column) % 2 == 0 else options.ground
+            pad = (x - half, y - half, x + half, y + half)
             under = [box for name, _, layer, box in straps if name == net and layer == options.layer
-                     and pad[0] <= (box[0] + box[2]) / 2 <= pad[2] and box[1] <= pad[1] and pad[3] <= box[3]]
-            if not under:
-                fail(f"bump at ({x:g}, {y:g}) has no {net} strap on {options.layer} under it")
+                     and pad[0] <= (box[0] + box[2]) / 2 <= pad[2] and box[1] < pad[3] and pad[1] < box[3]]
             points = []
             for strap in under:
                 width = strap[2] - strap[0]
-                count = int(options.pad / width + 1e-6)
                 middle = (strap[0] + strap[2]) / 2
-                start = y - (count - 1) * width / 2
+                low = max(pad[1], strap[1]) + width / 2
+                high = min(pad[3], strap[3]) - width / 2
+                count = int((high - low) / width + 1e-6) + 1 if high >= low else 0
                 for index in range(count):
-                    point_y = round(start + index * width, 4)
-                    if not strap[1] <= point_y <= strap[3]:
-                        fail(f"point ({middle:g}, {point_y:g}) lies off its strap")
-                    points.append((middle, point_y))
-            sources[net].append(((x, y), points))
+                    points.append((middle, round(low + index * width, 4)))
+            if points:
+                sources[net].append(((x, y), points))
     for net, bumps in sources.items():
         if not bumps:
             fail(f"no bump of {net} fits inside the outline")
@@ -156,7 +162,8 @@ def main():
 
     # Write the TOML keys
     print(f"# Generated by flow/power_sources.py: {options.pitch:g} um bump pitch, {options.pad:g} um pads, "
-          f"VDD and VSS alternating, points on the {options.layer} straps under each pad")
+          f"VDD and VSS alternating, array moved by {options.shift_x:g} and {options.shift_y:g} pitches, "
+          f"points on the {options.layer} straps under each pad")
     print("[power]")
     for net, bumps in sources.items():
         print(f"sources.{net} = [")
