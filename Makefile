@@ -5,7 +5,7 @@ BUILD ?= build
 N_SOURCES ?= 14
 CORES ?= 4
 
-.PHONY: all bench ci clean signoff own-checks power-sources
+.PHONY: all bench ci clean signoff own-checks power-sources ir-offsets
 
 all: place
 
@@ -47,8 +47,28 @@ signoff: $(DESIGN_DIR)/6_final.gds $(MACRO_LIB) $(DESIGN_DIR)/4_scan.v
 POWER_SOURCES := signoff/darbuka_ni.power.toml
 
 power-sources: $(DESIGN_DIR)/6_final.def flow/power_sources.py
-	python3 flow/power_sources.py --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) $< > $(POWER_SOURCES).new
+	python3 flow/power_sources.py --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --shift-x $(BUMP_SHIFT_X) \
+	    --shift-y $(BUMP_SHIFT_Y) $< > $(POWER_SOURCES).new
 	mv $(POWER_SOURCES).new $(POWER_SOURCES)
+
+# Static IR drop with the bump array at its nominal place and moved by half a pitch each way
+# Each case runs the sign-off command's power and ir checks on a copy of the configuration that reads that case's
+# feed points. The committed feed points are those of the worst case.
+IR_DIR := $(BUILD)/ir
+IR_SHIFTS := 0:0 0.5:0 0:0.5 0.5:0.5
+
+ir-offsets: $(DESIGN_DIR)/6_final.def flow/power_sources.py $(MACRO_LIB)
+	mkdir -p $(IR_DIR)
+	set -o pipefail; failed=0; for shift in $(IR_SHIFTS); do \
+	  name=$${shift/:/_}; \
+	  python3 flow/power_sources.py --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --shift-x $${shift%:*} --shift-y $${shift#*:} \
+	      $< > $(IR_DIR)/power_$$name.toml || failed=1; \
+	  sed 's#$(POWER_SOURCES)#$(IR_DIR)/power_'$$name'.toml#' signoff/darbuka_ni.toml > $(IR_DIR)/darbuka_ni_ir_$$name.toml; \
+	  signoff run $(IR_DIR)/darbuka_ni_ir_$$name.toml --only power,ir -v $(SIGNOFF_OPTIONS) --out $(IR_DIR)/out_$$name \
+	      | tee $(IR_DIR)/run_$$name.log || failed=1; \
+	done; \
+	for shift in $(IR_SHIFTS); do name=$${shift/:/_}; echo "ir-offsets: shift $$shift"; grep -E "drop/|^(PASS|FAIL) +ir" $(IR_DIR)/run_$$name.log; done; \
+	exit $$failed
 
 # The project's own scripts on the final design
 own-checks: scan-shift four-state four-state-netlist check-floorplan targets clock-report

@@ -160,7 +160,8 @@ puts [format "cts: register clock gate moved to %s, csr_clk registers from %.1f 
 # Chains stitched by place alone link flops on different leaves, whose clocks differ by up to the tree's skew, and
 # those links took most of the hold cells. Each chain is now cut from the flops sorted by their leaf, with the leaves
 # ordered from west to east, and runs up the west half of its strip and down the east half, one leaf after another.
-# The chains keep their scan_in nets and their lengths, which differ by one at most.
+# Within a leaf, the nearest flop comes next, because a gated leaf can spread over tens of um and every link also
+# loads a functional net. The chains keep their scan_in nets and their lengths, which differ by one at most.
 set chain_file [open $build/scan_chains.txt]
 set scan_inputs {}
 foreach line [split [read $chain_file] \n] {
@@ -194,6 +195,39 @@ dict for {leaf flops} $leaves {
 set sorted [lsort -integer -index 4 $sorted]
 progress cts "[llength $sorted] scan flops on [dict size $leaves] leaves"
 
+# Visit the leaves of one half strip by their centres, and the flops of each leaf nearest first
+proc visit_leaves {flops upward x y} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keys [lsort -index 1 -integer [lmap {leaf members} $groups {list $leaf [lindex $members 0 5]}]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  foreach key $keys {
+    set members [dict get $groups [lindex $key 0]]
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance 1e18
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        lassign [lindex $members $index] inst flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set flop [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend order $flop
+      lassign $flop inst x y
+    }
+  }
+  return $order
+}
+
 set flop_count [llength $sorted]
 set start 0
 set chains {}
@@ -211,9 +245,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend east $flop
     }
   }
-  set west [lsort -integer -index 5 [lsort -index 3 [lsort -integer -index 2 $west]]]
-  set east [lsort -integer -decreasing -index 5 [lsort -index 3 [lsort -integer -decreasing -index 2 $east]]]
-  lappend chains [concat $west $east]
+  set order [visit_leaves $west 1 [lindex $strip 0 1] 0]
+  lassign [lindex $order end] inst x y
+  lappend chains [concat $order [visit_leaves $east 0 $x $y]]
 }
 
 # Stitch the new order and give each scan_out a buffer at its pin
