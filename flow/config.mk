@@ -74,11 +74,12 @@ HOLD_MARGIN ?= 3
 
 # Bumps for the IR drop check
 # VDD and VSS bumps alternate on a 45.36 um array, seven M9 strap pairs apart, each over a 16 um pad. The array runs
-# on past the block's edges, and the shift moves it by a share of the pitch.
+# on past the block's edges. Moved by half a pitch both ways it gave the largest drop of the four cases of make
+# ir-offsets, so sign-off reads that case.
 BUMP_PITCH ?= 45.36
 BUMP_PAD ?= 16.0
-BUMP_SHIFT_X ?= 0
-BUMP_SHIFT_Y ?= 0
+BUMP_SHIFT_X ?= 0.5
+BUMP_SHIFT_Y ?= 0.5
 
 # ECO margins on the extracted wires, in ps
 # On the wires of signoff-2, the ECO's functional pass at FF read -8.6 ps of hold, as sign-off did, so the flow's
