@@ -719,11 +719,17 @@ both signals and the mesh. M8 and M9 are as wide as the rules allow (under 2 um,
 between straps). The vias from M6 to M7 and from M8 to M9 are given wider cut pitches than the
 defaults, which break the via spacing rules.
 
-The block is fed from bumps, not over all of its M9 straps. The static drop is judged with VDD and
-VSS bumps alternating on a 45.36 um grid (seven M9 strap pairs), each with 16 um pads, which puts
-6 bumps on each rail over the L. Each bump feeds the M9 straps under its pad, at points 1.8 um
-apart along them. ``make power-sources`` writes these points from the final DEF into the sign-off
-configuration.
+The block is fed from bumps, not over all of its M9 straps, and it requires this feed from the chip:
+VDD and VSS bumps alternating on a regular array of 45.36 um pitch (seven M9 strap pairs) both
+ways, each with a 16 um pad on the block's M9 straps, continued over and past the block's edges as
+a chip's array is. Each bump feeds the M9 straps under the part of its pad that lies inside the
+die, at points 1.8 um apart along them. Pads wholly outside the die are not counted, because the
+chip's wire from them to the edge is not the block's. The array's place relative to the block is
+not known before chip integration, so the drop is analysed with the array at its nominal place and
+moved by half a pitch in x, in y and in both (``make ir-offsets``), and signed off at the worst of
+these, the array moved both ways, which puts 6 bumps of each rail on the L. ``make power-sources``
+writes the points of that case from the final DEF into the sign-off configuration. Run ir-1 gives
+the drop of each case.
 
 The static drop from the bumps to any cell or macro must stay within 3% of each rail at
 the slow corner, 18.9 mV of 0.63 V, with each SRAM taken as 3 mW. The block is flat, so no part of
