@@ -265,6 +265,19 @@ A source is credit due when ``owed > 0`` and either ``owed >= min(THRESHOLD, all
 none, can be sent a credit packet. A source whose oldest request is complete gets its credits in
 that response instead.
 
+A source becomes credit due at the end of the cycle in which an event of the table brings it to
+that condition. A header on ``link_in_*`` in cycle h counts in ``held`` at the end of cycle h + 1.
+A request is dispatched two cycles before its AR or AW is first valid, or earlier when the command
+waits behind others on its channel, so its freed credit counts in ``owed`` at the end of the cycle
+before the command is first valid at the latest. A packet selected in cycle u is on ``link_out_*``
+in cycle u + 3 while the transmitter holds no earlier flit and has a link credit.
+
+When no other source has a packet to send and the outbound link has credits, a source that becomes
+credit due at the end of cycle t is selected in cycle t + 1, and its credits are on ``link_out_*``
+in cycle t + 4, in a credit packet or in a response of its own. If a read response was selected in
+cycle t, cycle t + 1 belongs to its data flit and the credits follow one cycle later. With traffic
+from other sources, the selection order under `Responses`_ decides how long the credits wait.
+
 Responses
 ---------
 
@@ -542,8 +555,8 @@ Core reset alone
    * - ``csr_awready``, ``csr_wready``, ``csr_arready``
      - Low from cycle c + 3 at the latest to cycle d + 1 at least.
    * - ``csr_bvalid``, ``csr_rvalid``
-     - An access in progress when ``rst_n`` falls, or accepted before the ready outputs fall, is
-       answered either normally or with SLVERR (read data 0).
+     - Every access that the port has taken is answered. An access caught by the reset is
+       answered with SLVERR, as described under `Register accesses across a core reset`_.
 
 A transfer completed at the end of cycle c, the edge that first samples the reset, is discarded.
 It is lost with everything else in flight, which is safe only because everything attached to the
@@ -551,6 +564,28 @@ block is reset with it. From cycle c + 1, while the logic behind them is in rese
 ports take no transfer. All requests inside the block are discarded without a response. At the end
 of cycle c + 1 all registers and counters hold their reset values, and each source holds CREDITS
 credits (9).
+
+Register accesses across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port is not reset by ``rst_n``, but the register file behind it is. The port sees the
+core reset at the ``csr_clk`` rising edges that end cycles c + 1 to d. An access is caught when the
+port sees the reset at any edge from the one after its first transfer is taken up to the one at
+which it has the register file's answer. A caught access is answered with SLVERR, a read returns 0,
+and a write changes nothing. Every other access is answered normally. One answered before the reset
+returns the values from before it, and one taken after the reset sees the reset values. A write
+answered OKAY before the reset is undone by the reset like any other register value.
+
+The port takes a transfer at the ``csr_clk`` edge at which its valid and ready are both high. It
+starts an access at the second edge after the access is complete (for a write, after both its AW
+and W are taken), or at the edge after the previous response was placed on the B or R pins if that
+is later, and it has the answer at the next edge. A caught access is answered at the edge at which
+it starts. The response is placed on the pins at the edge after the answer, or, while an earlier
+response on the same pins waits for its ready, at the edge at which that response is taken.
+
+For example, an access taken at edge k while the port is idle has its answer at edge k + 3. A core
+reset that the port first sees at edges k + 1 to k + 3 catches it, and one first seen at edge k + 4
+or later leaves it unchanged.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

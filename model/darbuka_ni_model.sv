@@ -164,6 +164,31 @@ package darbuka_ni_model_pkg;
     endfunction
   endclass
 
+  // One register access, with its times in register clock edges.
+  class csr_access;
+    bit write;
+    bit has_address;
+    bit has_data;
+    int first_take;
+    int complete;
+    int start;
+    int answer;
+    bit caught;
+    bit order_free;
+
+    function new(bit is_write, int taken);
+      write = is_write;
+      has_address = 0;
+      has_data = 0;
+      first_take = taken;
+      complete = -1;
+      start = -1;
+      answer = -1;
+      caught = 0;
+      order_free = 0;
+    endfunction
+  endclass
+
   class ni_model;
     int n_sources;
     int credits;
@@ -212,6 +237,31 @@ package darbuka_ni_model_pkg;
     int max_request_latency;
     int max_response_latency;
 
+    // block-side counts of the sources whose credit timing is checked
+    bit timed[MAX_SOURCES];
+    int timed_from[MAX_SOURCES];
+    int block_held[MAX_SOURCES];
+    int block_owed[MAX_SOURCES];
+    int credit_header[MAX_SOURCES];
+    int event_cycle[$];
+    int event_source[$];
+    int event_held[$];
+    int event_owed[$];
+    int read_selected;
+    int due_cycles_checked;
+
+    // register port service
+    int csr_edge;
+    int csr_reset_edge;
+    bit csr_in_reset;
+    int csr_free_edge;
+    csr_access csr_forming[$];
+    csr_access csr_waiting[$];
+    csr_access csr_serving;
+    csr_access csr_placed_b[$];
+    csr_access csr_placed_r[$];
+    int csr_caught_count;
+
     function new();
       n_sources = 16;
       credits = 8;
@@ -220,6 +270,12 @@ package darbuka_ni_model_pkg;
       first_failure_cycle = 0;
       max_request_latency = 0;
       max_response_latency = 0;
+      due_cycles_checked = 0;
+      csr_edge = 0;
+      csr_reset_edge = -1;
+      csr_in_reset = 0;
+      csr_caught_count = 0;
+      csr_port_reset();
       reset(0);
     endfunction
 
@@ -261,7 +317,14 @@ package darbuka_ni_model_pkg;
         ordinal[s] = 0;
         credit_packets_to[s] = 0;
         credits_returned_to[s] = 0;
+        timed[s] = 0;
+        credit_header[s] = -1;
       end
+      event_cycle.delete();
+      event_source.delete();
+      event_held.delete();
+      event_owed.delete();
+      read_selected = -1;
       for (int id = 0; id < MAX_ENTRIES; id++) begin
         entry[id] = null;
       end
@@ -312,6 +375,7 @@ package darbuka_ni_model_pkg;
       draw_from_full[s] = held[s] == allot[s] && pending[s].size() == 0 && refunds[s] == 0
                           && cycle - allot_changed[s] > WINDOW;
       draw_cycle[s] = cycle;
+      credit_event(s, cycle + 1, -1, 0);
       held[s]--;
       if (held[s] == 0) begin
         zero_seen[s] = cycle;
@@ -375,6 +439,7 @@ package darbuka_ni_model_pkg;
         end
         protocol_error(ERR_NODATA);
         refunds[rx_write.source]++;
+        timed[rx_write.source] = 0;
         rx_write = null;
         rx_state = RX_IDLE;
       end
@@ -417,6 +482,7 @@ package darbuka_ni_model_pkg;
         protocol_error(ERR_FRAMING);
         draw(source);
         refunds[source]++;
+        timed[source] = 0;
         return null;
       end
 
@@ -485,6 +551,7 @@ package darbuka_ni_model_pkg;
           fail($sformatf("%s issued before the same-line %s completed", request.name(), older.name()));
         end
       end
+      credit_event(s, cycle - 1, 0, 1);
       request.issued = 1;
       request.id = id;
       request.issue_cycle = cycle;
@@ -586,6 +653,7 @@ package darbuka_ni_model_pkg;
         if (opcode == RSP_READ) begin
           data_expected = 1;
           data_owner = request;
+          read_selected = cycle - 3;
         end
         resp_count++;
       end else if (opcode == RSP_CREDIT) begin
@@ -609,6 +677,8 @@ package darbuka_ni_model_pkg;
 
       // add the returned credits
       if (returned > 0) begin
+        credit_event(dest, cycle - 3, returned, -returned);
+        credit_header[dest] = cycle;
         if (held[dest] == 0) begin
           zero_seen[dest] = cycle;
         end
@@ -630,11 +700,206 @@ package darbuka_ni_model_pkg;
       end
       allot[s] = value;
       allot_changed[s] = cycle;
+      timed[s] = 0;
     endfunction
 
     function void threshold_written(int value);
       threshold = value;
       threshold_changed = cycle;
+      for (int s = 0; s < MAX_SOURCES; s++) begin
+        timed[s] = 0;
+      end
+    endfunction
+
+    // Start following the block-side counts of a settled source, whose
+    // credits are all back and which has nothing in the block.
+    function void time_credits(int s);
+      timed[s] = 1;
+      timed_from[s] = cycle;
+      block_held[s] = held[s];
+      block_owed[s] = allot[s] - held[s];
+    endfunction
+
+    function void stop_timing();
+      for (int s = 0; s < MAX_SOURCES; s++) begin
+        timed[s] = 0;
+      end
+      event_cycle.delete();
+      event_source.delete();
+      event_held.delete();
+      event_owed.delete();
+    endfunction
+
+    // A change of held and owed that takes effect at the end of a cycle.
+    function void credit_event(int s, int effective, int held_change, int owed_change);
+      if (!timed[s]) begin
+        return;
+      end
+      event_cycle.push_back(effective);
+      event_source.push_back(s);
+      event_held.push_back(held_change);
+      event_owed.push_back(owed_change);
+    endfunction
+
+    // A source that is credit due at the end of cycle y, with no other source
+    // sending, must have its credits selected in cycle y + 1, so they are on
+    // link_out in cycle y + 4, unless y + 1 is the data slot of a read. Every
+    // event of cycle y has been seen by the time link_out shows cycle y + 4.
+    function void check_credit_timing();
+      int y;
+      int level;
+      bit due;
+      y = cycle - 4;
+      for (int i = event_cycle.size() - 1; i >= 0; i--) begin
+        if (event_cycle[i] <= y) begin
+          block_held[event_source[i]] += event_held[i];
+          block_owed[event_source[i]] += event_owed[i];
+          event_cycle.delete(i);
+          event_source.delete(i);
+          event_held.delete(i);
+          event_owed.delete(i);
+        end
+      end
+      for (int s = 0; s < n_sources; s++) begin
+        if (!timed[s] || y < timed_from[s]) begin
+          continue;
+        end
+        level = threshold < allot[s] ? threshold : allot[s];
+        due = block_owed[s] > 0 && (block_owed[s] >= level || block_held[s] == 0);
+        if (due && read_selected != y) begin
+          due_cycles_checked++;
+          if (credit_header[s] != cycle) begin
+            fail($sformatf("source %0d credit due at the end of cycle %0d (held %0d, owed %0d), but no credits on link_out in cycle %0d",
+                           s, y, block_held[s], block_owed[s], cycle));
+          end
+        end
+      end
+    endfunction
+
+    // The register port loses everything it holds.
+    function void csr_port_reset();
+      csr_forming.delete();
+      csr_waiting.delete();
+      csr_serving = null;
+      csr_placed_b.delete();
+      csr_placed_r.delete();
+      csr_free_edge = 0;
+    endfunction
+
+    function void csr_part(bit address);
+      csr_access access;
+      access = null;
+      foreach (csr_forming[i]) begin
+        if ((address && !csr_forming[i].has_address) || (!address && !csr_forming[i].has_data)) begin
+          access = csr_forming[i];
+          break;
+        end
+      end
+      if (access == null) begin
+        access = new(1'b1, csr_edge);
+        csr_forming.push_back(access);
+      end
+      if (address) begin
+        access.has_address = 1;
+      end else begin
+        access.has_data = 1;
+      end
+    endfunction
+
+    // One register clock edge. The port sees the core reset at this edge, takes
+    // the transfers whose valid and ready are high, and can place a response on
+    // a channel whose pins are free (valid low, or ready high).
+    function void csr_clock(bit core_reset, bit aw_take, bit w_take, bit ar_take, bit b_free, bit r_free);
+      bit write_complete;
+      csr_access access;
+      csr_edge++;
+      if (core_reset && !csr_in_reset) begin
+        csr_reset_edge = csr_edge;
+      end
+      csr_in_reset = core_reset;
+
+      // fail what the port holds and has no answer for
+      if (core_reset) begin
+        foreach (csr_forming[i]) begin
+          csr_forming[i].caught = 1;
+        end
+        foreach (csr_waiting[i]) begin
+          csr_waiting[i].caught = 1;
+        end
+      end
+
+      // answer the access in service, then place its response
+      if (csr_serving != null) begin
+        if (csr_serving.answer < 0) begin
+          csr_serving.answer = csr_edge;
+          if (core_reset) begin
+            csr_serving.caught = 1;
+          end
+        end else if (csr_serving.write ? b_free : r_free) begin
+          if (csr_serving.write) begin
+            csr_placed_b.push_back(csr_serving);
+          end else begin
+            csr_placed_r.push_back(csr_serving);
+          end
+          csr_serving = null;
+          csr_free_edge = csr_edge + 1;
+        end
+      end
+
+      // take the transfers, a write once both halves are in
+      if (aw_take) begin
+        csr_part(1'b1);
+      end
+      if (w_take) begin
+        csr_part(1'b0);
+      end
+      write_complete = 0;
+      while (csr_forming.size() != 0 && csr_forming[0].has_address && csr_forming[0].has_data) begin
+        access = csr_forming.pop_front();
+        access.complete = csr_edge;
+        csr_waiting.push_back(access);
+        write_complete = 1;
+      end
+      if (ar_take) begin
+        access = new(1'b0, csr_edge);
+        access.complete = csr_edge;
+        if (write_complete) begin
+          access.order_free = 1;
+          csr_waiting[csr_waiting.size() - 1].order_free = 1;
+        end
+        csr_waiting.push_back(access);
+      end
+
+      // start the oldest complete access two edges after it is in
+      if (csr_serving == null && csr_edge >= csr_free_edge && csr_waiting.size() != 0
+          && csr_waiting[0].complete <= csr_edge - 2) begin
+        csr_serving = csr_waiting.pop_front();
+        csr_serving.start = csr_edge;
+        if (core_reset) begin
+          csr_serving.caught = 1;
+        end
+        if (csr_serving.caught) begin
+          csr_serving.answer = csr_edge;
+        end
+      end
+    endfunction
+
+    // The response taken by the master: a caught access gets SLVERR with data 0.
+    function csr_access csr_response(bit write, bit [1:0] resp, bit [31:0] data);
+      csr_access access;
+      if (write ? csr_placed_b.size() == 0 : csr_placed_r.size() == 0) begin
+        fail($sformatf("register %s response that the port had not placed", choose(write, "write", "read")));
+        return null;
+      end
+      access = write ? csr_placed_b.pop_front() : csr_placed_r.pop_front();
+      if (access.caught && !access.order_free) begin
+        csr_caught_count++;
+        if (resp != AXI_SLVERR || data != 0) begin
+          fail($sformatf("register %s caught by the core reset (taken at edge %0d, reset at %0d) answered %0d data %08h, expected SLVERR and 0",
+                         choose(write, "write", "read"), access.first_take, csr_reset_edge, resp, data));
+        end
+      end
+      return access;
     endfunction
 
     // Every accepted request answered, and no packet half received.

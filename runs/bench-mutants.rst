@@ -1,4 +1,4 @@
-Mutants: from 25 to 29 of 30
+Mutants: from 25 to 30 of 30
 ============================
 
 Sign-off's mutant check (``make bench``) on commit bcfb681 caught 25 of 30 mutants over all modules,
@@ -14,20 +14,92 @@ The bench gained directed stimulus and checks for each, written from the interfa
 in the existing runs (the memory model also keeps the last beat on the R and B pins while valid is
 low). The RTL did not change for them.
 
-==========================  ============  ==============
-Draw                        All modules   Control logic
-==========================  ============  ==============
-bcfb681, bench of bcfb681   25 of 30      14 of 20
-6d4daeb, bench of 6d4daeb   29 of 30      17 of 20
-==========================  ============  ==============
+The CI run of a clean clone of commit 353a085, whose RTL and bench are those of 6d4daeb, then left
+four survivors:
 
-The second row is the CI run of a clean clone of commit 353a085, whose RTL and bench are those of
-6d4daeb. Four mutants survive it:
+* 21, ``owed[4]`` inverted in the owed-positive compare of source 8. When a response of that source
+  is selected in the cycle in which a freed credit makes it credit due while it holds no credit,
+  the credit-due flag comes one cycle late.
+* 93, 105 and 108 in the register port: the SLVERR marks of a queued read and of a write address
+  caught by a core reset, and the request toggle held at 1 outside the idle state. The last one lets
+  the register file carry out a caught write when that write is the port's first access after a
+  register-port reset.
 
-* 21, ``owed[4]`` inverted in the owed-positive compare of source 8: it delays that source's
-  credit-due flag by one cycle when a response is chosen while nothing is owed, and the
-  specification does not time credit packets to the cycle.
-* 93, 105 and 108 in the register port: the SLVERR marks of an access caught by a core reset, and
-  the request toggle held at 1. The specification answers such an access either normally or with
-  SLVERR, so serving it normally is allowed, and a second service of the same access changes
-  nothing that the ports show. Requiring SLVERR only would be a change of the specification.
+Neither could be caught while the interface specification left the outcome open. It allowed a
+caught register access to be answered normally or with SLVERR, and it did not time credit packets.
+
+Rules and checks
+----------------
+
+Both points are now settled in "Darbuka-NI interface", from what the frozen RTL does. A register
+access caught by a core reset is answered with SLVERR (read data 0) and changes nothing, and every
+other access is answered normally. Its section "Register accesses across a core reset" gives the
+register clock edges at which the port sees the reset and takes, starts and answers an access,
+which decide whether an access is caught. A source that becomes credit due at the end of cycle t,
+with no other source sending, has its credits on ``link_out_*`` in cycle t + 4, or one cycle later
+when a read response was selected in cycle t (section "End-to-end credits").
+
+The reference model follows both rules. It replays the register port's service edge by edge and
+marks each caught access, and it follows ``held`` and ``owed`` of a settled source from the link and
+AXI events to check every credit-due cycle. The bench gained three directed checks:
+
+* ``credits``: every source spends all its credits on writes whose B's the memory keeps back, and
+  two B's are then released 0 to 6 cycles apart. The model checks 392 credit-due cycles.
+* ``core_reset``: a core reset at each of 12 cycles after a register write and a read is taken, with
+  both outcomes required, and a half-written write caught by the reset as the first access after a
+  register-port reset. The register write issued just before a core reset must now get SLVERR.
+* ``core_reset``: a write waits in the reorder buffer for its B, a later write of its source is
+  complete behind it, and a read of its line waits in a slot. The core reset follows 0 to 11 cycles
+  after the B is released. CREDIT_STATE must then read the reset values, and the source must start
+  again at reorder entry 0 and read the line as the memory holds it.
+
+Result
+------
+
+``signoff run signoff/darbuka_ni.toml --only lock,design,bench,coverage,mutants -j 4`` on the frozen
+RTL of commit f7e2b83 with these bench and model changes passed every check::
+
+    PASS  mutants      2 of 2 items passed, 359 s
+    pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Mutant 21 fails the credit-timing check of run ``credits`` at a spacing of 3 cycles. Mutants 93 and
+105 fail the model's SLVERR check in run ``core_reset``, and 108 leaves THRESHOLD at the value of
+the caught write.
+
+=====================================  ============  ==============  ==========  =========
+RTL and bench                          All modules   Control logic   Lines       Branches
+=====================================  ============  ==============  ==========  =========
+bcfb681, bench of bcfb681              25 of 30      14 of 20        not rerun   not rerun
+6d4daeb, bench of 6d4daeb              29 of 30      17 of 20        not rerun   not rerun
+f7e2b83, bench of 6179d63              29 of 30      17 of 20        98.52 %     98.47 %
+f7e2b83, bench with the new checks     30 of 30      20 of 20        99.06 %     98.73 %
+=====================================  ============  ==============  ==========  =========
+
+The third row is the same check rerun before these changes, with the same four survivors. The
+twelve runs together take 1.7 s of simulation, against 1.5 s before.
+
+Each new check was also seen to fail on a bad input: the mutants above, and copies of the design or
+bench that were not kept.
+
+=========================================================  =============================================================
+Check                                                      Bad input that failed it
+=========================================================  =============================================================
+credit-due cycle without credits on ``link_out_*``         mutant 21
+caught register access answered other than SLVERR and 0    mutants 93 and 105
+half-written write across a core reset not SLVERR          mutant 105
+access served before the reset not OKAY                    port fed a core reset one ``clk`` cycle early
+read across a core reset with the wrong value              THRESHOLD not reset by the core reset
+both outcomes in the core reset sweep                      sweep cut to the first 4 cycles
+register response that the model had not placed            model placing responses two edges late
+CREDIT_STATE before the reset with a pending write         first write's B not kept back
+CREDIT_STATE after the reset with a pending write          reorder entry counts not reset by the core reset
+no credit-due cycle checked                                credit timing run without the model following the source
+=========================================================  =============================================================
+
+The credit timing is checked only in the directed part of run ``credits``, where one source sends
+at a time and the memory takes every command at once. Elsewhere other sources compete for the
+response slots, and the bench does not check how long credits wait there. The register-port model
+follows the RTL's order between a read and a write that become ready at the same edge, which the
+specification leaves free, and it does not judge such a pair across a core reset. Gate-level
+simulation was not run.

@@ -136,6 +136,7 @@ module darbuka_ni_tb;
   int reset_request;
   bit armed;
   bit phase_armed;
+  bit [1:0] rst_history;
 
   // sources
   flit_t source_flits[MAX_SOURCES][$];
@@ -240,6 +241,8 @@ module darbuka_ni_tb;
   int csr_reset_edges;
   int csr_release_edges;
   bit [40:0] csr_outputs_last;
+  csr_access write_access;
+  csr_access read_access;
 
   // pipelined register master
   bit pipe_on;
@@ -251,6 +254,8 @@ module darbuka_ni_tb;
   bit [3:0] pipe_w_strobe[$];
   bit [33:0] pipe_r_received[$];
   bit [1:0] pipe_b_received[$];
+  csr_access pipe_r_access[$];
+  csr_access pipe_b_access[$];
   int pipe_ar_sent;
   int pipe_aw_sent;
   int pipe_w_sent;
@@ -957,6 +962,7 @@ module darbuka_ni_tb;
       if (live) begin
         observe_link_credits();
         run_outbound();
+        model.check_credit_timing();
         run_memory();
         run_sources();
         run_router();
@@ -973,6 +979,10 @@ module darbuka_ni_tb;
       fail($sformatf("watchdog: run still going at cycle %0d", cycle));
       finish_run();
     end
+
+    // The port sees rst_n through the block's pin flop, so a register clock
+    // edge sees the value driven two falling edges before it.
+    rst_history = {rst_history[0], rst_n === 1'b1};
   end
 
   function void finish_run();
@@ -1056,6 +1066,7 @@ module darbuka_ni_tb;
           fail("csr B before its write address and data were taken");
         end
         write_resp = csr_bresp;
+        write_access = model.csr_response(1'b1, csr_bresp, 32'd0);
         write_done = 1;
         write_busy = 0;
         write_complete = 1;
@@ -1101,6 +1112,7 @@ module darbuka_ni_tb;
         end
         read_value = csr_rdata;
         read_resp = csr_rresp;
+        read_access = model.csr_response(1'b0, csr_rresp, csr_rdata);
         read_done = 1;
         read_busy = 0;
         read_complete = 1;
@@ -1185,6 +1197,7 @@ module darbuka_ni_tb;
         fail("csr R beyond the reads sent");
       end
       pipe_r_received.push_back({csr_rdata, csr_rresp});
+      pipe_r_access.push_back(model.csr_response(1'b0, csr_rresp, csr_rdata));
       pipe_r_stall = $urandom_range(pipe_stall_max, pipe_stall_min);
     end else if (pipe_r_stall > 0) begin
       pipe_r_stall--;
@@ -1194,6 +1207,7 @@ module darbuka_ni_tb;
         fail("csr B beyond the writes sent");
       end
       pipe_b_received.push_back(csr_bresp);
+      pipe_b_access.push_back(model.csr_response(1'b1, csr_bresp, 32'd0));
       pipe_b_stall = $urandom_range(pipe_stall_max, pipe_stall_min);
     end else if (pipe_b_stall > 0) begin
       pipe_b_stall--;
@@ -1220,10 +1234,14 @@ module darbuka_ni_tb;
   always @(posedge clk) begin
     if (clk_csr_en === 1'b1) begin
       csr_monitor();
+      model.csr_clock(!rst_history[1], csr_awvalid && csr_awready === 1'b1, csr_wvalid && csr_wready === 1'b1,
+                      csr_arvalid && csr_arready === 1'b1, csr_bvalid !== 1'b1 || csr_bready === 1'b1,
+                      csr_rvalid !== 1'b1 || csr_rready === 1'b1);
       if (csr_reset_hold > 0) begin
         csr_reset_hold--;
         csr_rst_n <= 1'b0;
         csr_master_reset();
+        model.csr_port_reset();
       end else begin
         csr_rst_n <= 1'b1;
         if (pipe_on) begin
@@ -1307,6 +1325,8 @@ module darbuka_ni_tb;
     pipe_w_strobe.delete();
     pipe_r_received.delete();
     pipe_b_received.delete();
+    pipe_r_access.delete();
+    pipe_b_access.delete();
     pipe_ar_sent = 0;
     pipe_aw_sent = 0;
     pipe_w_sent = 0;
@@ -2015,7 +2035,76 @@ module darbuka_ni_tb;
     final_checks();
     expect_register(REG_ALLOT + 12'(4 * 6), credits - 1, AXI_OKAY, "ALLOT[6] after traffic");
     allotment_every_source();
+    credit_due_timing();
     final_checks();
+  endtask
+
+  // Fill each source's reorder entries with writes whose B the memory keeps
+  // back, and its slots with as many more, so that it has spent every credit
+  // and is owed none. Then
+  // release the first two B's some cycles apart, so that a write response is
+  // selected in each cycle around the one in which a freed credit makes the
+  // source credit due. The model follows the block's counts from the ports and
+  // checks that every due credit is on link_out four cycles after the event.
+  task automatic credit_due_timing();
+    bit [31:0] address[$];
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit done;
+    int waited;
+    $display("cycle %0d: credit-due timing, every source at each spacing of two released B's", cycle);
+    stop_traffic();
+    drain_percent = 100;
+    memory_defaults();
+    write_latency_min = 4;
+    write_latency_max = 4;
+    wait_quiet(3000, "before the credit timing");
+    for (int gap = 0; gap < 7; gap++) begin
+      for (int s = 0; s < n_sources; s++) begin
+        settle_source(s);
+        model.time_credits(s);
+
+        // spend every credit on writes whose B's are kept back
+        address.delete();
+        for (int i = 0; i < 2 * credits; i++) begin
+          address.push_back(private_address(s, 8000 + 20 * gap + i));
+          withheld[address[i][31:6]] = 1;
+        end
+        for (int i = 0; i < 2 * credits; i++) begin
+          waited = 0;
+          while ((source_credit[s] <= 0 || source_flits[s].size() != 0) && waited < 500) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (source_credit[s] <= 0) begin
+            fail($sformatf("credit timing: source %0d got no credit back for write %0d", s, i));
+            break;
+          end
+          push_request(s, 1'b1, address[i], 16'hFFFF, random_line());
+        end
+        wait_cycles(40);
+        csr_read(REG_CREDIT_STATE + 12'(4 * s), value, resp, done);
+        if (!done || value !== {8'(credits), 8'(credits), 16'd0}) begin
+          fail($sformatf("credit timing: CREDIT_STATE[%0d] = %08h, expected %0d outstanding, %0d in slots, none held or owed",
+                         s, value, credits, credits));
+        end
+
+        // release two B's, then the rest
+        withheld.delete(address[0][31:6]);
+        wait_cycles(gap);
+        withheld.delete(address[1][31:6]);
+        wait_cycles(30);
+        withheld.delete();
+        wait_quiet(1000, "credit timing");
+      end
+      $display("cycle %0d: spacing %0d done, %0d credit-due cycles checked so far", cycle, gap,
+               model.due_cycles_checked);
+    end
+    model.stop_timing();
+    memory_defaults();
+    if (model.due_cycles_checked == 0) begin
+      fail("credit timing: no credit-due cycle was checked");
+    end
   endtask
 
   task automatic check_credit_states(string what);
@@ -2097,15 +2186,15 @@ module darbuka_ni_tb;
     join
     write_register(REG_ALLOT + 12'(4 * 3), 4, 4'hF, AXI_OKAY, "ALLOT[3] before reset");
 
-    // reset the core behind an accepted register write, which must still be answered
+    // reset the core behind an accepted register write, which is answered SLVERR
     $display("cycle %0d: register write, with the core reset behind it", cycle);
     reset_on_csr_accept = 1;
     first_cycle_request = 1;
     fork
       begin
         csr_write(REG_THRESHOLD, 9, 4'hF, resp, done);
-        if (!done || (resp !== AXI_SLVERR && resp !== AXI_OKAY)) begin
-          fail($sformatf("write accepted before core reset: done %0d resp %0d", done, resp));
+        if (!done || resp !== AXI_SLVERR || write_access == null || !write_access.caught) begin
+          fail($sformatf("write accepted before core reset: done %0d resp %0d, expected SLVERR", done, resp));
         end
         $display("cycle %0d: write accepted before the core reset answered %0d", cycle, resp);
       end
@@ -2122,8 +2211,74 @@ module darbuka_ni_tb;
     set_traffic(70);
     wait_cycles(800);
     final_checks();
+    reorder_write_across_reset();
     access_across_core_reset();
     final_checks();
+  endtask
+
+  // A write of source 5 waits in the reorder buffer for its B, a later write
+  // of that source is complete behind it, and a read of the first line waits
+  // in the request buffer for that B. The first B is then released a number of
+  // cycles before a core reset, so that the two responses meet the reset at
+  // every stage from the B to link_out. Nothing from before the reset may leave
+  // after it, the reorder entries and slots are free, and the source starts
+  // again at entry 0 and reads the line as the memory holds it.
+  task automatic reorder_write_across_reset();
+    int s;
+    bit [7:0] tag;
+    bit [31:0] first_line;
+    bit [31:0] second_line;
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit done;
+    int waited;
+    ni_request first_write;
+    ni_request second_write;
+    s = 5;
+    $display("cycle %0d: core reset with a write of source %0d waiting for its B in the reorder buffer", cycle, s);
+    stop_traffic();
+    drain_percent = 100;
+    memory_defaults();
+    write_latency_min = 4;
+    write_latency_max = 4;
+    wait_quiet(2000, "before the reorder write");
+    for (int lead = 0; lead < 12; lead++) begin
+      settle_source(s);
+      first_line = private_address(s, 9000 + 2 * lead);
+      second_line = private_address(s, 9001 + 2 * lead);
+      withheld[first_line[31:6]] = 1;
+      tag = source_tag[s];
+      push_request(s, 1'b1, first_line, 16'hFFFF, random_line());
+      push_request(s, 1'b1, second_line, 16'h00FF, random_line());
+      push_request(s, 1'b0, first_line, 16'h0000, '0);
+      find_accepted(s, tag, first_write);
+      find_accepted(s, tag + 8'd1, second_write);
+      waited = 0;
+      while (second_write != null && !second_write.complete && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+      csr_read(REG_CREDIT_STATE + 12'(4 * s), value, resp, done);
+      if (!done || value[31:16] !== 16'h0102 || first_write == null || first_write.complete) begin
+        fail($sformatf("CREDIT_STATE[%0d] = %08h before the reset, expected two writes outstanding and the read in a slot",
+                       s, value));
+      end
+
+      // release the first B, then reset the core
+      withheld.delete(first_line[31:6]);
+      wait_cycles(lead);
+      core_reset(4);
+      expect_register(REG_CREDIT_STATE + 12'(4 * s), {16'd0, 8'd0, 8'(credits)}, AXI_OKAY,
+                      "CREDIT_STATE after a reset with a pending reorder write");
+
+      // read the line again, from reorder entry 0
+      push_request(s, 1'b0, first_line, 16'h0000, '0);
+      wait_quiet(400, "read after a reset with a pending reorder write");
+      $display("cycle %0d: core reset %0d cycles after the B of a pending write: %s", cycle, lead,
+               choose(first_write != null && first_write.complete, "B taken before the reset", "B lost in the reset"));
+    end
+    memory_defaults();
   endtask
 
   task automatic wait_for(ref int count, input int target, input int limit, input string what);
@@ -2138,9 +2293,9 @@ module darbuka_ni_tb;
     end
   endtask
 
-  // A register access caught by a core reset is answered normally or with SLVERR
-  // (read data 0). A write answered OKAY has taken effect and one answered SLVERR
-  // has not, over the reset values that the core reset leaves.
+  // A register access caught by a core reset is answered with SLVERR (read
+  // data 0) and changes nothing. Every other access is served normally, and one
+  // answered before the reset reached the port returns the values from before it.
   task automatic access_across_core_reset();
     int threshold_reset;
     int expected;
@@ -2148,20 +2303,29 @@ module darbuka_ni_tb;
     bit [31:0] data;
     bit [31:0] earlier[4];
     bit [31:0] later[4];
-    string name[2] = '{"AW without its W", "W without its AW"};
+    csr_access access;
+    string name[3] = '{"AW without its W", "W without its AW", "AW without its W after a port reset"};
     $display("cycle %0d: register accesses caught by a core reset", cycle);
     stop_traffic();
     wait_quiet(2000, "before the register accesses");
     threshold_reset = model.default_threshold();
 
     // send one half of a write, reset the core, then send the other half
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 0; kind < 3; kind++) begin
       write_register(REG_THRESHOLD, 6, 4'hF, AXI_OKAY, "THRESHOLD before the core reset");
+
+      // reset the port first, so that the caught write is its first access
+      if (kind == 2) begin
+        csr_reset_hold = 3;
+        wait (csr_reset_hold == 0);
+        repeat (3) csr_tick();
+      end
+
       pipe_start(0, 0, 0);
       pipe_aw_hold = kind == 1;
-      pipe_w_hold = kind == 0;
+      pipe_w_hold = kind != 1;
       pipe_write(REG_THRESHOLD, 9, 4'hF);
-      if (kind == 0) begin
+      if (kind != 1) begin
         wait_for(pipe_aw_sent, 1, 200, name[kind]);
       end else begin
         wait_for(pipe_w_sent, 1, 200, name[kind]);
@@ -2174,15 +2338,12 @@ module darbuka_ni_tb;
       pipe_stop();
       if (pipe_b_received.size() == 1) begin
         resp = pipe_b_received[0];
-        expected = threshold_reset;
-        if (resp === AXI_OKAY) begin
-          expected = 9;
-          model.threshold_written(9);
-        end else if (resp !== AXI_SLVERR) begin
-          fail($sformatf("%s across a core reset answered %0d", name[kind], resp));
+        access = pipe_b_access[0];
+        if (resp !== AXI_SLVERR || access == null || !access.caught) begin
+          fail($sformatf("%s across a core reset answered %0d, expected SLVERR", name[kind], resp));
         end
         $display("cycle %0d: %s across a core reset answered %0d", cycle, name[kind], resp);
-        expect_register(REG_THRESHOLD, expected, AXI_OKAY, "THRESHOLD after a write across a core reset");
+        expect_register(REG_THRESHOLD, threshold_reset, AXI_OKAY, "THRESHOLD after a write across a core reset");
       end
     end
 
@@ -2203,15 +2364,82 @@ module darbuka_ni_tb;
     for (int i = 0; i < pipe_r_received.size(); i++) begin
       resp = pipe_r_received[i][1:0];
       data = pipe_r_received[i][33:2];
-      if (!((resp === AXI_SLVERR && data === 0)
-            || (resp === AXI_OKAY && (data === earlier[i] || data === later[i])))) begin
-        fail($sformatf("read %0d across a core reset answered %08h resp %0d, expected %08h or %08h, or SLVERR with 0",
-                       i, data, resp, earlier[i], later[i]));
+      access = pipe_r_access[i];
+      if (access == null) begin
+        continue;
+      end
+      if (!access.caught) begin
+        expected = access.answer < model.csr_reset_edge ? earlier[i] : later[i];
+        if (resp !== AXI_OKAY || data !== expected) begin
+          fail($sformatf("read %0d across a core reset answered %08h resp %0d, expected %08h", i, data, resp,
+                         expected));
+        end
       end
       $display("cycle %0d: read %0d across a core reset answered %08h resp %0d", cycle, i, data, resp);
     end
     expect_register(REG_THRESHOLD, threshold_reset, AXI_OKAY, "THRESHOLD after reads across a core reset");
     expect_register(REG_ALLOT + 12'(4 * 3), credits, AXI_OKAY, "ALLOT[3] after reads across a core reset");
+    core_reset_during_access();
+  endtask
+
+  // Reset the core at each cycle from the edge that takes a register write or
+  // read to well after its answer. The model decides from the register clock
+  // edges which accesses are caught, and both outcomes must occur.
+  task automatic core_reset_during_access();
+    bit [1:0] resp;
+    bit [31:0] value;
+    bit done;
+    int caught;
+    int served;
+    csr_access access;
+    caught = 0;
+    served = 0;
+    $display("cycle %0d: core reset at each cycle of a register write and read", cycle);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int delay = 0; delay < 12; delay++) begin
+        write_register(REG_THRESHOLD, 6, 4'hF, AXI_OKAY, "THRESHOLD before the core reset");
+        write_access = null;
+        read_access = null;
+        value = '0;
+        fork
+          begin
+            if (kind == 0) begin
+              csr_write(REG_THRESHOLD, 9, 4'hF, resp, done);
+            end else begin
+              csr_read(REG_THRESHOLD, value, resp, done);
+            end
+          end
+          begin
+            if (kind == 0) begin
+              wait (csr_write_accepted);
+            end else begin
+              wait (csr_ar_accepted);
+            end
+            repeat (delay) @(negedge clk);
+            core_reset(4);
+          end
+        join
+        access = kind == 0 ? write_access : read_access;
+        if (!done || access == null) begin
+          continue;
+        end
+        if (access.caught) begin
+          caught++;
+        end else begin
+          served++;
+          if (resp !== AXI_OKAY || (kind == 1 && value !== 6)) begin
+            fail($sformatf("%s answered before the core reset reached the port: resp %0d data %08h, expected OKAY%s",
+                           choose(kind == 0, "write", "read"), resp, value, choose(kind == 1, " and 6", "")));
+          end
+        end
+        $display("cycle %0d: core reset %0d cycles after a %s was taken: %s", cycle, delay,
+                 choose(kind == 0, "write", "read"), choose(access.caught, "caught, SLVERR", "served"));
+        expect_register(REG_THRESHOLD, model.default_threshold(), AXI_OKAY, "THRESHOLD after the core reset");
+      end
+    end
+    if (caught == 0 || served == 0) begin
+      fail($sformatf("core reset sweep: %0d accesses caught and %0d served, expected some of each", caught, served));
+    end
   endtask
 
   task automatic test_csr_reset();
@@ -2665,6 +2893,7 @@ module darbuka_ni_tb;
     live = 0;
     armed = 0;
     phase_armed = 0;
+    rst_history = 2'b00;
     reset_left = 0;
     reset_start = 0;
     release_cycle = 0;
