@@ -70,6 +70,7 @@ if {"setup" in $steps} {
 if {"hold" in $steps} {
   unset_dont_use [get_lib_cells HB*]
   size_port_delays $steps
+  estimate_parasitics -placement
   report_timing_summary cts "input port buffers sized"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
   report_timing_summary cts "hold repaired"
