@@ -20,6 +20,25 @@ proc verdict {item good detail} {
   }
 }
 
+# Name the stage that made a cell
+# Synthesis names its cells _N_ or after their registers, and each later stage has its own prefix.
+proc cell_kind {inst_name master_name} {
+  if {[string match TIE* $master_name]} {
+    return "tie cells"
+  }
+  foreach {pattern kind} {
+    {^hold[0-9]+$} "hold buffers"
+    {^(input[0-9]+|port_buffer_|scan_out_buffer_)} "port buffers"
+    {^(clkbuf|clkload|clknet|cts|delaybuf|memory_clock_leaf)} "clock tree"
+    {^(place|rebuffer|split|wire|max_cap|load_slew|max_length|gain|clone|resize|fanout)[0-9_]} "setup and slew repair"
+  } {
+    if {[regexp $pattern $inst_name]} {
+      return $kind
+    }
+  }
+  return "synthesized"
+}
+
 # Sort the instances by kind and threshold voltage
 # End caps are tap cells in this flow, and decaps are spacers in the kit's LEF.
 set counts [dict create L 0 R 0 SL 0 other 0]
@@ -31,6 +50,8 @@ set macro_area 0.0
 set hold_count 0
 set hold_area 0.0
 set hold_masters [dict create]
+set hold_cells {}
+set kinds [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -58,11 +79,14 @@ foreach inst [$block getInsts] {
     dict incr counts other
   }
 
-  # Hold repair names every buffer that it inserts holdN.
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  dict incr kinds [cell_kind [$inst getName] $name]
+
+  # Hold repair names every buffer that it inserts holdN, and the input port buffers that it swaps become HB cells.
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [string match HB* $name]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $name
+    lappend hold_cells $inst
   }
 }
 if {$cell_count == 0} {
@@ -77,6 +101,10 @@ set slvt_limit 28.0
 verdict "SLVT share" [expr {[share SL] <= $slvt_limit}] \
     [format "SLVT %.1f%% (limit %.0f%%), LVT %.1f%%, RVT %.1f%%, other %.1f%% of %d cells" \
          [share SL] $slvt_limit [share L] [share R] [share other] $cell_count]
+
+dict for {kind count} $kinds {
+  puts [format "check: placed cells, %s %d" $kind $count]
+}
 
 # Compare the placed cells with the plan's estimate
 # About 48,000 is taken as within 10% either way.
@@ -104,6 +132,53 @@ if {$hold_count == 0} {
 }
 verdict "hold buffers" [expr {$hold_area <= $hold_budget}] \
     [format "%d buffers, %.1f um2 (budget %.0f um2), masters: %s" $hold_count $hold_area $hold_budget $hold_detail]
+
+# Sort the hold cells by the path that they delay
+# A chain is followed back through delay and port buffers to its driver, and forward to its loads: an input port, a
+# scan input, a memory pin, or otherwise a register.
+proc hold_class {inst} {
+  set driver $inst
+  while {1} {
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return "input ports"
+    }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      return "register to register"
+    }
+    set upstream [$source getInst]
+    if {![string match HB* [[$upstream getMaster] getName]]
+        && ![regexp {^(hold[0-9]+|input[0-9]+|port_buffer_.*)$} [$upstream getName]]} {
+      break
+    }
+    set driver $upstream
+  }
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match HB* [[$load getMaster] getName]] || [regexp {^hold[0-9]+$} [$load getName]]} {
+        lappend queue $load
+      } elseif {[[$load getMaster] isBlock]} {
+        return "memory inputs"
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        return "scan links"
+      }
+    }
+  }
+  return "register to register"
+}
+set classes [dict create]
+foreach inst $hold_cells {
+  dict incr classes [hold_class $inst]
+}
+dict for {class count} $classes {
+  puts [format "check: hold cells, %s %d" $class $count]
+}
 
 if {$failures > 0} {
   error "$failures target checks failed"

@@ -9,22 +9,11 @@ unset_dont_use [get_lib_cells HB*]
 set block [ord::get_db_block]
 set steps $::env(ECO_STEPS)
 
-# Extract the routed wires once a round
-# Every pass of a round reads the parasitics of the round's routed design. Nets that an earlier pass added carry
-# none, which leaves their short wires out. The cuts take the platform's via resistances, given there in kilohms,
-# because the technology LEF has none and sign-off counts them.
+# Read the parasitics of the round's routed design
+# The extraction runs in a session of its own, because extract_parasitics drops the detailed router's patches from
+# the database, which this pass writes back. Nets that an earlier pass added carry none, which leaves their short
+# wires out.
 set spef $build/$::env(ECO_SPEF)
-if {![file exists $spef]} {
-  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
-  foreach {line via ohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc]] {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {$ohms * 1000.0}]
-  }
-  close $rc
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  progress eco "parasitics extracted"
-}
 foreach corner $flow_corners {
   if {[llength $flow_corners] > 1} {
     read_spef -corner [string tolower $corner] $spef

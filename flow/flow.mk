@@ -2,9 +2,24 @@
 
 include flow/config.mk
 
-DESIGN_DIR := $(BUILD)/darbuka_ni
+# Revisions
+# The final revision is the base with the patches in eco/ (RTL, then model and bench) applied to a copy of its
+# sources, built by the same scripts into a folder of its own.
+REVISION ?= base
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SCRIPTS := flow/load.tcl constraints/func.sdc
+ifeq ($(REVISION),final)
+DESIGN_DIR := $(BUILD)/darbuka_ni_final
+SOURCE_DIR := $(BUILD)/final_source
+DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
+REVISION_PATCH := eco/final_rtl.patch eco/final_bench.patch
+else ifeq ($(REVISION),base)
+DESIGN_DIR := $(BUILD)/darbuka_ni
+DESIGN_JSON_FILE := design.json
+REVISION_PATCH :=
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
 
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
@@ -12,7 +27,7 @@ export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CT
 export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(abspath $(DESIGN_DIR))
-export DESIGN_JSON := $(CURDIR)/design.json
+export DESIGN_JSON := $(abspath $(DESIGN_JSON_FILE))
 export SDC_FUNC := $(CURDIR)/constraints/func.sdc
 export PIN_ORDER := $(abspath $(PIN_ORDER))
 export TMPDIR := /tmp
@@ -22,7 +37,7 @@ export TMPDIR := /tmp
 # stamp is rewritten only when that hash changes, so a new checkout, whose files all carry new dates, reruns no stage
 # whose inputs are unchanged. Paths that move with the checkout are left out of the hash.
 STAMP_DIR := $(DESIGN_DIR)/stamps
-UNSTAMPED_SETTINGS := BUILD_DIR CHECK_ODB DESIGN_JSON ECO_INPUT ECO_MODE ECO_OUTPUT ECO_SPEF ECO_STEPS FLOW_CORNERS FLOW_DIR PIN_ORDER \
+UNSTAMPED_SETTINGS := BUILD_DIR CHECK_ODB DESIGN_JSON ECO_INPUT ECO_MODE ECO_OUTPUT ECO_SPEF ECO_STEPS EXTRACT_INPUT EXTRACT_OUTPUT FLOW_CORNERS FLOW_DIR PIN_ORDER \
     REPAIR_INPUT REPAIR_OUTPUT REPAIR_STEPS SDC_FUNC SDC_SHIFT
 stage_settings = $(filter-out $(UNSTAMPED_SETTINGS),$(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Z_0-9]*)' $(filter %.tcl,$(1))))))
 
@@ -39,7 +54,7 @@ FORCE:
 
 # Synthesis reads only the top and the file list of design.json, so its bench entries don't stamp it.
 SYNTH_DESIGN := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"])')
-$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
+$(eval $(call stage_stamp,synth,$(RTL_FILES) $(REVISION_PATCH) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
 $(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/pin_order.txt $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,place,flow/place.tcl $(FLOW_SCRIPTS)))
@@ -51,10 +66,11 @@ $(eval $(call stage_stamp,route,flow/route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco,flow/eco.tcl constraints/shift.sdc $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_route,flow/eco_route.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,fill,flow/fill.tcl $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
-stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route eco eco_route fill gds)
+stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route fill gds)
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
 PROGRESS := grep --line-buffered -E '^(synth|floorplan|pdn|place|scan|cts|route|eco|check):|ERROR|Error'
@@ -67,7 +83,18 @@ floorplan: $(DESIGN_DIR)/2_floorplan.odb
 pdn: $(DESIGN_DIR)/3_pdn.odb
 place: $(DESIGN_DIR)/4_place.odb
 
-$(DESIGN_DIR)/1_synth.v: $(STAMP_DIR)/synth
+# Copy of the sources with the final revision's patch
+# The design description is rewritten to name the copies, so that synthesis and sign-off read them.
+$(SOURCE_DIR)/design.json: design.json $(REVISION_PATCH) $(RTL_FILES) $(wildcard model/* tb/* macros/*)
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r rtl model tb macros design.json $(SOURCE_DIR)/
+	set -e; for file in $(REVISION_PATCH); do patch -p1 -d $(SOURCE_DIR) --no-backup-if-mismatch < $$file; done
+	python3 -c 'import json, sys; path, prefix = sys.argv[1:]; d = json.load(open(path)); \
+	    d["files"] = [prefix + name for name in d["files"]]; d["bench"]["files"] = [prefix + name for name in d["bench"]["files"]]; \
+	    d["model"] = prefix + d["model"]; json.dump(d, open(path, "w"), indent=2)' $@ $(SOURCE_DIR)/
+
+$(DESIGN_DIR)/1_synth.v: $(STAMP_DIR)/synth $(filter-out design.json,$(DESIGN_JSON_FILE))
 	mkdir -p $(DESIGN_DIR)/reports $(DESIGN_DIR)/logs
 	set -o pipefail; yosys -c flow/synth.tcl 2>&1 | tee $(DESIGN_DIR)/logs/1_synth.log | $(PROGRESS)
 
@@ -180,14 +207,16 @@ ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:hold func:
 ECO_ROUNDS := 1 2
 
 define eco_pass
-$(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(STAMP_DIR)/eco
-	$(if $(filter 1,$(2)),rm -f $(DESIGN_DIR)/eco_$(1).spef)
+$(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(DESIGN_DIR)/eco_$(1).spef $(STAMP_DIR)/eco
 	set -o pipefail; ECO_MODE=$(word 1,$(subst :, ,$(4))) FLOW_CORNERS=$(word 2,$(subst :, ,$(4))) \
 	    ECO_STEPS="$(subst _, ,$(word 3,$(subst :, ,$(4))))" ECO_INPUT=$(basename $(notdir $(3))) \
 	    ECO_OUTPUT=6_eco_$(1)_$(2) ECO_SPEF=eco_$(1).spef \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_$(1)_$(2).log | $(PROGRESS)
 endef
 define eco_round
+$(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
+	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_extract_$(1).log | $(PROGRESS)
 $(foreach index,1 2 3 4 5 6,$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_PASSES)))))
 $(DESIGN_DIR)/6_eco_$(1)_route.odb: $(DESIGN_DIR)/6_eco_$(1)_6.odb $(STAMP_DIR)/eco_route
 	set -o pipefail; ECO_INPUT=6_eco_$(1)_6 ECO_OUTPUT=6_eco_$(1)_route $(OPENROAD) flow/eco_route.tcl 2>&1 \
