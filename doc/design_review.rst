@@ -216,3 +216,108 @@ Found in the RTL
        copy of the RTL with the freeze removed stops issuing in this run (and in ``ordering`` with
        seed 13).
      - passes
+
+Review of the final revision's credit pool
+------------------------------------------
+
+The pooled credits of the final revision, as first specified, were reviewed against the
+requirements across ordinary operation, limits and mode changes, and budgets. The slot accounting,
+the field widths, the release checks, a release and a loan in one cycle, the idle timeout at its
+limits, both resets in the middle of a loan, the reset caps and the link traffic at reset settings
+were found to hold. The rows below are the faults found and the fixes now in "Darbuka-NI
+interface", section "Pooled credits (final revision)", and in "Darbuka-NI design plan", section
+"Final revision". The pool RTL and its bench runs do not exist yet, so every bench run named below
+is still to be written and none has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-16
+     - ALLOT[0] = 4 and POOL_CAP[0] = 6. One packet lends 6, so source 0 holds 10 credits. Nine
+       reads take its 9 reorder entries, their freed credits come back long before the R beats,
+       and source 0 sends 10 more. The tenth overflows the dispatcher's ring of 9 entries and the
+       source's region of 9 slots, and a request, its slot, credit and tag are lost. Every cap of
+       6 or more, the only settings in which the pool gives a source more than 9 credits, loses
+       requests.
+     - high
+     - Fixed. Slots come from the whole buffer, and each source's order is a linked list through
+       the slots with its head and next head in registers, the next head behind them read in the
+       cycle in which the source sits out. Limiting ALLOT + POOL_CAP to CREDITS was rejected,
+       since the pool would then do nothing. The reorder buffer stays at CREDITS entries per
+       source, so the pool raises the requests that one source can have in the block (18 to 76)
+       and not its throughput. The added logic is re-estimated at about 8,700 cells, 18% of the
+       base, for 53.6% of the L.
+     - Pool pipeline model, invariants "every request kept once" and "queue list in request
+       order", with seeded bug 4 (a queue of CREDITS entries) caught by the first. Pool model, with
+       the same bug caught by "credits conserved", since the lost read takes its credit with it. Bench run ``pool_burst`` (to be written): one source at
+       cap 63 sends 80 reads with the others idle, every read answered once and in order, and
+       the requests inside the block reach 18 with the pool off and 76 with it on.
+     - models pass, bench not written
+   * - DR-17
+     - After a core reset every source holds 9. Software lowers all 14 allotments to 4, so each
+       ``owed`` is -5 and rises only as that source's own requests are dispatched. Source 13
+       sends nothing, so its ``owed`` stays -5 and every ENABLE = 1 write gets SLVERR. The pool
+       cannot be switched on with an idle source, the case it exists for.
+     - high
+     - Fixed. Switch-on turns each negative ``owed`` into a loan of the same size, which the
+       release handshake takes back, and ENABLE = 1 needs only every allotment at most
+       POOL_ALLOT. Starting with the pool on was rejected because the reset state would no
+       longer be that of the base. While the pool is on, ALLOT writes get SLVERR.
+     - Pool model with switching on and off and a silent source, liveness "the pool can be
+       switched on" and "the pool can be switched off", with seeded bug 1 (the old rule) caught.
+       Bench run ``pool_switch`` (to be written): lower the allotments, switch on with one source
+       idle throughout, check that its surplus comes back and that POOL_LENT reaches 0 after the
+       caps are set to 0, then switch off.
+     - model passes, bench not written
+   * - DR-18
+     - Source 5 has ALLOT 4, is lent 4 and sends reads as fast as its credits allow. POOL_CAP[5]
+       is written 0. A response returns 1 credit with the release request, the source spends it
+       on a waiting read and answers with 0. The block asks again every round, so POOL_LENT never
+       reaches 0, ENABLE = 0 keeps getting SLVERR, and each round costs a request flit.
+     - high
+     - Fixed. The source sends its release packet before any further request, with the credits
+       that it holds when the request arrives, including those returned in its header, and gives
+       back ``min(h, a)`` of the count ``a`` asked. While a release is open the block returns no
+       credit to the source. A source then sends at most ALLOT[s] + ``lent[s]`` requests (67)
+       after its loan goes above its cap before the loan is back at the cap.
+     - Pool model, invariant "loan falls to the cap within the credits of the source" (a count of
+       the requests sent while the loan is above the cap), with seeded bugs 2 (the old answer)
+       and 5 (returns while a release is open) caught. Bench run ``pool_cap_busy``
+       (to be written): lower a busy source's cap to 0, count its requests until POOL_LENT is 0,
+       then switch the pool off under traffic.
+     - models pass, bench not written
+   * - DR-19
+     - 13 sources send only reads, so every selection finds a complete head. Source 13 is idle
+       with ``lent`` = 4 and no request in the block. Its credit packet that only asks for a
+       release was in class 3 and is never selected while the reads last, so the loan never comes
+       back and the pool cannot be switched off.
+     - medium
+     - Fixed. A source with a reclaim due is a class 1 candidate, with or without requests in the
+       block, at the cost of one outbound flit per reclaim. The release request is on
+       ``link_out_*`` by cycle t + IDLE_TIMEOUT + 34 after the source's last header in cycle t.
+     - Pool pipeline model, cover "release request ahead of a complete head". Bench run
+       ``pool_idle_saturated`` (to be written): a read-saturated link and one idle borrower,
+       checking that bound.
+     - model passes, bench not written
+   * - DR-20
+     - Source 2 is lent 20, holds 24 and sends 16 reads with ``last`` 0, each refunded by the
+       framing check, so ``owed`` reaches 16. The counter plan took all of ``owed`` in one return,
+       since the base never exceeds 10. One credit is lost, or the 4-bit field carries 16 as 0,
+       and POOL_LENT never reaches 0.
+     - medium
+     - Fixed. The counters prepare ``owed - 15`` beside the other candidate sums and a return
+       selects it when ``owed`` is above 15. ``owed`` of n takes ``ceil(n / 15)`` returns, at most
+       5.
+     - Both pool models, with the return limit scaled to 1 credit in the pool model and 2 in the
+       pool pipeline model, cover "owed above the return limit", and seeded bug 3 (a return
+       clears ``owed``) caught by "credits conserved" in each. Bench
+       run ``pool_framing`` (to be written): a borrower's framing errors, with credits balanced
+       afterwards.
+     - models pass, bench not written

@@ -697,11 +697,40 @@ POOL_SIZE     64     Credits of the pool, half of the 128 request-buffer slots.
 POOL_ALLOT    4      Largest allotment while the pool is on. CREDITS / 2 rounded down, which equals POOL_SIZE / N_SOURCES rounded down.
 ============  =====  ==========================================================================
 
-The own allotments take at most 14 x 4 = 56 slots and the loans at most 64, so 120 of the 128 slots
-can be in use. Every credited request therefore finds a free slot. With the pool on, a request may
-take any free slot of the buffer, and which one it takes is not visible at the ports. The reorder
-buffer is not pooled. Each source keeps CREDITS (9) reorder entries, so a source with more credits
-than that keeps its extra requests in the request buffer until an entry is free.
+In the final revision a request takes a free slot anywhere in the buffer, with the pool on or off,
+and which slot it takes is not visible at the ports. Each source's requests still go to AXI in the
+order in which they arrived, however many credits the source holds. The reorder buffer is not
+pooled. Each source keeps CREDITS (9) reorder entries and IDs as in `AXI4 master`_, so a source
+that holds more credits than that keeps its further requests in the request buffer until an entry
+is free.
+
+Once every loan made at switch-on has come back, the own allotments take at most 14 x 4 = 56 slots
+and the loans at most 64, so 120 of the 128 slots can be in use. At switch-on the sum can be higher,
+up to the 126 credits that the sources held before, as described under `Switching the pool on and
+off`_. Every credited request therefore finds a free slot.
+
+What the pool improves
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pool lets one busy source pass many more requests into the block while the other sources are
+idle, so that its requests wait in the request buffer instead of in its own network interface. It
+does not raise the throughput of one source, which its CREDITS reorder entries bound to 9 reads per
+memory round trip with the pool on or off.
+
+The case is one source sending reads back to back while the other sources send nothing and the
+memory answers each read 400 cycles after its AR. The number of that source's requests inside the
+block (accepted and not yet answered on ``link_out_*``) rises to these figures and stops there
+until the first response leaves.
+
+=========================================================  ==========================
+Setting                                                    Requests inside the block
+=========================================================  ==========================
+Pool off, ALLOT 9                                          18 (9 at AXI, 9 waiting)
+Pool on, ALLOT 4, POOL_CAP 63, every other loan returned   76 (9 at AXI, 67 waiting)
+=========================================================  ==========================
+
+With the pool on, the source must first be lent its cap, which takes the first packet selected for
+it after its first request is sent to AXI.
 
 Lending
 ~~~~~~~
@@ -718,7 +747,7 @@ POOL_STATE.
 The sum of all ``lent[s]`` is POOL_LENT. A source is active while it is not idle. The block lends
 only in packets that it sends anyway and never selects a packet just to lend. When it selects a
 response or a credit packet for source ``s`` while the pool is on, ``s`` is active, its release
-flag is clear and ``lent[s]`` is below POOL_CAP[s], the packet lends
+flag is clear, ``lent[s]`` is below POOL_CAP[s] and POOL_LENT is below POOL_SIZE, the packet lends
 
 ``l = min(POOL_CAP[s] - lent[s], POOL_SIZE - POOL_LENT)``
 
@@ -731,34 +760,64 @@ POOL_SIZE, an active source can be left without a loan while others hold the poo
 idle or you lower their caps. The reset caps add up to 14 x 4 = 56, so every source can reach its
 cap.
 
-The credit-due rule of `End-to-end credits`_ is unchanged and uses the source's own allotment,
-not the allotment plus its loan.
+The credit-due rule of `End-to-end credits`_ uses the source's own allotment, not the allotment
+plus its loan. While the release flag of a source is set, the source is not credit due.
+
+Returns above 15
+~~~~~~~~~~~~~~~~
+
+With a loan, ``owed[s]`` can exceed 15, because it can reach the own allotment plus ``lent[s]``
+(at most 4 + 63 = 67). A packet returns ``r = min(owed[s], 15)`` and leaves the rest in ``owed``,
+where it keeps the source credit due. Owed credits of ``n`` therefore take ``ceil(n / 15)``
+packets, at most 5. With the pool off ``owed`` never exceeds CREDITS, so this does not arise.
 
 Reclaim
 ~~~~~~~
 
 A reclaim is due for source ``s`` when the pool is on, ``lent[s]`` is above 0, its release flag is
-clear, and the source is idle or ``lent[s]`` is above POOL_CAP[s]. The next packet selected for
-``s`` then carries the release request bit and lends nothing, and the release flag is set in the
-selection cycle, so that no later packet asks again before the answer arrives. When a reclaim is due
-and the source has no request in the block (OCCUPIED and OUTSTANDING both 0), the source can be
-sent a credit packet in class 3 of `Responses`_ for the request alone. It returns the owed credits
-as usual, and its ``credits`` field may be 0. While the source still has requests in the block, the
-release request waits for its next response.
+clear, and the source is idle or ``lent[s]`` is above POOL_CAP[s]. The block then asks for
+
+``a = lent[s]`` when the source is idle, and ``a = lent[s] - POOL_CAP[s]`` otherwise.
+
+A source with a reclaim due is a candidate of class 1 in `Responses`_, ahead of complete heads,
+whether or not it has requests in the block. It is sent a credit packet that carries the release
+request, the count ``a`` in its ``lent`` field, and the return ``r`` of `Returns above 15`_, which
+may be 0. The packet lends nothing. The release flag is set in the selection cycle, so that no
+later packet asks again before the answer arrives. Each reclaim costs one outbound flit.
+
+While the release flag is set, every packet selected for the source returns no credit (its
+``credits`` field is 0) and lends none. The owed credits stay in ``owed`` and go out with the next
+packet after the answer, which carries a new release request if a reclaim is still due. In this
+way every credit that reaches the source while its loan is above its cap comes with a release
+request.
 
 The source must answer each release request with exactly one release packet, and must send no
-release packet otherwise. In it the source gives back ``c = min(h, k)`` credits, where ``h`` is the
-number of credits it holds when it sends the packet and ``k`` the number it has been lent, counted
-as the sum of the ``lent`` fields it has received minus the counts of its earlier release packets.
-The source lowers both its credits and ``k`` by ``c`` when it sends the packet. A count of 0 is a
-valid answer. The source may send requests before and after the release packet, and the block checks
-them against ``held`` as usual. A release packet needs no end-to-end credit but takes one flit of
-the request network and its link credit.
+release packet otherwise. It must send the release packet before any further request. In it the
+source gives back
 
-When an accepted release leaves ``lent[s]`` above 0 and a reclaim is still due, the block asks
-again with the next packet for the source. A source with no request in the block or on its way,
-and with at most 15 owed credits, gets all of them back in the credit packet that carries the
-release request, so it can give back its whole loan at once.
+``c = min(h, a)``
+
+credits, where ``h`` is the number of credits it holds when the release request arrives, including
+those returned in that header, and ``a`` is the count asked. The source lowers its credits by
+``c`` when it sends the packet. A count of 0 is a valid answer. Requests that the source sent
+before the release request arrived reach the block before the release packet and are checked
+against ``held`` as usual. A release packet needs no end-to-end credit but takes one flit of the
+request network and its link credit.
+
+These rules bound what a busy source can spend once its loan is above its cap. From the cycle in
+which ``lent[s]`` first exceeds POOL_CAP[s], the source sends at most as many requests as it then
+holds or has on their way to it, which is at most ALLOT[s] + ``lent[s]`` (67), before it sends the
+release packet that brings ``lent[s]`` down to the cap. Every credit that reaches it later comes
+with a release request and goes first to the release. A release that gives less than ``a`` leaves
+the source with no credit, and the block asks again with its next packet for the source. When you
+lower a cap again before that, the bound starts afresh.
+
+The release request of an idle source leaves promptly even when complete heads fill the outbound
+link. If the last request header of a source with a loan is on ``link_in_*`` in cycle t, and no
+other flit of that source follows, the credit packet with the release request is on
+``link_out_*`` no later than cycle t + IDLE_TIMEOUT + 34, provided the downstream router returns
+each outbound link credit within 5 cycles. A release packet on ``link_in_*`` in cycle u lowers
+``lent`` and POOL_LENT at the end of cycle u + 1.
 
 While the release flag of a source is set, exactly one of these exists: the release request on its
 way to the source, the request received by the source and not yet answered, or the release packet
@@ -773,8 +832,8 @@ fields are those of `Response packets`_. With the pool off, these bits are 0.
 =======  =========  ================================================================
 Bits     Field      Meaning
 =======  =========  ================================================================
-26:21    lent       Credits lent to the source by this packet, 0 to 63.
-27       release    1 asks the source for a release packet. ``lent`` is then 0.
+26:21    lent       With ``release`` 0, credits lent to the source by this packet, 0 to 63. With ``release`` 1, the count ``a`` asked back, 1 to 63.
+27       release    1 asks the source for a release packet. The packet then lends nothing.
 31:28    reserved   Zero.
 =======  =========  ================================================================
 
@@ -801,9 +860,10 @@ The block answers a release packet with nothing.
 Counter updates
 ~~~~~~~~~~~~~~~
 
-With the pool on, the events of the base table all apply, and these are added. Events take
-effect at the end of the cycle named, and all events of one cycle on one counter add up. A release
-packet takes effect in the cycle in which a request header in its place would draw down ``held``.
+With the pool on, the events of the base table all apply, except that allotments do not change,
+and these are added. Events take effect at the end of the cycle named, and all events of one cycle
+on one counter add up. A release packet takes effect in the cycle in which a request header in its
+place would draw down ``held``.
 
 ==================================================  ====================================================================
 Event                                               Effect
@@ -819,43 +879,37 @@ The relations of `End-to-end credits`_ become, with the same exceptions,
 
 ``held + owed + occupied = allotment + lent``
 
-for each source, and at all times ``POOL_LENT`` is the sum of all ``lent[s]`` and is at most
-POOL_SIZE. ``lent[s]`` can stand above POOL_CAP[s] after the cap is lowered, until the source gives
-the difference back.
-
-Release packet errors
-~~~~~~~~~~~~~~~~~~~~~
-
-A first flit with opcode 2 is checked as in `Protocol errors`_. While the pool is off, it fails
-check 1 as an OPCODE error. While the pool is on, check 3 does not apply to it, and a release with
-``last`` 0 fails check 4 as a FRAMING error without any change to the credits. A release packet that
-passes checks 1 to 4 is then checked as below, and the first failing check decides.
-
-=====  ======================================================  =====  ===========================
-Check  Failing case                                            Error  Outcome
-=====  ======================================================  =====  ===========================
-R1     release flag of the source clear, which includes every  POOL   dropped, nothing changes
-       source with ``lent`` 0
-R2     count above ``lent[s]``                                 POOL   dropped, nothing changes
-R3     count above ``held[s]``                                 POOL   dropped, nothing changes
-none   (accepted)                                              none   as in the table above
-=====  ======================================================  =====  ===========================
-
-A dropped release packet leaves the release flag as it was. A source that answers a request with a
-bad packet therefore keeps its loan and is not asked again until it sends a valid answer or the
-core is reset.
+for each source, and at all times ``POOL_LENT`` is the sum of all ``lent[s]``. A loan never lifts
+POOL_LENT above POOL_SIZE, but the loans made at switch-on can (up to 112). ``lent[s]`` can stand
+above POOL_CAP[s] after the cap is lowered or after switch-on, until the source gives the
+difference back.
 
 Switching the pool on and off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To switch the pool on, lower every ALLOT[s] to at most POOL_ALLOT, wait until no source has
-``owed`` below 0 in CREDIT_STATE, and write ENABLE to 1. The write gets SLVERR and changes nothing
-unless both conditions hold, because a source still above its new allotment could otherwise fill
-the slots of the pool. While the pool is on, a write of ALLOT above POOL_ALLOT gets SLVERR.
+To switch the pool on, lower every ALLOT[s] to at most POOL_ALLOT and write ENABLE to 1. The write
+gets SLVERR and changes nothing unless every allotment is at most POOL_ALLOT. You need not wait for
+the sources to repay a lowered allotment. A source whose ``owed`` is below 0 holds more credits
+than its new allotment, and switching on turns that surplus into a loan, which the handshake then
+takes back. A silent source is idle after IDLE_TIMEOUT and gives its surplus back at the first
+release request. An active source keeps a surplus up to its cap as its loan.
+
+If ENABLE is written to 1 in cycle e, the pool takes effect as follows.
+
+* Each source whose ``owed[s]`` is ``-n``, below 0, at the start of cycle e gets ``lent + n`` and
+  ``owed + n`` at the end of cycle e + 1, and POOL_LENT is set to the sum of these ``n``. The
+  events of cycles e and e + 1 on ``owed`` apply as usual.
+* The lending, reclaim and timer rules act from cycle e + 2. ENABLE reads 1 from then on, and the
+  write response follows.
+
+While the pool is on, every write to ALLOT[s] gets SLVERR and changes nothing, because a raise
+could overfill the buffer while POOL_LENT is above POOL_SIZE.
 
 To switch it off, write every POOL_CAP[s] to 0, wait until POOL_LENT reads 0, and write ENABLE to
-0. The write gets SLVERR and changes nothing while POOL_LENT is above 0. You may then raise the
-allotments up to CREDITS again.
+0. The write gets SLVERR and changes nothing while POOL_LENT is above 0. No release flag is set
+once POOL_LENT is 0. The pool is off from the cycle after the write, and you may then raise the
+allotments up to CREDITS again. A source keeps answering release requests with the pool on or off,
+but none is sent while it is off.
 
 Pool registers
 ~~~~~~~~~~~~~~
@@ -883,26 +937,93 @@ POOL_CTRL          0            RW      0            ENABLE. 1 switches the pool
 POOL_CTRL          15:8         RO      64           POOL_SIZE
 POOL_CTRL          23:16        RO      4            POOL_ALLOT
 IDLE_TIMEOUT       15:0         RW      1024         Idle timeout in ``clk`` cycles, 1 to 65535
-POOL_LENT          6:0          RO      0            POOL_LENT, 0 to 64
-POOL_CAP[s]        5:0          RW      4            Largest ``lent[s]``, 0 to 63
+POOL_LENT          6:0          RO      0            POOL_LENT, 0 to 112
+POOL_CAP[s]        5:0          RW      4            Largest ``lent[s]`` that the block lends up to, 0 to 63
 POOL_STATE[s]      5:0          RO      0            ``lent[s]``
 POOL_STATE[s]      8            RO      0            Release flag of source s
 POOL_STATE[s]      9            RO      0            Source s is idle
 =================  ===========  ======  ===========  ===============================================
 
-All other bits are reserved. A write of 0 to IDLE_TIMEOUT gets SLVERR. The reset timeout, 1024
-cycles (about 0.85 us), is several times the round trip of a read, so a source with steady traffic
-never goes idle. The three fields of POOL_STATE[s] are sampled in one ``clk`` cycle, but not in the
-same cycle as CREDIT_STATE[s], so compare the two only while the source is quiet.
+All other bits are reserved. POOL_CTRL reads 0x0004_4000 after reset. A write of 0 to IDLE_TIMEOUT
+gets SLVERR. The reset timeout, 1024 cycles (about 0.85 us), is several times the round trip of a
+read, so a source with steady traffic never goes idle. The three fields of POOL_STATE[s] are
+sampled in one ``clk`` cycle, but not in the same cycle as CREDIT_STATE[s], so compare the two only
+while the source is quiet.
 
-Bit 7 of ERROR_STATUS is POOL (RW1C, reset 0), set by a release packet dropped by check R1, R2 or
-R3. These errors count in ERROR_COUNT like kinds 0 to 5, with the same timing. CREDIT_PACKET_COUNT
-includes the credit packets sent for a release request, and REQ_COUNT does not count release
-packets.
+CREDIT_PACKET_COUNT includes the credit packets sent for a release request, and REQ_COUNT does not
+count release packets.
 
-A core reset clears every loan, release flag and idle timer and switches the pool off, and the
-sources are reset with the block as described under `Resets`_. A register-port reset alone changes
-none of them.
+Release packet errors
+~~~~~~~~~~~~~~~~~~~~~
+
+A first flit with opcode 2 is checked as in `Protocol errors`_. While the pool is off, it fails
+check 1 as an OPCODE error. While the pool is on, check 3 does not apply to it, and a release with
+``last`` 0 fails check 4 as a FRAMING error without any change to the credits. A release packet that
+passes checks 1 to 4 is then checked as below, and the first failing check decides.
+
+=====  ======================================================  =====  ===========================
+Check  Failing case                                            Error  Outcome
+=====  ======================================================  =====  ===========================
+R1     release flag of the source clear, which includes every  POOL   dropped, nothing changes
+       source with ``lent`` 0
+R2     count above ``lent[s]``                                 POOL   dropped, nothing changes
+R3     count above ``held[s]``                                 POOL   dropped, nothing changes
+none   (accepted)                                              none   as in `Counter updates`_
+=====  ======================================================  =====  ===========================
+
+These are the error bits and counts that a release packet can set. Each counts once in ERROR_COUNT
+and is set with the timing of `Protocol errors`_.
+
+=====================================================  ======================  ===========
+Release packet                                         ERROR_STATUS bit        ERROR_COUNT
+=====================================================  ======================  ===========
+opcode 2 while the pool is off                         1 (OPCODE)              + 1
+source of N_SOURCES (14) or above                      2 (SOURCE)              + 1
+``last`` 0, with the pool on                           4 (FRAMING)             + 1
+in place of the data flit of a write                   5 (NODATA), for the     + 1
+                                                       write, then checked
+dropped by R1, R2 or R3                                7 (POOL)                + 1
+=====================================================  ======================  ===========
+
+Bit 7 of ERROR_STATUS is POOL (RW1C, reset 0). A dropped release packet leaves the release flag,
+``held``, ``lent`` and POOL_LENT as they were. A source that answers a request with a bad packet
+therefore keeps its loan and is not asked again until it sends a valid answer or the core is
+reset. The block cannot see a request sent after a release request arrived and before its answer,
+so that fault of a source sets no error.
+
+Resets and the pool
+~~~~~~~~~~~~~~~~~~~
+
+A core reset ends with the pool off and every pool register at its reset value, at the same edge as
+the rest of the block under `Core reset alone`_. The sources are reset with the block, so their
+loans, release requests and release packets in flight are lost together with the block's record of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - State
+     - Core reset alone
+     - Register-port reset alone
+   * - ``lent[s]`` and POOL_LENT
+     - 0 at the end of cycle c + 1
+     - Unchanged. Loans and reclaims go on.
+   * - Release flags
+     - Cleared at the end of cycle c + 1
+     - Unchanged. Release packets are accepted as usual.
+   * - Idle timers and idle flags
+     - 0 and clear, and stopped, since the pool is off
+     - Unchanged and counting
+   * - ENABLE, IDLE_TIMEOUT, POOL_CAP[s]
+     - 0, 1024 and 4
+     - Unchanged. A write that the port had passed to the register file may take effect or not, as
+       under `Register-port reset alone`_. An ENABLE write that takes effect does so in full.
+   * - First cycle after the reset
+     - A request in cycle d is accepted as in the base. A release packet in cycle d fails check 1
+       (OPCODE). A register access reads the reset values: POOL_CTRL 0x0004_4000, IDLE_TIMEOUT
+       0x0000_0400, POOL_LENT 0, POOL_CAP[s] 4, POOL_STATE[s] 0, INFO 0x0801_090E.
+     - A register access waits for the ready outputs and then reads the values of that moment.
 
 Where pool events meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -910,13 +1031,15 @@ Where pool events meet
 ===========================================  ====================================================================
 Case                                         Outcome
 ===========================================  ====================================================================
-Release packet and a selection, one source   Both apply (``held - c + r``). The selection sees the release flag still set, so it neither lends nor asks.
+Release packet and a selection, one source   Both apply (``held - c``). The selection sees the release flag still set, so it returns nothing, lends nothing and does not ask.
 Release packet and a loan to another source  The loan uses POOL_LENT from before the cycle. Released credits can be lent from the next cycle.
 Loans to two sources from a short pool       One packet is selected per cycle, so the first source selected takes what is free.
 Request header as the idle timer expires     The header restarts the timer, and the source does not become idle.
-Requests during a release request            The requests are checked against ``held`` as usual. Those sent before the release packet are drawn down before it, and its count covers only credits that the source still held.
-Cap lowered below ``lent``                   A reclaim is due from the next cycle, whether or not the source is idle. An active source answers from the credits it holds, and the block asks again with later packets until ``lent`` is at most the cap.
-Cap raised while the release flag is set     No loan until the answer has arrived.
+Requests before a release request arrives    They are checked against ``held`` as usual and reach the block before the release packet, whose count covers only credits that the source still held.
+Cap lowered below ``lent``                   A reclaim is due from the next cycle, whether or not the source is idle, and the source is a class 1 candidate. The block asks again after each answer until ``lent`` is at most the cap.
+Cap raised while the release flag is set     No loan until the answer has arrived. The answer keeps the count asked before.
 IDLE_TIMEOUT lowered below a running timer   The source is idle from the next cycle.
 Release packet while a write waits for data  The write is dropped as NODATA, as under `Protocol errors`_, and the release packet is then checked.
+Release requests of several sources          All are in class 1 with the starved sources and take turns there.
+ENABLE written while a source repays         Both apply. The surplus at the start of cycle e becomes the loan, and a credit freed in cycle e or e + 1 is owed back to the source as usual.
 ===========================================  ====================================================================

@@ -742,6 +742,130 @@ The final revision turns half of the request buffer into a pool that lends credi
 sources up to a cap for each source and reclaims them after an idle timeout. Reclaim is by
 handshake only. The block asks for lent credits in a response header, the source answers with a
 one-flit release packet (opcode 2), and ``held`` is lowered when that packet arrives. The base
-revision reserves the release opcode and header bits 31:21 for it. The pool adds about 8% of
-logic, mostly in the counters and the response header merge, and keeps the outline, pins and pin
-order of the base. Its protocol is model-checked before its RTL is written.
+revision reserves the release opcode and header bits 31:21 for it. The final revision keeps the
+outline, pins and pin order of the base, and its request and response paths keep the 6 cycles of
+the base. What it does at the ports and registers is specified in the Darbuka-NI interface,
+section "Pooled credits (final revision)", which also gives the case that the pool improves. This
+section describes how the RTL keeps those rules.
+
+Request lists
+~~~~~~~~~~~~~
+
+A source with a loan can hold up to 4 + 63 = 67 credits, far more than its CREDITS reorder entries,
+so the base's ring of CREDITS entries per source and its region of CREDITS slots cannot hold its
+requests (DR-16). The final revision takes slots from the whole buffer and keeps each source's
+order as a linked list through the slots.
+
+* ``ni_request_buffer`` keeps the 128-bit occupancy vector and a register with the lowest free slot,
+  which the receiver takes at decode. Two priority encoders find the lowest and the second-lowest
+  free slot of the occupancy as it stands after the select register's free, and the registered
+  accept of the decode only chooses between them, so no search follows the late accept.
+* ``ni_dispatcher`` keeps, for each slot, the next slot of its list (7 bits) and the head fields of
+  the request in it (arrival number, line hash and write flag, 17 bits). For each source it keeps
+  the head slot, the next head slot and the tail slot, the count, and the head fields of the head
+  and the next head in registers. A dispatch moves the next head and its fields into the head
+  registers, so the dispatch reads only registers.
+* The next head behind the new head is read from the slot table in the cycle after the dispatch,
+  through one shared 128-to-1 read port of 24 bits. The base already makes a source sit out the
+  cycle after it dispatches, so this costs no cycle, and at most one source needs the port in each
+  cycle.
+* A request joins its list at the tail in the enqueue cycle, as in the base. Into an empty list it
+  becomes the head, and into a list of one it becomes the next head, including the case in which
+  the same edge dispatches the old head.
+
+The reorder buffer is unchanged, with CREDITS entries and IDs for each source, because pooling it
+would need every head's line hash compared with all 128 entries for the same-line hold instead of
+with the 9 of its source.
+
+Counters
+~~~~~~~~
+
+``held`` grows to 7 bits and ``owed`` to 8. The counters keep the structure of the base, in which
+the late events only select among sums prepared from registers.
+
+* ``held`` is read as the sum of its base register and the refill register, as in the base. The
+  refill register now loads ``r + l``, the return and the loan of the source, both found from
+  registers before the grant. The draw-down selects the sum less one, and an accepted release the
+  sum less its count, which the pin register holds from the start of the cycle.
+* The candidates of ``owed`` are those of the base (``owed`` plus a pending change, plus one and
+  two, and the change alone plus one and two for a return). Beside them the counters prepare
+  ``owed - 15``, plus one and two. A return selects that set when ``owed`` is above 15 and the
+  change-alone set otherwise (DR-20). With the pool on there is never a pending allotment change,
+  so ``owed - 15`` needs no change term. A source with its release flag set returns nothing, and
+  the grant then selects the sums without a return.
+* ``lent`` takes ``lent + l`` on a grant and ``lent - c`` on an accepted release. The two never
+  meet for one source, because the release flag stops the loan.
+* POOL_LENT is kept like ``held``, as a base register and a loan register that the grant loads with
+  the winner's ``l`` through a one-hot multiplexer. The lending rule reads their sum at the start of
+  the cycle, so a loan is counted by the next cycle's rule, and an accepted release selects the sum
+  less its count.
+* The loan of each source, ``min(POOL_CAP - lent, POOL_SIZE - POOL_LENT)``, the count asked and
+  the reclaim flag are formed from registers early in the cycle, about four adder levels, and
+  registered with the credit-due flags for the packetizer.
+
+The switch-on reuses the allotment change path. The ENABLE write loads each source's change
+register with ``-owed`` where ``owed`` is below 0, and the next cycle adds it to ``owed`` and
+``lent`` together. POOL_LENT is loaded in the same cycle with the sum of the 14 changes, which is
+the only wide adder of the pool and reads registers only (DR-17). The choice of this fix over
+starting with the pool on is that the pool-off state stays that of the base at reset, as the
+requirements ask, and that a silent source gives its surplus back at its first release request.
+
+Packetizer and receiver
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reclaim-due source joins the class of starved sources (DR-19). Its credit packet carries the
+release bit, the count asked in the ``lent`` field and the return, and the header stage merges
+these from registers loaded at selection, so the header is built in the same cycle as in the base.
+The receiver decodes a release packet like a header, runs checks R1 to R3 against the counters at
+the start of the decode cycle, and passes the count and the accept to the counters late in the
+cycle, like the draw-down. The idle timer of each source is a 16-bit counter, restarted by the
+draw-down pulse and compared with IDLE_TIMEOUT into a registered idle flag.
+
+The link credit loop in ``ni_link_tx`` is untouched, and the counter update stays in one cycle
+with arrival, refill, loan and release in it.
+
+Cell count and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are an estimate at 14 sources from the counts of the base's placement (run
+place-5), not from a synthesis of the final revision, which does not exist yet. Area uses the
+base's averages of 0.36 um2 for a scan flop and 0.096 um2 for any other cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Part
+     - Flops
+     - Other cells
+     - Basis
+   * - Request lists, added
+     - 3,940
+     - 3,710
+     - 128 x 24 bits of slot table, 14 x 62 bits of list registers, the shared read port, slot
+       decoders, two free-slot encoders
+   * - Rings and regions of the base, removed
+     - -2,980
+     - -1,890
+     - 14 rings of 9 x 21 bits, their read multiplexers, clock gates and region encoders
+   * - Counters and timers
+     - 430
+     - 4,350
+     - 14 x (lent, flags, 16-bit timer, wider ``held`` and ``owed``), about 310 gates each
+   * - Registers, release checks, packetizer, switch-on sum
+     - 60
+     - 1,040
+     - POOL_CTRL, IDLE_TIMEOUT, 14 caps, read multiplexer, R1 to R3, header merge
+   * - Total added
+     - 1,450
+     - 7,210
+     - 8,660 cells, 18% of the 46,975 placed cells of place-5
+
+The added cells take about 1,210 um2 (1,450 x 0.36 + 7,210 x 0.096), or 15% of the 8,270 um2 of
+standard cells in place-5. The placed design then fills 13,326 + 1,210 = 14,536 um2, 53.6% of the
+L, which is close to the 54% that the requirements give for the final revision. The added logic is
+about twice the requirements' 8% by cell count, mostly because the linked lists replace rings that
+were already paid for only in part, and the idle timers alone add 224 flops. The base's clock tree
+and hold cells (run cts-3) come on top, as they do for the base, so the final revision after the
+tree will stand near 61% of the L. The first synthesis of the final revision is to replace these
+estimates.

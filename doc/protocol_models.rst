@@ -26,6 +26,9 @@ an error, when a cover statement is never reached, or when it does not finish in
 is then left as ``<model>.log.partial``. The models run one after the other, also under
 ``make -j``. They are not part of CI.
 
+``make model-bugs`` runs the seeded bugs of the pool models, described under `Seeded bugs in the
+pool models`_, and fails if any of them is not caught.
+
 Properties
 ----------
 
@@ -410,18 +413,25 @@ Pool model
 The pool model, ``protocol/credit_pool.m``, checks the pooled credits of the final revision as
 specified in "Darbuka-NI interface", section "Pooled credits (final revision)". It is a message
 model like the first one, with no clock, and ``make model`` runs it after the other two. Its size
-is the smallest at which loans compete and can be given back in part: two sources with an own
-allotment of 1 credit each, a pool of 2 credits and caps of 0 to 2, so a source can hold 3
-credits. Each source has one reorder entry, so a source with a loan has more credits than
-reorder entries. In the delivered configuration that happens at caps of 6 and more.
+is the smallest at which loans compete, go above the base share and can be given back in part: two
+sources with CREDITS = 2 each (4 slots), POOL_ALLOT = 1, a pool of 2 credits and caps of 0 to 2, so
+a source with a loan can hold 3 credits against 2 in the base. Each source has one reorder entry.
+The return limit of 15 is scaled to 1 credit, so ``owed`` above the limit is reached with 2 owed
+credits.
 
-Each source sends reads while it holds a credit. The block lends and asks for releases in the
-packets it selects, by the rules of the specification, and the selection follows the three
-priority classes. The idle timer is an event that may happen to any active source at any time,
-which stands for every value of IDLE_TIMEOUT, and an accepted request makes the source active
-again. Software may write either cap at any time. A source answers each release request with one
-release packet whose count is any value from 0 to ``min(h, k)`` of the specification, so the model
-also covers sources that give back less than they could. The pool is on from the start state.
+The model starts from reset with the pool off and both allotments at 2. Software may write either
+allotment while the pool is off, switch the pool on once both allotments are 1, switch it off once
+POOL_LENT is 0, and write either cap at any time. Switch-on turns a negative ``owed`` into a loan.
+In one of the two start states one source is silent: it sends no read at all but answers release
+requests. That is the case of DR-17, a source that holds its whole base allotment while software
+lowers it.
+
+Each other source sends reads while it holds a credit and has no release request open. The block
+lends and asks by the rules of the specification and selects packets by the three priority
+classes, with a reclaim in class 1. The idle timer is an event that may happen to any active source
+while the pool is on, which stands for every value of IDLE_TIMEOUT, and an accepted request makes
+the source active again. A source fixes its answer ``min(h, a)`` when the release request arrives
+and sends it before any further read.
 
 .. list-table::
    :header-rows: 1
@@ -435,35 +445,132 @@ also covers sources that give back less than they could. The pool is on from the
        the counts of release packets on the link, equal the allotment plus ``lent``.
    * - Block view
      - ``held`` equals what the source holds plus what is on the links in either direction, and
-       ``lent`` equals the loan as the source counts it plus loans and releases on the links.
+       ``lent`` equals the loan as the source has received it (with the loan made at switch-on)
+       plus loans and releases on the links.
    * - Release handshake
      - While the release flag of a source is set, exactly one of the release request, the request
        waiting at the source and the release packet exists, and none while the flag is clear. A
        second release request before the answer, a release packet without a request, a count above
        ``lent`` or above ``held``, and a loan in a packet that asks for a release are errors.
+   * - Every request kept once
+     - Each read that a source has sent and not had answered is in exactly one place: the link,
+       the request buffer, the reorder buffer or a response on its way.
+   * - Loan falls to the cap
+     - A count of the reads that a source sends while its loan, less the releases on their way,
+       is above its cap. It restarts at each cap write and at switch-on, and must never exceed 3,
+       the most credits a source can hold (ALLOT[s] + ``lent[s]`` of the specification).
    * - Pool and buffer
-     - The loans together never exceed the pool. A read never finds its source's share
-       (allotment plus ``lent``) or the whole buffer (4 slots) full, and never arrives from a source
-       without credit.
+     - The allotments and POOL_LENT together never exceed the 4 slots, a read never finds the
+       buffer full, and no loan or open release exists while the pool is off.
    * - Response order
      - As in the message model.
-   * - No deadlock
-     - Two liveness properties. From every reachable state a state can be reached in which no read
-       is outstanding and every source holds a credit, and one in which no credit is lent and no
-       release request is open.
+   * - No deadlock and switching
+     - Three liveness properties. From every reachable state a state can be reached in which no
+       read is outstanding and every source holds a credit, one in which the pool is on, and one
+       in which it is off. The last implies that every loan can be reclaimed.
 
-Cover statements, all reached in the passing run, mark a loan, a loan cut short by the pool, the
-whole pool lent, a release request to an idle source and one after a lowered cap, a credit packet
-that carries only a release request, a read sent while a release is open, a release packet
-arriving, a release of part of the loan and one of no credit, a read waiting for a reorder entry,
-a starved source and a credit packet behind an incomplete head.
+Cover statements mark a loan, a loan cut short by the pool, the whole pool lent, a release request
+to an idle source and one after a lowered cap, a credit packet for a release request alone, a read
+sent during a reclaim and one sent while the loan is above the cap, the bound of 3 such reads
+reached, a release packet arriving, a release of part of the loan and one of no credit, ``owed``
+above the return limit, ``owed`` below zero, a surplus lent at switch-on (also of a silent source),
+the pool switched off, more requests of one source in the block than its base share, a read waiting
+for a reorder entry, a starved source and a credit packet behind an incomplete head.
 
-Pool model results
-~~~~~~~~~~~~~~~~~~
+Pool pipeline model
+-------------------
+
+The pool pipeline model, ``protocol/credit_pool_pipeline.m``, follows the pooled credits cycle by
+cycle. It is the pipeline model of the base with the pool added, so one rule is one clock cycle,
+every value is read from the registers of the previous edge, and the link pin register, the enqueue
+register, the age order and sit-out flags, the select and freed registers, the R pin register, the
+registered reorder flags, the header register and the transmitter queue behave as under `Pipeline
+model`_. The pool adds, for each source, ``lent``, the release flag, the idle flag and the cap
+register, and POOL_LENT as a register of its own rather than a sum. It starts with the pool on:
+two sources with an own allotment of 1 credit, a pool of 2 credits, caps of 0 to 2, one reorder
+entry each and reads only. CREDITS is 2, the base share that a loan exceeds. The return limit is
+scaled to 2 credits, so ``owed`` of 3 takes two returns. ``make model`` runs it last.
+
+The request buffer is modelled as the design plan keeps it. The 4 slots form one table, with the
+owner, request and next slot of each. Each source has its head, next head and tail in registers.
+The decode cycle takes a free slot of the whole buffer, the enqueue cycle links it behind the tail,
+and an issue moves the next head up, while the slot behind it is looked up in the next cycle, in
+which the source sits out. The slot is freed at the select register. The slots are a scalarset,
+since a free slot holds nothing, so the slot taken stands for any allocation order.
+
+The pool events take effect as in "Darbuka-NI interface", section "Counter updates" of "Pooled
+credits (final revision)". Each counter adds up all the events of its cycle once, so ``held`` takes
+the draw-down or the release count, the return and the loan together, and POOL_LENT takes the
+release count and the loan together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 14 34
+   :widths: 26 74
+
+   * - Event
+     - Timing in the model
+   * - Loan
+     - Decided in the selection cycle from ``lent``, the cap, the idle and release flags and
+       POOL_LENT at the start of the cycle. The same edge adds it to ``held``, ``lent`` and
+       POOL_LENT.
+   * - Release request
+     - A reclaim-due source is a class 1 candidate. The release flag is set at the edge that ends
+       the selection cycle, and from then the source's packets return and lend nothing.
+   * - Release packet
+     - Captured in the pin register and decoded in the next cycle, like a request header. Checks
+       R1 to R3 use the counters at the start of that cycle, and its edge lowers ``held``, ``lent``
+       and POOL_LENT by the count and clears the flag.
+   * - Request header
+     - At decode, ``held - 1`` and a slot from the whole buffer, and the idle flag is cleared, also
+       when the timer runs out in the same cycle.
+   * - Idle timer
+     - An event that sets the idle flag of a source with a loan at the end of any cycle, which
+       stands for every value of IDLE_TIMEOUT.
+   * - Cap write
+     - Loads the cap register at the end of the cycle. A selection in the same cycle lends and asks
+       by the old cap.
+
+In each cycle at most one of these acts: a source sending a read or a release packet, the memory
+answering, the read channel being full, an idle timer running out, or software writing a cap. A
+source answers a release request with ``min(h, a)``, counting the credits it holds once that
+cycle's read, if any, has left, since a read sent in the cycle in which the request arrives left
+before it.
+
+The model checks the properties of the pool model except the count of reads above the cap and the
+switching, with the in-flight terms of the pipeline registers, and adds these:
+
+* The list of each source, walked from its head register through the slot table, holds its queued
+  requests in request order, ends at the tail register, and agrees with the next-head register
+  whenever no look-up is pending.
+* POOL_LENT always equals the sum of ``lent``, and never exceeds the pool.
+* No return or loan goes to a source whose release packet is decoded in the same cycle.
+* At decode a request header finds a credit in ``held`` and a free slot in the buffer of 4 slots.
+* The reorder flags follow the entries, as in the pipeline model.
+* Deadlock is checked as an invariant, as in the pipeline model. Outside the target state (no read
+  outstanding, every source holding a credit, no loan and no open release request) some step must
+  be possible without a new read, a cap write or a full read channel. An idle timer that runs out
+  for an active source with a loan counts as such a step, because the timer runs out by itself once
+  requests stop.
+
+Cover statements mark, besides those of the pool model that apply, more requests of one source
+queued than its base share, a release request selected ahead of a complete head, a loan under the
+old cap in the cycle of a cap write, a header that restarts an expiring idle timer, a draw-down,
+return and loan to one source in one cycle, a release and a selection of one source in one cycle, a
+release and a loan to another source in one cycle, a read sent in the cycle in which a release
+request arrives, and the covers of the pipeline model that apply at reads only and one reorder
+entry.
+
+Pool results
+------------
+
+Both pool models pass. The figures come from one ``make model`` with four threads on the shared
+15-core machine, with the build folder outside the checkout, in which all four models passed (the
+message and pipeline models took 125 s and 242 s in that run). The pool model leaves about 60 s of
+the 300 s limit, so a heavily loaded machine can push it over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 12 34
 
    * - Model
      - States
@@ -471,52 +578,96 @@ Pool model results
      - Time
      - Notes
    * - Pool model
-     - 1,161,927
-     - 9,979,477
-     - 71 s
-     - 177-bit states. The search took about 40 s and the liveness pass the rest.
+     - 3,394,068
+     - 28,047,052
+     - 238 s
+     - 201-bit states. The search took 141 s and the liveness pass the rest. All 21 covers reached.
+   * - Pool pipeline model
+     - 2,044,501
+     - 17,467,956
+     - 150 s
+     - 281-bit states. All 25 covers reached.
 
-The figures come from ``make model`` with four threads on the same machine as the base results. A
-second run by hand took 74 s. With the pool model added, the whole target took 7 min 58 s, and the
-message and pipeline models took 114 s and 250 s in that run.
+Two points were settled while the models were written, and the specification now states both. A
+release packet and a return can no longer meet for one source, since returns stop while the flag is
+set, so the old cover of that case is now an assertion. A read that a source sends in the cycle in
+which a release request reaches it counts as sent before the request, so the answer is taken from
+the credits left after it.
 
-No error was found. The model leaves out the following, each cut for time or because another model
-covers it.
+Seeded bugs in the pool models
+------------------------------
+
+Each pool model has a constant ``SEEDED_BUG``, 0 in the checked-in model. ``make model-bugs`` reads
+``protocol/seeded_bugs.txt``, and for each line makes a copy of the model with the constant set,
+builds and runs it as ``make model`` does, and fails unless the named check fails. Every bug below
+was caught in the run recorded here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 8 6 36 22 28
 
-   * - Left out
-     - Reason
-   * - Writes, and so the same-line hold and the data property
-     - Cut for time. With writes the search had explored 8.9 million states after 300 s. The pool
-       changes neither the dispatcher nor the order of one source, which the message model checks.
-       The rule that a release packet never comes between a write's header and data flit is not
-       checked.
-   * - A second reorder entry per source, and completion out of order
-     - Cut for time. With two entries and reads only the search had explored 7.3 million states
-       after 300 s. A draft with writes and two entries at a pool of 1 and caps up to 1 completed
-       its search (6,218,710 states, 207 s) without a safety error, but at that size no loan can be
-       cut short or given back in part, and its liveness pass did not run.
-   * - Allotment changes and thresholds
-     - At an allotment of 1 no change is possible and ``min(threshold, allotment)`` is always 1.
-       The base models check both. Negative ``owed`` with a loan is not checked.
-   * - Switching the pool on and off, and the register checks on ALLOT and ENABLE
-     - The model starts with the pool on and never switches it off.
-   * - Faulty sources and the drop of a bad release packet
-     - Sources follow the protocol, so checks R1 to R3 of the specification are checked as errors
-       that never happen, not as drops.
-   * - Clock cycles, the 15-credit return limit and the field widths
-     - The model has no clock. The registered POOL_LENT of the lending rule, and the cycle in which
-       a release and a selection meet, are checked by the pool pipeline model.
+   * - Model
+     - Bug
+     - What the copy does
+     - Check that failed
+     - Found after
+   * - pool
+     - 1
+     - Switch-on waits until no ``owed`` is below 0 and lends nothing, the rule before DR-17.
+     - Liveness "the pool can be switched on"
+     - the full search and the liveness pass (3,256,116 states)
+   * - pool
+     - 2
+     - A source may send reads while its release request is open and counts its answer when it
+       sends it, the rule before DR-18.
+     - "loan falls to the cap within the credits of the source"
+     - about 400,000 states
+   * - pool
+     - 3
+     - A return clears ``owed``, as if it always took all of it, the counter plan before DR-20.
+     - "credits conserved"
+     - about 24,000 states
+   * - pool
+     - 4
+     - A source's queue holds CREDITS requests and loses one beyond them, the ring before DR-16.
+     - "credits conserved", since the lost read takes its credit with it
+     - about 227,000 states
+   * - pool
+     - 5
+     - Returns go on while a release request is open.
+     - "loan falls to the cap within the credits of the source"
+     - about 325,000 states
+   * - pool pipeline
+     - 3
+     - As bug 3 of the pool model, at the return limit of 2.
+     - "credits conserved"
+     - about 1,694,000 states
+   * - pool pipeline
+     - 4
+     - As bug 4 of the pool model, in the list of slots.
+     - "every request kept once"
+     - about 85,000 states
 
-Seeded bugs in the pool model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The states are those of the run of ``make model-bugs`` recorded here, and they move by some
+percent between runs with four threads. The first run of the target, before the copies left out
+their covers and with bug 4 of the pool model expecting "every request kept once", reported bugs 1
+and 4 as not caught and failed, as it should.
 
-Each bug was put into a scratch copy of the model, which was run as ``make model`` runs the models:
-``rumur --threads 4 --pack-state off``, then ``cc -std=c11 -O2 -mcx16``, then the checker under
-``timeout 300``.
+The traces are cases for the bench. Bug 1 is DR-17: with one source silent and both allotments
+lowered to 1, the silent source keeps ``owed`` at -1 and the pool can never be switched on. In the
+trace of bug 2 (DR-18) the surplus of source B becomes a loan of 1 at switch-on while its cap is 0.
+B sends reads, sends another read after the release request has reached it, answers with 0, and
+sends a fourth read before the loan is back. In the trace of bug 4 in the pool pipeline model
+(DR-16), source B is lent 2 credits in a credit packet after its first read and then sends three
+reads in a row, and the third, queued behind two while the reorder entry is busy, is lost.
+
+Earlier seeded bugs
+~~~~~~~~~~~~~~~~~~~
+
+The bugs below were seeded by hand into scratch copies of the earlier revision of the pool models,
+before DR-16 to DR-20, and were not run again on the present revision.
+
+In the pool model:
 
 .. list-table::
    :header-rows: 1
@@ -544,120 +695,11 @@ The first trace is a case for the bench: a source that holds a loan goes idle, r
 release request while it still holds all its credits, and sends reads before it answers. No read
 may be dropped, and ``held`` and ``lent`` may fall only when the release packet arrives.
 
-Pool pipeline model
--------------------
 
-The pool pipeline model, ``protocol/credit_pool_pipeline.m``, follows the pooled credits cycle by
-cycle. It is the pipeline model of the base with the pool added, so one rule is one clock cycle,
-every value is read from the registers of the previous edge, and the link pin register, the enqueue
-register, the queues with their age order and sit-out flags, the select and freed registers, the R
-pin register, the registered reorder flags, the header register and the transmitter queue behave as
-under `Pipeline model`_. The pool adds, for each source, ``lent``, the release flag, the idle flag
-and the cap register, and POOL_LENT as a register of its own rather than a sum. Its size is that of
-the pool model: two sources with an own allotment of 1 credit, a pool of 2 credits, caps of 0 to 2
-and one reorder entry each, with reads only. ``make model`` runs it last.
+In the pool pipeline model. The first two bugs need the clock, since the message model applies a
+release and a selection as two steps. The second case can no longer arise, because a source
+with a release open gets no return.
 
-The pool events take effect as in "Darbuka-NI interface", section "Counter updates" of "Pooled
-credits (final revision)". Each counter adds up all the events of its cycle once, so ``held`` takes
-the draw-down or the release count, the return and the loan together, and POOL_LENT takes the
-release count and the loan together.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Event
-     - Timing in the model
-   * - Loan
-     - Decided in the selection cycle from ``lent``, the cap, the idle and release flags and
-       POOL_LENT at the start of the cycle. The same edge adds it to ``held``, ``lent`` and
-       POOL_LENT.
-   * - Release request
-     - The release flag is set at the edge that ends the selection cycle, so the next selection
-       sees it.
-   * - Release packet
-     - Captured in the pin register and decoded in the next cycle, like a request header. Checks
-       R1 to R3 use the counters at the start of that cycle, and its edge lowers ``held``, ``lent``
-       and POOL_LENT by the count and clears the flag.
-   * - Request header
-     - At decode, ``held - 1`` and a slot, and the idle flag is cleared, also when the timer runs
-       out in the same cycle.
-   * - Idle timer
-     - An event that sets the idle flag at the end of any cycle, which stands for every value of
-       IDLE_TIMEOUT.
-   * - Cap write
-     - Loads the cap register at the end of the cycle. A selection in the same cycle lends and asks
-       by the old cap.
-
-In each cycle at most one of these acts: a source sending a read or a release packet, the memory
-answering, the read channel being full, an idle timer running out, or software writing a cap. A
-source answers a release request with exactly ``min(h, k)`` of the specification, counting the
-credits it holds at the start of the cycle in which it sends.
-
-The model checks the properties of the pool model (see `Pool model`_), with the in-flight terms of
-the pipeline registers, and adds these:
-
-* POOL_LENT always equals the sum of ``lent``, and never exceeds the pool.
-* A loan never goes to a source whose release packet is decoded in the same cycle. The release flag
-  stands from the selection of the request to the decode of the answer, so the two cannot meet.
-* At decode a request header finds a credit in ``held``, room in its source's share (allotment
-  plus ``lent``) and a free slot in the buffer of 4 slots.
-* The reorder flags follow the entries, as in the pipeline model.
-* Deadlock is checked as an invariant, as in the pipeline model. Outside the target state (no read
-  outstanding, every source holding a credit, no loan and no open release request) some step must
-  be possible without a new read, a cap write or a full read channel. An idle timer that runs out
-  for an active source with a loan counts as such a step, because the timer runs out by itself once
-  requests stop. Each release answer then gives back ``min(h, k)``, and with no new requests every
-  credit of the source comes home, so the loan is reclaimed after finitely many release requests.
-
-Cover statements mark a loan, a loan cut short by the pool, the whole pool lent, a loan under the
-old cap in the cycle of a cap write, a release request to an idle source and one after a lowered
-cap, a credit packet for a release request alone, a read sent while a release request is open, a
-release packet accepted, a release of part of the loan and one of no credit, a header that restarts
-an expiring idle timer, a draw-down, return and loan to one source in one cycle, a release and a
-return to one source in one cycle, and a release and a loan to another source in one cycle. The
-last two are the cases of the open point: ``held - c + r`` for one source, and POOL_LENT written by
-a release and a loan together. The covers of the pipeline model that still apply at reads only
-and one reorder entry are kept as well.
-
-Pool pipeline model results
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 16 14 34
-
-   * - Model
-     - States
-     - Rules fired
-     - Time
-     - Notes
-   * - Pool pipeline model
-     - 1,424,882
-     - 13,168,073
-     - 88 s
-     - 227-bit states. All 21 cover statements reached.
-
-The figures come from ``make model`` with four threads on the same machine as the earlier results,
-with the build folder outside the checkout. In that run the whole target took 9 min 21 s, and the
-message, pipeline and pool models took 113 s, 234 s and 65 s. A run by hand of the same model with
-the two liveness properties of the pool model added found no error. It took 285 s, and 315 s in an
-earlier run, of which 200 to 230 s went to the liveness pass on one thread. That is too close to
-the limit for the target, which checks the deadlock invariant instead.
-
-No error was found. The model settled one point that the specification left open. The "Counter
-updates" table said only for the reclaim rule that a new cap or IDLE_TIMEOUT applies from the next
-cycle, and the cover on a loan in the cycle of a cap write shows that the case arises. The table now
-says it for the lending rule as well, as the model does.
-
-Seeded bugs in the pool pipeline model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each bug was put into a scratch copy of the model, which was run as ``make model`` runs it::
-
-   rumur --threads 4 --pack-state off --output pool_lent_lost.c pool_lent_lost.m
-   cc -std=c11 -O2 -mcx16 -o pool_lent_lost.checker pool_lent_lost.c -lpthread
-   timeout 300 ./pool_lent_lost.checker
 
 The first two bugs need the clock. The message model applies a release and a selection as two
 steps, so it cannot lose one to the other.
@@ -702,33 +744,57 @@ another source is lent from the pool, and one decoded in the cycle in which its 
 selected with a return. In both, POOL_STATE, POOL_LENT and CREDIT_STATE must agree once the block
 is quiet.
 
-What the pool pipeline model leaves out
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What the pool models leave out
+------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 14 52
 
    * - Left out
+     - Model
      - Reason
+   * - Writes, and so the same-line hold and the data property
+     - both
+     - Cut for time. The pool changes neither the same-line hold nor the data path, which the
+       message and pipeline models check. The rule that a release packet never comes between a
+       write's header and data flit is not checked.
    * - A second reorder entry per source, and completion out of order
-     - Cut for time. With two entries the search had explored 6.47 million states after 300 s.
-       Writes, and with them the same-line hold and the data property, were not tried, since the
-       second entry alone ran past the limit. The pipeline model checks both at two credits
-       without the pool.
-   * - Allotment changes, thresholds and negative ``owed``
-     - At an allotment of 1 no change is possible and ``min(threshold, allotment)`` is always 1.
+     - both
+     - Cut for time. An earlier revision of each model with two entries ran past 300 s (7.3 and
+       6.47 million states).
+   * - Thresholds above 1
+     - both
+     - ``min(threshold, allotment)`` is 1 at an allotment of 1, and the base models cover the rest.
+   * - Switching the pool on and off, allotment writes and negative ``owed``
+     - pipeline
+     - Cut for time. The pool pipeline model starts with the pool on. The cycle of the switch-on
+       (``-owed`` through the change register, POOL_LENT loaded with the sum) is not modelled.
+   * - The count of reads above the cap
+     - pipeline
+     - Cut for time. With it the model had 4,048,888 states and took 285 s, too close to the
+       limit. The pool model checks it.
+   * - A look-up of the next head in the cycle in which a request joins the same list
+     - pipeline
+     - Not reachable at this size. It needs a source with two queued requests behind an issue and
+       a third entering, so 4 credits, against at most 3 here. The bench must cover it.
+   * - Returns of more than 15 credits as such
+     - both
+     - The limit is scaled to 1 and 2 credits. The field width is not checked.
    * - More than one environment event per cycle
-     - Left out as in the pipeline model and not tried here. An idle timer that runs out in the
-       cycle in which its source sends a flit, and an R in the cycle of a cap write, are reached
-       only one cycle apart.
-   * - Sources that give back less than ``min(h, k)``, faulty sources and the drops R1 to R3
-     - The pool model covers smaller counts. Sources follow the protocol, so R1 to R3 are checked
-       as errors that never happen.
-   * - Switching the pool on and off, and a core reset
-     - The model starts with the pool on and never switches it off.
-   * - Back-pressure of the response network, link credits and the AXI queues
+     - pipeline
      - As in the pipeline model.
-   * - The RTL's own split of the counters, the 15-credit return limit and the field widths
-     - The model follows the specification, not an RTL. The pool RTL does not exist yet, and its
-       counters must take the same sums in the same cycles.
+   * - Sources that give back less than ``min(h, a)``, faulty sources and the drops R1 to R3
+     - both
+     - Sources follow the protocol, so R1 to R3 are checked as errors that never happen.
+   * - A core reset
+     - both
+     - Outside the protocol. The interface specifies it.
+   * - Back-pressure of the response network, link credits and the AXI queues
+     - pipeline
+     - As in the pipeline model.
+   * - The RTL's own split of the counters and the field widths
+     - pipeline
+     - The model follows the specification. The pool RTL does not exist yet, and its counters must
+       take the same sums in the same cycles.

@@ -2,20 +2,25 @@
 
 const
   SOURCES: 2;
-  ALLOT: 1;
+  CREDITS: 2;
+  POOL_ALLOT: 1;
   POOL: 2;
   CAP_MAX: 2;
   ENTRIES: 1;
+  RETURN_MAX: 1;
   LINK_IN_DEPTH: 2;
   LINK_OUT_DEPTH: 2;
   PENDING: 8;
-  MAX_CREDITS: ALLOT + CAP_MAX;
-  BUFFER: SOURCES * ALLOT + POOL;
+  MAX_CREDITS: POOL_ALLOT + CAP_MAX;
+  BUFFER: SOURCES * CREDITS;
+  SEEDED_BUG: 0;
 
 type
   source_t: scalarset(SOURCES);
   id_t: 0 .. PENDING - 1;
   credit_t: 0 .. MAX_CREDITS;
+  owed_t: POOL_ALLOT - CREDITS .. MAX_CREDITS;
+  allot_t: 1 .. CREDITS;
   lent_t: 0 .. CAP_MAX;
   slot_index_t: 0 .. MAX_CREDITS - 1;
   entry_t: 0 .. ENTRIES - 1;
@@ -37,6 +42,8 @@ type
     complete: boolean;
   end;
 
+  -- With the release request set, the lent field carries the count asked
+  -- for, kept here in a field of its own.
   packet_t: record
     dest: source_t;
     kind: packet_kind_t;
@@ -44,14 +51,20 @@ type
     credits: credit_t;
     lent: lent_t;
     release: boolean;
+    ask: lent_t;
   end;
 
 var
-  -- sources
+  -- sources; source_lent counts the loan for the block-view check only
   source_held: array [source_t] of credit_t;
   source_lent: array [source_t] of lent_t;
   source_asked: array [source_t] of boolean;
+  source_answer: array [source_t] of lent_t;
   pending_count: array [source_t] of 0 .. PENDING;
+  silent: array [source_t] of boolean;
+
+  -- requests sent while the loan is above the cap, for the bounded property
+  over_requests: array [source_t] of 0 .. MAX_CREDITS + 1;
 
   -- request network into the block
   link_in: array [0 .. LINK_IN_DEPTH - 1] of flit_t;
@@ -59,8 +72,10 @@ var
   link_in_credits: 0 .. LINK_IN_DEPTH;
 
   -- credit counters and pool state
+  pool_on: boolean;
+  allot: array [source_t] of allot_t;
   held: array [source_t] of credit_t;
-  owed: array [source_t] of credit_t;
+  owed: array [source_t] of owed_t;
   lent: array [source_t] of lent_t;
   cap: array [source_t] of lent_t;
   asked: array [source_t] of boolean;
@@ -209,26 +224,45 @@ end;
 
 -- Credit and pool rules
 
--- At an allotment of 1, min(threshold, allotment) is 1 for every threshold.
+-- The threshold is taken as 1, so a source is due at one owed credit. While
+-- a release request is open its returns are held back.
 function credit_due(s: source_t): boolean;
 begin
-  return owed[s] > 0;
+  -- seeded bug 5: returns go on while a release request is open
+  if SEEDED_BUG = 5 then
+    return owed[s] > 0;
+  end;
+  return owed[s] > 0 & !asked[s];
+end;
+
+function return_count(s: source_t): credit_t;
+begin
+  if owed[s] <= 0 | (asked[s] & SEEDED_BUG != 5) then
+    return 0;
+  end;
+  if owed[s] > RETURN_MAX then
+    return RETURN_MAX;
+  end;
+  return owed[s];
 end;
 
 function reclaim_due(s: source_t): boolean;
 begin
-  return lent[s] > 0 & !asked[s] & (idle[s] | lent[s] > cap[s]);
+  return pool_on & lent[s] > 0 & !asked[s] & (idle[s] | lent[s] > cap[s]);
 end;
 
-function release_due(s: source_t): boolean;
+function ask_amount(s: source_t): lent_t;
 begin
-  return reclaim_due(s) & queue_count[s] = 0 & rob_count[s] = 0;
+  if idle[s] then
+    return lent[s];
+  end;
+  return lent[s] - cap[s];
 end;
 
 function lend_amount(s: source_t): lent_t;
 var amount: lent_t;
 begin
-  if idle[s] | asked[s] | cap[s] <= lent[s] then
+  if !pool_on | idle[s] | asked[s] | cap[s] <= lent[s] | total_lent() >= POOL then
     return 0;
   end;
   amount := cap[s] - lent[s];
@@ -246,6 +280,18 @@ end;
 function starved(s: source_t): boolean;
 begin
   return credit_due(s) & !head_complete(s) & held[s] = 0;
+end;
+
+-- A release request goes first, in a credit packet of its own
+function first_class(s: source_t): boolean;
+begin
+  return starved(s) | reclaim_due(s);
+end;
+
+-- The loan as the source will see it once its release packets arrive
+function loan_above_cap(s: source_t): boolean;
+begin
+  return lent[s] - released_in_flight(s) > cap[s];
 end;
 
 -- Dispatcher conditions
@@ -285,7 +331,10 @@ end;
 
 procedure enqueue(s: source_t; id: id_t);
 begin
-  assert queue_count[s] < ALLOT + lent[s] "request buffer region of the source overflows";
+  -- seeded bug 4: a queue of CREDITS entries, which loses a request beyond them
+  if SEEDED_BUG = 4 & queue_count[s] = CREDITS then
+    return;
+  end;
   assert total_occupied() < BUFFER "request buffer overflows";
   queue[s][queue_count[s]].id := id;
   queue[s][queue_count[s]].complete := false;
@@ -372,10 +421,15 @@ var count: credit_t;
 var loan: lent_t;
 var ask: boolean;
 begin
-  count := owed[s];
+  count := return_count(s);
+  if owed[s] > RETURN_MAX & count > 0 then
+    cover "owed above the return limit" true;
+  end;
   ask := reclaim_due(s);
+  loan := 0;
+  link_out[link_out_count].ask := 0;
   if ask then
-    loan := 0;
+    link_out[link_out_count].ask := ask_amount(s);
     asked[s] := true;
     if idle[s] & lent[s] <= cap[s] then
       cover "release asked of an idle source" true;
@@ -393,7 +447,12 @@ begin
     end;
   end;
 
-  owed[s] := owed[s] - count;
+  -- seeded bug 3: the return clears owed, as if it always took all of it
+  if SEEDED_BUG = 3 & count > 0 then
+    owed[s] := 0;
+  else
+    owed[s] := owed[s] - count;
+  end;
   held[s] := held[s] + count + loan;
   lent[s] := lent[s] + loan;
 
@@ -409,14 +468,25 @@ begin
   link_out_credits := link_out_credits - packet_flits(kind);
 end;
 
-startstate "reset with the pool enabled"
+-- A silent source sends no read at all but still answers release requests.
+-- Either source may be the silent one, so the choice is its flag alone.
+ruleset quiet: boolean do
+startstate "reset"
+var chosen: boolean;
 begin
+  pool_on := false;
+  chosen := false;
   for s: source_t do
-    source_held[s] := ALLOT;
+    source_held[s] := CREDITS;
     source_lent[s] := 0;
     source_asked[s] := false;
+    undefine source_answer[s];
     pending_count[s] := 0;
-    held[s] := ALLOT;
+    silent[s] := quiet & !chosen;
+    chosen := chosen | quiet;
+    over_requests[s] := 0;
+    allot[s] := CREDITS;
+    held[s] := CREDITS;
     owed[s] := 0;
     lent[s] := 0;
     cap[s] := CAP_MAX;
@@ -436,17 +506,27 @@ begin
   link_out_count := 0;
   link_out_credits := LINK_OUT_DEPTH;
 end;
+end;
 
 -- Sources
 
+-- A source with a release request open sends its release packet first.
+-- Seeded bug 2 lets it send reads before its answer.
 ruleset s: source_t do
   rule "source sends read"
-    source_held[s] > 0 & link_in_credits > 0
+    source_held[s] > 0 & link_in_credits > 0 & !silent[s]
+    & (!source_asked[s] | SEEDED_BUG = 2)
   ==>
   begin
     assert pending_count[s] < PENDING "pending list of source overflows";
     if source_asked[s] | releases_in_flight(s) > 0 then
       cover "read sent during a reclaim" true;
+    end;
+    if loan_above_cap(s) then
+      if over_requests[s] <= MAX_CREDITS then
+        over_requests[s] := over_requests[s] + 1;
+      end;
+      cover "read sent while the loan is above the cap" true;
     end;
     link_in[link_in_count].source := s;
     link_in[link_in_count].kind := READ_HEADER;
@@ -456,16 +536,22 @@ ruleset s: source_t do
     pending_count[s] := pending_count[s] + 1;
     source_held[s] := source_held[s] - 1;
   end;
-end;
 
--- A source may give back any number up to what it holds and has been lent,
--- which includes the rule that it gives back as many as it can.
-ruleset s: source_t; count: lent_t do
+  -- The count was fixed when the release request arrived, from the credits
+  -- held then, including those returned in its header.
   rule "source sends release packet"
-    source_asked[s] & count <= source_held[s] & count <= source_lent[s]
-    & link_in_credits > 0
+    source_asked[s] & link_in_credits > 0
   ==>
+  var count: lent_t;
   begin
+    count := source_answer[s];
+    -- seeded bug 2: the count is taken when the packet is sent
+    if SEEDED_BUG = 2 then
+      count := source_answer[s];
+      if source_held[s] < count then
+        count := source_held[s];
+      end;
+    end;
     link_in[link_in_count].source := s;
     link_in[link_in_count].kind := RELEASE;
     link_in[link_in_count].count := count;
@@ -474,8 +560,12 @@ ruleset s: source_t; count: lent_t do
     source_held[s] := source_held[s] - count;
     source_lent[s] := source_lent[s] - count;
     source_asked[s] := false;
+    undefine source_answer[s];
     if count = 0 then
       cover "release of no credit" true;
+    end;
+    if !loan_above_cap(s) then
+      over_requests[s] := 0;
     end;
   end;
 end;
@@ -509,11 +599,11 @@ begin
   end;
 end;
 
--- Idle timer, free to expire at any time because its period is free
-
+-- Idle timer, free to expire at any time because its period is free. The
+-- timers run only while the pool is on.
 ruleset s: source_t do
   rule "idle timer expires"
-    !idle[s]
+    pool_on & !idle[s]
   ==>
   begin
     idle[s] := true;
@@ -552,7 +642,7 @@ end;
 ruleset s: source_t do
   rule "packetizer sends response"
     head_complete(s)
-    & !exists t: source_t do starved(t) end
+    & !exists t: source_t do first_class(t) end
     & link_out_credits >= 2
   ==>
   begin
@@ -561,8 +651,8 @@ ruleset s: source_t do
   end;
 
   rule "packetizer sends credit packet"
-    (credit_due(s) | release_due(s)) & !head_complete(s) & link_out_credits >= 1
-    & (held[s] = 0 | !exists t: source_t do starved(t) | head_complete(t) end)
+    (credit_due(s) & !head_complete(s) | reclaim_due(s)) & link_out_credits >= 1
+    & (first_class(s) | !exists t: source_t do first_class(t) | head_complete(t) end)
   ==>
   begin
     if !credit_due(s) then
@@ -598,13 +688,17 @@ begin
     assert pending_count[packet.dest] > 0 "response to a source with nothing pending";
     assert packet.id = 0 "response out of request order";
   end;
+  source_held[packet.dest] := source_held[packet.dest] + packet.credits + packet.lent;
+  source_lent[packet.dest] := source_lent[packet.dest] + packet.lent;
   if packet.release then
     assert !source_asked[packet.dest] "second release request before the answer";
     assert packet.lent = 0 "credits lent with a release request";
     source_asked[packet.dest] := true;
+    source_answer[packet.dest] := packet.ask;
+    if source_held[packet.dest] < packet.ask then
+      source_answer[packet.dest] := source_held[packet.dest];
+    end;
   end;
-  source_held[packet.dest] := source_held[packet.dest] + packet.credits + packet.lent;
-  source_lent[packet.dest] := source_lent[packet.dest] + packet.lent;
   if packet.kind = READ_DATA then
     retire_head(packet.dest);
   end;
@@ -618,15 +712,79 @@ ruleset s: source_t; value: lent_t do
   ==>
   begin
     cap[s] := value;
+    over_requests[s] := 0;
+  end;
+end;
+
+-- Allotments can be written only while the pool is off
+ruleset s: source_t; value: allot_t do
+  rule "software writes allotment"
+    !pool_on & value != allot[s]
+  ==>
+  begin
+    owed[s] := owed[s] + value - allot[s];
+    allot[s] := value;
+    if owed[s] < 0 then
+      cover "owed below zero" true;
+    end;
+  end;
+end;
+
+-- Switching on turns the surplus of a lowered allotment into a loan, which
+-- the release handshake then takes back. Seeded bug 1 restores the old rule,
+-- which waits for every owed to be repaid and lends nothing.
+rule "software switches the pool on"
+  !pool_on & forall s: source_t do allot[s] <= POOL_ALLOT end
+  & (SEEDED_BUG != 1 | forall s: source_t do owed[s] >= 0 end)
+==>
+begin
+  pool_on := true;
+  for s: source_t do
+    idle[s] := false;
+    over_requests[s] := 0;
+    if owed[s] < 0 & SEEDED_BUG != 1 then
+      cover "surplus of a lowered allotment lent at switch-on" true;
+      if silent[s] then
+        cover "surplus of a silent source lent at switch-on" true;
+      end;
+      lent[s] := lent[s] - owed[s];
+      source_lent[s] := source_lent[s] - owed[s];
+      owed[s] := 0;
+    end;
+  end;
+end;
+
+rule "software switches the pool off"
+  pool_on & total_lent() = 0
+==>
+begin
+  pool_on := false;
+  cover "pool switched off" true;
+  for s: source_t do
+    idle[s] := false;
   end;
 end;
 
 -- Properties
 
+function responses_in_flight(s: source_t): 0 .. LINK_OUT_DEPTH;
+var count: 0 .. LINK_OUT_DEPTH;
+begin
+  count := 0;
+  for i: 0 .. LINK_OUT_DEPTH - 1 do
+    if i < link_out_count then
+      if link_out[i].dest = s & link_out[i].kind = READ_DATA then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 ruleset s: source_t do
   invariant "credits conserved"
     source_held[s] + requests_in_flight(s) + queue_count[s] + owed[s] + returns_in_flight(s)
-    + released_in_flight(s) = ALLOT + lent[s];
+    + released_in_flight(s) = allot[s] + lent[s];
 
   invariant "block view of held credits"
     held[s] = source_held[s] + requests_in_flight(s) + returns_in_flight(s) + released_in_flight(s);
@@ -636,10 +794,31 @@ ruleset s: source_t do
 
   invariant "one release answer for each release request"
     asks_in_flight(s) + releases_in_flight(s) + (source_asked[s] ? 1 : 0) = (asked[s] ? 1 : 0);
+
+  invariant "every request kept once"
+    pending_count[s] = requests_in_flight(s) + queue_count[s] + rob_count[s] + responses_in_flight(s);
+
+  -- A source spends only the credits that it holds or that are on their way
+  -- to it when its loan goes above the cap.
+  invariant "loan falls to the cap within the credits of the source"
+    over_requests[s] <= MAX_CREDITS;
+
+  invariant "no loan while the pool is off"
+    pool_on | (lent[s] = 0 & !asked[s]);
 end;
 
-invariant "pool lends no more than its size"
-  total_lent() <= POOL;
+function total_allot(): 0 .. SOURCES * CREDITS;
+var count: 0 .. SOURCES * CREDITS;
+begin
+  count := 0;
+  for s: source_t do
+    count := count + allot[s];
+  end;
+  return count;
+end;
+
+invariant "allotments and loans fit the request buffer"
+  total_allot() + total_lent() <= BUFFER;
 
 invariant "request link credits conserved"
   link_in_credits + link_in_count = LINK_IN_DEPTH;
@@ -650,9 +829,14 @@ invariant "response link credits conserved"
 liveness "every request can be answered"
   forall s: source_t do pending_count[s] = 0 & source_held[s] > 0 end;
 
-liveness "every loan can be reclaimed"
-  forall s: source_t do lent[s] = 0 & !asked[s] end;
+liveness "the pool can be switched on"
+  pool_on;
+
+liveness "the pool can be switched off"
+  !pool_on;
 
 cover "pool fully lent" total_lent() = POOL;
+cover "bound on reads above the cap reached" exists s: source_t do over_requests[s] = MAX_CREDITS end;
 cover "head waits for a reorder entry" exists s: source_t do queue_count[s] > 0 & rob_count[s] = ENTRIES end;
 cover "starved source" exists s: source_t do starved(s) end;
+cover "requests beyond the base share in the buffer" exists s: source_t do queue_count[s] + rob_count[s] > CREDITS end;

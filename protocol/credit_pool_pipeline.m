@@ -6,10 +6,13 @@ const
   POOL: 2;
   CAP_MAX: 2;
   ENTRIES: 1;
+  CREDITS: 2;
+  RETURN_MAX: 2;
   PLACES: 2;
   PENDING: 8;
   SHARE: ALLOT + CAP_MAX;
   BUFFER: SOURCES * ALLOT + POOL;
+  SEEDED_BUG: 0;
 
 type
   source_t: scalarset(SOURCES);
@@ -17,7 +20,7 @@ type
   credit_t: 0 .. SHARE;
   lent_t: 0 .. CAP_MAX;
   pool_t: 0 .. SOURCES * CAP_MAX;
-  slot_index_t: 0 .. SHARE - 1;
+  slot_t: scalarset(BUFFER);
   entry_t: 0 .. ENTRIES - 1;
   place_t: 0 .. PLACES;
   rank_t: 0 .. BUFFER + 1;
@@ -42,6 +45,8 @@ type
     complete: boolean;
   end;
 
+  -- With the release request set, the lent field carries the count asked
+  -- for, kept here in a field of its own.
   packet_t: record
     dest: source_t;
     kind: packet_kind_t;
@@ -49,6 +54,7 @@ type
     credits: credit_t;
     lent: lent_t;
     release: boolean;
+    ask: lent_t;
   end;
 
 var
@@ -56,13 +62,14 @@ var
   source_held: array [source_t] of credit_t;
   source_lent: array [source_t] of lent_t;
   source_asked: array [source_t] of boolean;
+  source_answer: array [source_t] of lent_t;
   pending_count: array [source_t] of 0 .. PENDING;
 
   -- link receiver: pin register and enqueue register
   pin: flit_t;
   enqueue_valid: boolean;
   enqueue_source: source_t;
-  enqueue_id: id_t;
+  enqueue_slot: slot_t;
 
   -- credit counters and the freed register
   held: array [source_t] of credit_t;
@@ -77,14 +84,24 @@ var
   idle: array [source_t] of boolean;
   cap: array [source_t] of lent_t;
 
-  -- request buffer, dispatcher queues and select register
+  -- Request buffer slots, taken from the whole buffer. Each source keeps its
+  -- queue as a list through the slots, with its head and next head in
+  -- registers. The next head is looked up in the cycle after an issue.
   occupied: array [source_t] of 0 .. SHARE;
-  queue: array [source_t] of array [slot_index_t] of id_t;
+  slot_used: array [slot_t] of boolean;
+  slot_owner: array [slot_t] of source_t;
+  slot_id: array [slot_t] of id_t;
+  slot_next: array [slot_t] of slot_t;
+  head: array [source_t] of slot_t;
+  next_head: array [source_t] of slot_t;
+  tail: array [source_t] of slot_t;
+  lookup: array [source_t] of boolean;
   queue_count: array [source_t] of 0 .. SHARE;
   arrival: array [0 .. BUFFER - 1] of source_t;
   arrival_count: 0 .. BUFFER;
   select_valid: boolean;
   select_source: source_t;
+  select_slot: slot_t;
 
   -- Dispatcher registers, loaded for the heads of the next cycle. The age
   -- order stays undefined for a source without a head and for the source
@@ -142,6 +159,35 @@ begin
     end;
   end;
   return 0;
+end;
+
+function enqueued_in_flight(s: source_t): 0 .. 1;
+begin
+  if enqueue_valid then
+    if enqueue_source = s then
+      return 1;
+    end;
+  end;
+  return 0;
+end;
+
+function responses_in_flight(s: source_t): 0 .. PLACES + 1;
+var count: 0 .. PLACES + 1;
+begin
+  count := 0;
+  if header_valid then
+    if header.dest = s & header.kind = READ_DATA then
+      count := 1;
+    end;
+  end;
+  for i: 0 .. PLACES - 1 do
+    if i < tx_count then
+      if tx_queue[i].dest = s & tx_queue[i].kind = READ_DATA then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function freed_in_flight(s: source_t): 0 .. 1;
@@ -277,10 +323,22 @@ end;
 
 -- Credit and pool rules, from registered state
 
--- At an allotment of 1, min(threshold, allotment) is 1 for every threshold
+-- At an allotment of 1, min(threshold, allotment) is 1 for every threshold.
+-- While a release request is open the returns of the source are held back.
 function credit_due(s: source_t): boolean;
 begin
-  return owed[s] > 0;
+  return owed[s] > 0 & !asked[s];
+end;
+
+function return_count(s: source_t): credit_t;
+begin
+  if owed[s] <= 0 | asked[s] then
+    return 0;
+  end;
+  if owed[s] > RETURN_MAX then
+    return RETURN_MAX;
+  end;
+  return owed[s];
 end;
 
 function reclaim_due(s: source_t): boolean;
@@ -288,9 +346,12 @@ begin
   return lent[s] > 0 & !asked[s] & (idle[s] | lent[s] > cap[s]);
 end;
 
-function release_due(s: source_t): boolean;
+function ask_amount(s: source_t): lent_t;
 begin
-  return reclaim_due(s) & occupied[s] = 0 & rob_count[s] = 0;
+  if idle[s] then
+    return lent[s];
+  end;
+  return lent[s] - cap[s];
 end;
 
 function lend_amount(s: source_t): lent_t;
@@ -306,16 +367,25 @@ begin
   return amount;
 end;
 
+-- A release request goes in a credit packet of the first class
 function selection_class(s: source_t): selection_t;
 begin
-  if head_complete[s] then
+  if reclaim_due(s) then
+    return STARVED_CREDIT;
+  elsif head_complete[s] then
     return RESPONSE;
   elsif credit_due(s) & held[s] = 0 then
     return STARVED_CREDIT;
-  elsif credit_due(s) | release_due(s) then
+  elsif credit_due(s) then
     return CREDIT_PACKET;
   end;
   return NO_SELECTION;
+end;
+
+-- The loan as the source will see it once its release packet arrives
+function loan_above_cap(s: source_t): boolean;
+begin
+  return lent[s] - released_in_flight(s) > cap[s];
 end;
 
 function selected_flits(s: source_t): 1 .. 2;
@@ -429,16 +499,20 @@ end;
 
 -- List updates
 
+-- Take the head off the list. The next head moves up, and the one behind it
+-- is looked up in the next cycle, in which the source sits out.
 procedure pop_queue(s: source_t);
 var found: boolean;
 begin
-  for e: slot_index_t do
-    if e + 1 < queue_count[s] then
-      queue[s][e] := queue[s][e + 1];
-    end;
-  end;
   queue_count[s] := queue_count[s] - 1;
-  undefine queue[s][queue_count[s]];
+  if queue_count[s] = 0 then
+    undefine head[s];
+    undefine tail[s];
+  else
+    head[s] := next_head[s];
+  end;
+  undefine next_head[s];
+  lookup[s] := queue_count[s] >= 2;
 
   found := false;
   for i: 0 .. BUFFER - 1 do
@@ -453,6 +527,75 @@ begin
   end;
   arrival_count := arrival_count - 1;
   undefine arrival[arrival_count];
+end;
+
+-- Link a slot behind the tail
+procedure push_queue(s: source_t; slot: slot_t);
+begin
+  -- seeded bug 4: a queue of CREDITS entries, which loses a request beyond them
+  if SEEDED_BUG = 4 & queue_count[s] = CREDITS then
+    return;
+  end;
+  assert queue_count[s] < SHARE "request queue overflows";
+  if queue_count[s] = 0 then
+    head[s] := slot;
+  else
+    slot_next[tail[s]] := slot;
+  end;
+  if queue_count[s] = 1 then
+    next_head[s] := slot;
+  end;
+  tail[s] := slot;
+  queue_count[s] := queue_count[s] + 1;
+  if queue_count[s] > CREDITS then
+    cover "requests beyond the base share queued" true;
+  end;
+  arrival[arrival_count] := s;
+  arrival_count := arrival_count + 1;
+end;
+
+-- Free slots hold nothing, so the slot taken stands for any free slot and
+-- the slots can be a scalarset.
+function lowest_free_slot(): slot_t;
+begin
+  for k: slot_t do
+    if !slot_used[k] then
+      return k;
+    end;
+  end;
+  error "no free slot in the request buffer";
+end;
+
+-- The list of a source, walked from its head, holds its queued requests in
+-- request order and ends at the tail.
+function list_in_order(s: source_t): boolean;
+var slot: slot_t;
+var previous: id_t;
+begin
+  if queue_count[s] = 0 then
+    return true;
+  end;
+  slot := head[s];
+  for i: 0 .. SHARE - 1 do
+    if i < queue_count[s] then
+      if i > 0 then
+        if i = 1 & !lookup[s] then
+          if next_head[s] != slot_next[slot] then
+            return false;
+          end;
+        end;
+        slot := slot_next[slot];
+        if slot_id[slot] <= previous then
+          return false;
+        end;
+      end;
+      if !slot_used[slot] | slot_owner[slot] != s then
+        return false;
+      end;
+      previous := slot_id[slot];
+    end;
+  end;
+  return slot = tail[s];
 end;
 
 procedure pop_rob(s: source_t);
@@ -477,14 +620,11 @@ begin
       pin.id := pin.id - 1;
     end;
   end;
-  if enqueue_valid then
-    if enqueue_source = s then
-      enqueue_id := enqueue_id - 1;
-    end;
-  end;
-  for e: slot_index_t do
-    if e < queue_count[s] then
-      queue[s][e] := queue[s][e] - 1;
+  for k: slot_t do
+    if slot_used[k] then
+      if slot_owner[k] = s then
+        slot_id[k] := slot_id[k] - 1;
+      end;
     end;
   end;
   for e: entry_t do
@@ -539,6 +679,7 @@ begin
     source_held[s] := ALLOT;
     source_lent[s] := 0;
     source_asked[s] := false;
+    undefine source_answer[s];
     pending_count[s] := 0;
     held[s] := ALLOT;
     owed[s] := 0;
@@ -547,7 +688,10 @@ begin
     idle[s] := false;
     cap[s] := CAP_MAX;
     occupied[s] := 0;
-    undefine queue[s];
+    undefine head[s];
+    undefine next_head[s];
+    undefine tail[s];
+    lookup[s] := false;
     queue_count[s] := 0;
     rested[s] := true;
     undefine rob[s];
@@ -556,17 +700,24 @@ begin
     head_complete[s] := false;
   end;
   pool_lent := 0;
+  for k: slot_t do
+    slot_used[k] := false;
+  end;
+  undefine slot_owner;
+  undefine slot_id;
+  undefine slot_next;
   undefine ahead;
   clear_pin();
   enqueue_valid := false;
   undefine enqueue_source;
-  undefine enqueue_id;
+  undefine enqueue_slot;
   freed_valid := false;
   undefine freed_source;
   undefine arrival;
   arrival_count := 0;
   select_valid := false;
   undefine select_source;
+  undefine select_slot;
   response_valid := false;
   undefine response_source;
   undefine response_entry;
@@ -605,6 +756,8 @@ var
   arrived: packet_t;
   delivering: boolean;
   id: id_t;
+  slot: slot_t;
+  ask_count: lent_t;
 begin
   -- decide issue and selection from registered state
   read_room := event != READ_FULL;
@@ -643,9 +796,13 @@ begin
   loan := 0;
   ask := false;
   if class != NO_SELECTION then
-    count := owed[pick];
+    count := return_count(pick);
+    if owed[pick] > RETURN_MAX & count > 0 then
+      cover "owed above the return limit" true;
+    end;
     ask := reclaim_due(pick);
     if ask then
+      ask_count := ask_amount(pick);
       if idle[pick] & lent[pick] <= cap[pick] then
         cover "release asked of an idle source" true;
       end;
@@ -665,11 +822,14 @@ begin
       end;
     end;
   end;
-  if class = STARVED_CREDIT then
+  if class = STARVED_CREDIT & !ask then
     cover "starved source goes first" true;
   end;
-  if class = CREDIT_PACKET & !credit_due(pick) then
+  if class = STARVED_CREDIT & !credit_due(pick) then
     cover "credit packet for a release request alone" true;
+  end;
+  if ask & exists t: source_t do candidate[t] = RESPONSE end then
+    cover "release request ahead of a complete head" true;
   end;
   if class = CREDIT_PACKET & credit_due(pick) & held[pick] > 0 & rob_count[pick] > 0 then
     cover "credit packet behind an incomplete head" true;
@@ -735,11 +895,15 @@ begin
   switch pin.kind
   case READ_HEADER:
     assert held[pin.source] > 0 "request from a source without credit";
-    assert occupied[pin.source] < ALLOT + lent[pin.source] "request buffer share of the source overflows";
     assert total_occupied() < BUFFER "request buffer overflows";
     next_held[pin.source] := next_held[pin.source] - 1;
     next_idle[pin.source] := false;
     occupied[pin.source] := occupied[pin.source] + 1;
+    slot := lowest_free_slot();
+    slot_used[slot] := true;
+    slot_owner[slot] := pin.source;
+    slot_id[slot] := pin.id;
+    undefine slot_next[slot];
     if event = EXPIRE & event_source = pin.source then
       cover "header restarts an expiring idle timer" true;
     end;
@@ -758,9 +922,9 @@ begin
       cover "release of part of the loan" true;
     end;
     if class != NO_SELECTION then
-      assert !(pick = pin.source & loan > 0) "loan to a source whose release is accepted in the same cycle";
-      if pick = pin.source & count > 0 then
-        cover "release and return to one source in one cycle" true;
+      assert !(pick = pin.source & (loan > 0 | count > 0)) "return or loan to a source whose release is accepted in the same cycle";
+      if pick = pin.source then
+        cover "release and a selection of one source in one cycle" true;
       end;
       if pick != pin.source & loan > 0 & pin.count > 0 then
         cover "release and loan to another source in one cycle" true;
@@ -775,7 +939,12 @@ begin
 
   -- apply the selection: return, loan and release request
   if class != NO_SELECTION then
-    next_owed[pick] := next_owed[pick] - count;
+    -- seeded bug 3: the return clears owed, as if it always took all of it
+    if SEEDED_BUG = 3 & count > 0 then
+      next_owed[pick] := 0;
+    else
+      next_owed[pick] := next_owed[pick] - count;
+    end;
     next_held[pick] := next_held[pick] + count + loan;
     next_lent[pick] := next_lent[pick] + loan;
     next_pool := next_pool + loan;
@@ -809,6 +978,10 @@ begin
   -- free the slot at the select register and load the freed register
   if select_valid then
     occupied[select_source] := occupied[select_source] - 1;
+    slot_used[select_slot] := false;
+    undefine slot_owner[select_slot];
+    undefine slot_id[select_slot];
+    undefine slot_next[select_slot];
     freed_valid := true;
     freed_source := select_source;
   else
@@ -818,8 +991,10 @@ begin
   select_valid := issued;
   if issued then
     select_source := issued_source;
+    select_slot := head[issued_source];
   else
     undefine select_source;
+    undefine select_slot;
   end;
 
   -- set the completion flag, take the new R, release the head, allocate the tail
@@ -844,8 +1019,15 @@ begin
       end;
     end;
   end;
+  -- look up the next head of a source that issued in the last cycle
+  for s: source_t do
+    if lookup[s] then
+      next_head[s] := slot_next[head[s]];
+      lookup[s] := false;
+    end;
+  end;
   if issued then
-    rob[issued_source][rob_count[issued_source]].id := queue[issued_source][0];
+    rob[issued_source][rob_count[issued_source]].id := slot_id[head[issued_source]];
     rob[issued_source][rob_count[issued_source]].complete := false;
     rob_count[issued_source] := rob_count[issued_source] + 1;
     pop_queue(issued_source);
@@ -855,30 +1037,22 @@ begin
 
   -- move the enqueue register into its queue behind the issue decision
   if enqueue_valid then
-    assert queue_count[enqueue_source] < SHARE "request queue overflows";
-    queue[enqueue_source][queue_count[enqueue_source]] := enqueue_id;
-    queue_count[enqueue_source] := queue_count[enqueue_source] + 1;
-    arrival[arrival_count] := enqueue_source;
-    arrival_count := arrival_count + 1;
+    push_queue(enqueue_source, enqueue_slot);
   end;
 
   -- load the enqueue register
   enqueue_valid := pin.kind = READ_HEADER;
   if enqueue_valid then
     enqueue_source := pin.source;
-    enqueue_id := pin.id;
+    enqueue_slot := slot;
   else
     undefine enqueue_source;
-    undefine enqueue_id;
+    undefine enqueue_slot;
   end;
 
-  -- The source counts what it holds at the start of the cycle, so a packet
-  -- that reaches it in the same cycle is not yet given back.
+  -- The count was fixed when the release request arrived
   if event = SEND_RELEASE then
-    give_back := source_lent[event_source];
-    if source_held[event_source] < give_back then
-      give_back := source_held[event_source];
-    end;
+    give_back := source_answer[event_source];
   end;
 
   -- send the oldest queued packet to its source
@@ -921,6 +1095,10 @@ begin
     header.credits := count;
     header.lent := loan;
     header.release := ask;
+    header.ask := 0;
+    if ask then
+      header.ask := ask_count;
+    end;
     if class = RESPONSE then
       header.kind := READ_DATA;
       header.id := released_id;
@@ -935,7 +1113,10 @@ begin
   case SEND_READ:
     assert pending_count[event_source] < PENDING "pending list of source overflows";
     if source_asked[event_source] then
-      cover "read sent while a release request is open" true;
+      cover "read sent in the cycle in which a release request arrives" true;
+    end;
+    if loan_above_cap(event_source) then
+      cover "read sent while the loan is above the cap" true;
     end;
     pin.kind := READ_HEADER;
     pin.source := event_source;
@@ -949,7 +1130,19 @@ begin
     source_held[event_source] := source_held[event_source] - give_back;
     source_lent[event_source] := source_lent[event_source] - give_back;
     source_asked[event_source] := false;
+    undefine source_answer[event_source];
   else
+  end;
+
+  -- Fix the answer to a release request that arrived in this cycle. A read
+  -- sent in the same cycle left the source before the request reached it.
+  if delivering then
+    if arrived.release then
+      source_answer[arrived.dest] := arrived.ask;
+      if source_held[arrived.dest] < arrived.ask then
+        source_answer[arrived.dest] := source_held[arrived.dest];
+      end;
+    end;
   end;
 
   -- retire the answered request after every register is loaded
@@ -992,8 +1185,9 @@ ruleset pick: source_t do
 end;
 
 ruleset source: source_t; pick: source_t do
+  -- A source with a release request open sends its release packet first
   rule "send read"
-    selectable(pick, source) & source_held[source] > 0
+    selectable(pick, source) & source_held[source] > 0 & !source_asked[source]
   ==>
   begin
     clock(SEND_READ, source, 0, pick);
@@ -1006,9 +1200,10 @@ ruleset source: source_t; pick: source_t do
     clock(SEND_RELEASE, source, 0, pick);
   end;
 
-  -- The timer period is free, so it may run out in any cycle
+  -- The timer period is free, so it may run out in any cycle. It is run out
+  -- only for a source with a loan, where it starts a reclaim.
   rule "idle timer runs out"
-    selectable(pick, source) & !idle[source]
+    selectable(pick, source) & !idle[source] & lent[source] > 0
   ==>
   begin
     clock(EXPIRE, source, 0, pick);
@@ -1048,6 +1243,12 @@ ruleset s: source_t do
 
   invariant "one release answer for each release request"
     asks_in_flight(s) + releases_in_flight(s) + (source_asked[s] ? 1 : 0) = (asked[s] ? 1 : 0);
+
+  invariant "every request kept once"
+    pending_count[s] = requests_in_flight(s) + enqueued_in_flight(s) + queue_count[s] + rob_count[s] + responses_in_flight(s);
+
+  invariant "queue list in request order"
+    list_in_order(s);
 
   invariant "reorder flags follow the entries"
     (rob_space[s] = (rob_count[s] < ENTRIES))
