@@ -5,27 +5,30 @@ BUILD ?= build
 N_SOURCES ?= 14
 CORES ?= 4
 
-.PHONY: all bench ci clean signoff own-checks power-sources ir-offsets
+.PHONY: all bench ci clean signoff signoff-revision own-checks power-sources ir-offsets
 
 all: place
 
 include flow/flow.mk
+SIGNOFF_CONFIG := signoff/darbuka_ni$(if $(filter final,$(REVISION)),_final).toml
+
+# Register file view without placeholder power
+# The kit's view charges 1.345 pJ on each clock edge, and sign-off adds the specification's 3 mW for each SRAM on
+# top, so every sign-off check reads a copy without internal power.
+MACRO_LIB := $(DESIGN_DIR)/fakeregfile_128x64.nopower.lib
+
 include flow/gds.mk
 include flow/targets.mk
 include protocol/protocol.mk
 include tests/four_state/four_state.mk
 
 # RTL checks through the sign-off command: lock, design, bench, coverage and mutants
-bench: $(MACRO_LIB)
-	signoff run signoff/darbuka_ni.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/bench
+bench: $(MACRO_LIB) $(DESIGN_JSON_FILE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) \
+	    --out $(BUILD)/signoff/bench$(if $(filter final,$(REVISION)),_final)
 
 # Everything that runs on every landing
 ci: bench four-state place early check-floorplan
-
-# Register file view without placeholder power
-# The kit's view charges 1.345 pJ on each clock edge, and sign-off adds the specification's 3 mW for each SRAM on
-# top, so every sign-off check reads a copy without internal power.
-MACRO_LIB := $(DESIGN_DIR)/fakeregfile_128x64.nopower.lib
 
 $(MACRO_LIB): flow/strip_macro_power.py
 	mkdir -p $(DESIGN_DIR)
@@ -33,11 +36,19 @@ $(MACRO_LIB): flow/strip_macro_power.py
 
 early: $(MACRO_LIB)
 
-# Full sign-off from the RTL to GDS, then the project's own target scripts
-# RECORD=1 writes the run's figures into runs/signoff.csv.
+# Full sign-off of both revisions from the RTL to GDS, each followed by the project's own target scripts
+# RECORD=1 writes each run's figures into its sign-off record. The final revision's frozen check reads the base's
+# placed database, so the base is built first.
 SIGNOFF_OPTIONS ?= -j $(CORES)
-signoff: $(DESIGN_DIR)/6_final.gds $(MACRO_LIB) $(DESIGN_DIR)/4_scan.v
-	signoff run signoff/darbuka_ni.toml $(SIGNOFF_OPTIONS) $(if $(RECORD),--record) --out $(BUILD)/signoff/darbuka_ni; \
+
+signoff:
+	status=0; \
+	  $(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	  $(MAKE) --no-print-directory signoff-revision REVISION=final || status=1; \
+	  exit $$status
+
+signoff-revision: $(DESIGN_DIR)/6_final.gds $(MACRO_LIB) $(if $(filter final,$(REVISION)),$(BUILD)/darbuka_ni/4_place.odb)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) $(if $(RECORD),--record) --out $(BUILD)/signoff/$(notdir $(DESIGN_DIR)); \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
@@ -74,4 +85,4 @@ ir-offsets: $(DESIGN_DIR)/6_final.def flow/power_sources.py $(MACRO_LIB)
 own-checks: scan-shift four-state four-state-netlist check-floorplan targets clock-report
 
 clean:
-	rm -rf $(BUILD)/darbuka_ni $(BUILD)/signoff $(BUILD)/protocol
+	rm -rf $(BUILD)/darbuka_ni $(BUILD)/darbuka_ni_final $(BUILD)/final_source $(BUILD)/signoff $(BUILD)/protocol

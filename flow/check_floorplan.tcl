@@ -32,7 +32,7 @@ set outline_good [expr {abs($core_left - $margin) < 0.01 && abs($core_right - $m
 verdict outline $outline_good "core from $core_left to $core_right um"
 
 # Measure the utilization of the L
-# Standard cells, taps and macros over the L-shaped core, against 50 +- 3%.
+# Standard cells, taps and macros over the L-shaped core, against the target +- 3 points.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,8 +46,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$side * $side - $notch * $notch}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - 50.0) <= 3.0}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, L core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set target $::env(TARGET_UTILIZATION)
+verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
+    [format "%.1f%% against %s%% (cells %.0f um2, macros %.0f um2, L core %.0f um2)" $utilization $target $cell_area \
+         $macro_area $core_area]
 
 # Check that macros stand upright with a keep-out and a channel on the pin face
 set hard {}

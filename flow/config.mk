@@ -32,6 +32,9 @@ PIN_ORDER ?= flow/pin_order.txt
 PIN_END_CLEARANCE ?= 3.0
 
 # Placement
+# The starting utilization of the L is the specification's, 50% for the base and about 54% with the final revision,
+# and the floorplan check takes 3 points either way.
+TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),54,50)
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 

@@ -24,7 +24,7 @@ endif
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
 export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
-export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER
+export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER TARGET_UTILIZATION
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(abspath $(DESIGN_DIR))
 export DESIGN_JSON := $(abspath $(DESIGN_JSON_FILE))
@@ -147,7 +147,7 @@ $(DESIGN_DIR)/4_scan.v $(DESIGN_DIR)/scan_chains.txt: $(DESIGN_DIR)/4_scan.odb ;
 
 # Shift simulation of every chain on the final netlist, in the order that the clock tree stage gave the chains
 # The cell models are copied at run time outside the checkout.
-SCAN_SHIFT_WORK ?= /tmp/darbuka_ni_scan_shift
+SCAN_SHIFT_WORK ?= /tmp/$(notdir $(DESIGN_DIR))_scan_shift
 SCAN_SHIFT := python3 tests/scan_shift/scan_shift.py --netlist $(DESIGN_DIR)/6_final.v \
     --chains $(DESIGN_DIR)/scan_chains_tree.txt --macro macros/fakeregfile_128x64.v
 

@@ -1,6 +1,6 @@
 # Darbuka-NI targets that sign-off does not measure
 
-TARGETS_DIR ?= $(BUILD)/targets
+TARGETS_DIR ?= $(BUILD)/targets$(if $(filter final,$(REVISION)),_final)
 
 # Reports run on their own thread count, so that THREADS, which the flow stamps, stays as set.
 REPORT_THREADS ?= 4

@@ -1,11 +1,11 @@
 # Four-state reset simulation
 
-FOUR_STATE := tests/four_state/run_four_state.sh --build $(BUILD) --sources $(N_SOURCES)
+FOUR_STATE := tests/four_state/run_four_state.sh --build $(BUILD) --sources $(N_SOURCES) --design $(DESIGN_JSON_FILE) --revision $(REVISION)
 
 .PHONY: four-state four-state-fault four-state-netlist
 
 # No control output may be unknown after reset or in idle
-four-state:
+four-state: $(DESIGN_JSON_FILE)
 	$(FOUR_STATE)
 
 # The same run on an RTL copy with one reset removed, which it must refuse
@@ -18,5 +18,5 @@ four-state-fault:
 	@echo "four-state: the missing reset was caught"
 
 # The synthesized netlist on the kit's RVT cell models
-four-state-netlist: $(BUILD)/darbuka_ni/1_synth.v
+four-state-netlist: $(DESIGN_DIR)/1_synth.v
 	$(FOUR_STATE) --netlist $<

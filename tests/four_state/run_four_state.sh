@@ -4,8 +4,8 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [--fault | --netlist [NETLIST]] [--build DIR] [--sources N]"
-  echo "  (default)    the RTL listed in design.json"
+  echo "usage: $0 [--fault | --netlist [NETLIST]] [--build DIR] [--sources N] [--design FILE] [--revision NAME]"
+  echo "  (default)    the RTL listed in design.json, or in FILE with --design"
   echo "  --fault      a copy of the RTL with one control flop's reset removed, which must fail"
   echo "  --netlist    the synthesized netlist (default BUILD/darbuka_ni/1_synth.v) on the kit's RVT cell models"
 }
@@ -14,6 +14,8 @@ mode=rtl
 netlist=""
 build_dir=${BUILD:-build}
 sources=${N_SOURCES:-14}
+design=design.json
+revision=base
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -33,6 +35,14 @@ while [ $# -gt 0 ]; do
       ;;
     --sources)
       sources=$2
+      shift
+      ;;
+    --design)
+      design=$2
+      shift
+      ;;
+    --revision)
+      revision=$2
       shift
       ;;
     -h|--help)
@@ -58,15 +68,15 @@ root=$(cd "$here/../.." && pwd)
 cd "$root"
 export TMPDIR=/tmp
 
-out_dir=$build_dir/four_state/$mode
+out_dir=$build_dir/four_state/${revision}_$mode
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 log=$out_dir/simulation.log
 
 # list the RTL
-mapfile -t rtl_files < <(jq -r '.files[]' design.json)
+mapfile -t rtl_files < <(jq -r '.files[]' "$design")
 if [ ${#rtl_files[@]} -eq 0 ]; then
-  fail "no RTL files in design.json" "nothing to simulate"
+  fail "no RTL files in $design" "nothing to simulate"
 fi
 sources_list=()
 defines=()
