@@ -321,3 +321,154 @@ is still to be written and none has been run.
        run ``pool_framing`` (to be written): a borrower's framing errors, with credits balanced
        afterwards.
      - models pass, bench not written
+
+A second review of the pool, made from the requirements, the interface and the plan only, worked
+the cases below through them. The rows are its faults and what was done with each. The review also
+recomputed the field widths, the slot bound at every legal ``N_SOURCES``, the register values, the
+release handshake on in-order links, the switch-on accounting, the release request bound and the
+estimate arithmetic, and found them to hold. The bench runs named here are still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-21
+     - The plan formed each loan, count asked and reclaim flag from the registers of the cycle
+       before the selection. POOL_LENT 0, caps 63 for sources 2 and 3. Cycle u - 1 lends 63 to
+       source 2, and cycle u lends 63 to source 3 on the value formed from POOL_LENT 0, so 56 own
+       credits and 126 lent promise 182 credits for 128 slots. An idle source selected with a
+       release request in cycle v is asked again in v + 1, its second answer fails R1, and the
+       credits it gave up stay counted in ``held`` and ``lent``.
+     - high
+     - Fixed. The loan, the reclaim flag and the count asked are registers prepared in the cycle
+       before the selection from the state that the next cycle starts with, as candidates that the
+       late events select, like the credit-due flags. A packet selected in the cycle after a loan
+       lends nothing, so the free count needs no term for the loan of its own cycle. After a
+       switch-on the rules act from cycle e + 3. Forming the values in the selection cycle was
+       rejected, because that path has -157 ps of slack with LVT cells.
+     - Pool pipeline model, invariants "pool lends no more than its size" and "one release answer
+       for each release request", with seeded bugs 8 (the loan from the cycle before), 9 (the
+       reclaim flag from the cycle before) and 10 (no pause after a loan), and cover "loan held
+       back in the cycle after a loan". Bench run ``pool_loans`` (to be written): loans to two
+       sources in consecutive cycles from a short pool, and one release request to an idle source
+       that is the only class 1 candidate.
+     - models pass, bench not written
+   * - DR-22
+     - The slot register holds 5 while slots 0 to 4 are in use. In one cycle a header takes slot 5
+       and the select register frees slot 2. The accept chose the second-lowest free slot, which
+       is 5 again, so the next header overwrites the first request and links slot 5 into two lists.
+     - high
+     - Fixed. The second encoder searches the occupancy with the register's own slot marked in
+       use, and the late accept still only chooses between the two encoders.
+     - Bench run ``pool_burst`` (to be written) with a header accepted in the cycle in which a
+       lower slot is freed, every request answered once with its own data. The models take any
+       free slot, so they do not see the encoders.
+     - bench not written
+   * - DR-23
+     - A write of 1 to ENABLE while the pool is on ran the switch-on again. POOL_LENT became 0 while
+       64 credits stayed lent, the block lent 64 more, and every idle timer restarted.
+     - high
+     - Fixed. A write that would not change ENABLE gets OKAY and changes nothing.
+     - Pool model, invariant "POOL_LENT is the sum of the loans", with seeded bug 6 (the switch-on
+       repeated). Bench run ``pool_switch`` (to be written) repeats the write and checks POOL_LENT,
+       POOL_STATE and the idle flags.
+     - model passes, bench not written
+   * - DR-24
+     - Switching off checked only POOL_LENT. With POOL_LENT 0 and caps of 4, a packet selected in
+       the cycle of the ENABLE write of 0 lends 4, and the pool is off with a loan that is never
+       asked back. Raising the allotments to 9 then promises 130 credits for 128 slots.
+     - medium
+     - Fixed. The write of 0 gets SLVERR unless POOL_LENT and every POOL_CAP[s] are 0 at the start
+       of its cycle, so no packet of that cycle can lend.
+     - Pool model, invariant "no loan while the pool is off", with rules for a write that meets a
+       selection and seeded bug 7 (POOL_LENT checked alone). Bench run ``pool_switch`` (to be
+       written) writes ENABLE = 0 with a cap above 0 and POOL_LENT 0.
+     - model passes, bench not written
+   * - DR-25
+     - A release packet dropped by R2, R3 or FRAMING leaves the release flag set. Every later packet
+       then returns no credit, the source stops once its credits are spent, and POOL_LENT never
+       falls to 0, so the pool cannot be switched off.
+     - medium
+     - Not changed, stated in the interface. Only a faulty source or a corrupted flit can drop a
+       release, and the source has already given up its count, so the block cannot learn what
+       the source holds. Taking the drop as an answer of 0 would leave those credits in ``held``
+       and ``lent``, and each later release request would take credits of the source's own
+       allotment until it held none, while the block kept asking. The NoC-wide core reset
+       recovers, and the POOL bit and POOL_STATE show the case.
+     - Bench run ``pool_release_errors`` (to be written): a release with a count above ``lent``,
+       checking the POOL bit, the flag still set and no further credit for the source. The
+       models leave faulty sources out.
+     - bench not written
+   * - DR-26
+     - A write dropped for missing data, a read header with ``last`` 0 in its place and a dispatch
+       of the same source fall in one cycle. Each adds one to ``owed``, and the plan prepared only
+       plus one and plus two.
+     - medium
+     - No change to the counters. The receiver lets one refund leave per cycle, and parks the
+       write's refund with its slot for the next cycle without a header refund, so ``owed`` rises
+       by at most two. The plan now says so for the final revision. The base interface places both
+       refunds in the same cycle, which the RTL does not do.
+     - A directed simulation of the base RTL with this sequence at 12 dispatch offsets, with and
+       without a second bad header, kept ``held + owed + occupied`` exact and never raised
+       ``owed`` by more than two, and a copy that lets both refunds leave together lost a credit
+       in every case. It is not part of the bench. Bench run ``pool_framing`` (to be written)
+       takes the sequence.
+     - base RTL checked, bench not written
+   * - DR-27
+     - The estimate put the final revision at 53.6% of the L, above the 53% that the floorplan
+       check accepts at placement, and "Outline and utilization" still gave an older figure of
+       52.6% at 16 sources.
+     - medium
+     - Fixed in the plan. The final revision is held to 54% with 3 points of margin, 51% to 57% at
+       placement, because the outline is that of the base and the requirements give about 54% for
+       the final drop. The floorplan check still applies 47% to 53% to every placement and must
+       take this window for the final revision. The older figure is replaced by the estimate under
+       "Final revision".
+     - First placement of the final revision, with the floorplan check at 51% to 57%.
+     - not yet run, check not changed
+   * - DR-28
+     - The registers row counted 60 flops, but the caps, IDLE_TIMEOUT and ENABLE take 101, and the
+       counters left out the prepared loans, counts and reclaim flags, the wider refill registers
+       and the POOL_LENT loan register, about 290 flops in all.
+     - low
+     - Fixed. The flops are counted again, with the candidate logic of DR-21: 10,485 added cells
+       and 14,791 um2, 54.6% of the L before the tree, until the first synthesis replaces it.
+     - First synthesis of the final revision.
+     - not yet run
+   * - DR-29
+     - A request joins a list of one at the edge that dispatches that list's request. Read
+       literally, the plan made it the next head, so the list had no head and the request and its
+       credit were stuck.
+     - medium
+     - Fixed. The list is counted after the dispatch of the same edge, so the request becomes the
+       head.
+     - Pool pipeline model, invariant "queue list in request order", with seeded bug 11 (the list
+       counted before the dispatch) and cover "request joins a list emptied by an issue at the
+       same edge". Bench run ``pool_burst`` (to be written) with one queued request dispatched at
+       the enqueue edge of the next.
+     - model passes, bench not written
+   * - DR-30
+     - IDLE_TIMEOUT 300 and memory answering in 400 cycles. A busy source whose credits are all in
+       the block sends nothing while it waits, goes idle, and is asked for its whole loan. Each
+       later credit goes to a release until the loan is back.
+     - low
+     - Stated as a rule in the interface: IDLE_TIMEOUT must exceed the longest wait for a response
+       plus the credit round trip. A shorter timeout loses nothing but costs a flit each way per
+       reclaim. Counting a source with requests in the block as active was rejected, because it
+       moves the release request bound of DR-19.
+     - Bench run ``pool_idle_latency`` (to be written) at IDLE_TIMEOUT 300 with 400-cycle reads,
+       every request answered.
+     - bench not written
+   * - DR-31
+     - POOL_CTRL is RW with read-only fields in bits 23:8. The rules did not say whether a write of
+       0x0000_0001 is answered OKAY or SLVERR.
+     - low
+     - Fixed. Writes ignore bits 23:8, which play no part in the response.
+     - Bench run ``registers`` of the final revision (to be written) with that write.
+     - bench not written

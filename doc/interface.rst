@@ -741,7 +741,7 @@ POOL_STATE.
 * ``lent[s]`` is the number of credits lent to the source and not yet given back. It resets to 0.
 * The idle timer counts ``clk`` cycles since the last request header of the source was accepted or
   dropped for framing. The source is idle while the timer is at or above IDLE_TIMEOUT. The timers
-  count only while the pool is on, stop at 65535, and all restart when ENABLE is written to 1.
+  count only while the pool is on, stop at 65535, and all restart when the pool is switched on.
 * The release flag is set while a release request to the source has not been answered.
 
 The sum of all ``lent[s]`` is POOL_LENT. A source is active while it is not idle. The block lends
@@ -752,6 +752,7 @@ flag is clear, ``lent[s]`` is below POOL_CAP[s] and POOL_LENT is below POOL_SIZE
 ``l = min(POOL_CAP[s] - lent[s], POOL_SIZE - POOL_LENT)``
 
 credits, where POOL_LENT is taken from the start of the selection cycle. Otherwise it lends none.
+A packet selected in the cycle after a packet that lent credits lends none, whatever its source.
 The lent credits reach the source in the ``lent`` field of the header, together with any returned
 credits.
 
@@ -894,22 +895,30 @@ than its new allotment, and switching on turns that surplus into a loan, which t
 takes back. A silent source is idle after IDLE_TIMEOUT and gives its surplus back at the first
 release request. An active source keeps a surplus up to its cap as its loan.
 
-If ENABLE is written to 1 in cycle e, the pool takes effect as follows.
+If ENABLE is written to 1 in cycle e while the pool is off, the pool takes effect as follows.
 
 * Each source whose ``owed[s]`` is ``-n``, below 0, at the start of cycle e gets ``lent + n`` and
   ``owed + n`` at the end of cycle e + 1, and POOL_LENT is set to the sum of these ``n``. The
   events of cycles e and e + 1 on ``owed`` apply as usual.
-* The lending, reclaim and timer rules act from cycle e + 2. ENABLE reads 1 from then on, and the
-  write response follows.
+* The timers restart at the end of cycle e + 1 and count from cycle e + 2. ENABLE reads 1 from
+  cycle e + 2, and the write response follows.
+* The lending and reclaim rules act from cycle e + 3. A packet selected in cycle e + 2 neither
+  lends nor asks for a release.
+
+A write of 1 while the pool is on, and a write of 0 while it is off, gets OKAY and changes nothing.
+A repeated write of 1 therefore neither sets POOL_LENT again nor restarts the timers. These rules
+apply to ENABLE as it would be after the strobes, so a write without ``csr_wstrb[0]`` also leaves
+the pool as it is and gets OKAY.
 
 While the pool is on, every write to ALLOT[s] gets SLVERR and changes nothing, because a raise
 could overfill the buffer while POOL_LENT is above POOL_SIZE.
 
 To switch it off, write every POOL_CAP[s] to 0, wait until POOL_LENT reads 0, and write ENABLE to
-0. The write gets SLVERR and changes nothing while POOL_LENT is above 0. No release flag is set
-once POOL_LENT is 0. The pool is off from the cycle after the write, and you may then raise the
-allotments up to CREDITS again. A source keeps answering release requests with the pool on or off,
-but none is sent while it is off.
+0. If that write reaches the pool in cycle w, it gets SLVERR and changes nothing unless POOL_LENT
+is 0 and every POOL_CAP[s] is 0 at the start of cycle w. With every cap at 0 no packet selected in
+cycle w can lend, and no release flag is set once POOL_LENT is 0. The pool is off from cycle
+w + 1, and you may then raise the allotments up to CREDITS again. A source keeps answering release
+requests with the pool on or off, but none is sent while it is off.
 
 Pool registers
 ~~~~~~~~~~~~~~
@@ -944,11 +953,20 @@ POOL_STATE[s]      8            RO      0            Release flag of source s
 POOL_STATE[s]      9            RO      0            Source s is idle
 =================  ===========  ======  ===========  ===============================================
 
-All other bits are reserved. POOL_CTRL reads 0x0004_4000 after reset. A write of 0 to IDLE_TIMEOUT
-gets SLVERR. The reset timeout, 1024 cycles (about 0.85 us), is several times the round trip of a
-read, so a source with steady traffic never goes idle. The three fields of POOL_STATE[s] are
-sampled in one ``clk`` cycle, but not in the same cycle as CREDIT_STATE[s], so compare the two only
-while the source is quiet.
+All other bits are reserved. POOL_CTRL reads 0x0004_4000 after reset. POOL_SIZE and POOL_ALLOT
+are read-only fields of a writable register. A write ignores bits 23:8 whatever their value, and
+they play no part in the response, which depends on ENABLE alone. A write of 0 to IDLE_TIMEOUT
+gets SLVERR. The three fields of POOL_STATE[s] are sampled in one ``clk`` cycle, but not in the
+same cycle as CREDIT_STATE[s], so compare the two only while the source is quiet.
+
+Idleness counts only request headers, so IDLE_TIMEOUT must be longer than the longest wait of a
+source for the response to its oldest request plus the credit round trip. A busy source whose
+credits are all inside the block sends nothing while it waits. With a shorter timeout it becomes
+idle during that wait and is asked for its whole loan, and every credit that reaches it goes to the
+release until the loan is back. It is lent again once it sends. No request is lost, but each
+reclaim costs one flit in each direction, and the source runs on its own allotment in the
+meantime. The reset timeout of 1024 cycles (about 0.85 us) meets the rule for the 400-cycle memory
+latency of `What the pool improves`_.
 
 CREDIT_PACKET_COUNT includes the credit packets sent for a release request, and REQ_COUNT does not
 count release packets.
@@ -986,10 +1004,17 @@ dropped by R1, R2 or R3                                7 (POOL)                +
 =====================================================  ======================  ===========
 
 Bit 7 of ERROR_STATUS is POOL (RW1C, reset 0). A dropped release packet leaves the release flag,
-``held``, ``lent`` and POOL_LENT as they were. A source that answers a request with a bad packet
-therefore keeps its loan and is not asked again until it sends a valid answer or the core is
-reset. The block cannot see a request sent after a release request arrived and before its answer,
-so that fault of a source sets no error.
+``held``, ``lent`` and POOL_LENT as they were, and the block is not told what the source gave up.
+A correct source sends exactly one answer, so after a release packet that fails R2 or R3, or one
+dropped for FRAMING while the flag is set, the flag stays set for good. From then on every packet
+for the source returns no credit and lends none, the source stops once it has spent the credits it
+holds, POOL_LENT stays above 0, and ENABLE cannot be written to 0. Only the core reset, which is
+common to the whole NoC, recovers. The POOL bit of ERROR_STATUS and the release flag in
+POOL_STATE[s] show the case to software. A dropped answer is not taken as an answer of 0, because
+the source has already given up its count. The block would then count credits in ``held`` and
+``lent`` that the source no longer has, and every later release request would take the credits of
+its own allotment until it held none. The block cannot see a request sent after a release request
+arrived and before its answer, so that fault of a source sets no error.
 
 Resets and the pool
 ~~~~~~~~~~~~~~~~~~~
@@ -1033,7 +1058,7 @@ Case                                         Outcome
 ===========================================  ====================================================================
 Release packet and a selection, one source   Both apply (``held - c``). The selection sees the release flag still set, so it returns nothing, lends nothing and does not ask.
 Release packet and a loan to another source  The loan uses POOL_LENT from before the cycle. Released credits can be lent from the next cycle.
-Loans to two sources from a short pool       One packet is selected per cycle, so the first source selected takes what is free.
+Two loans due in consecutive cycles          Only the first source selected is lent. A packet selected in the next cycle lends nothing, and its source is lent by a later packet from what is then free.
 Request header as the idle timer expires     The header restarts the timer, and the source does not become idle.
 Requests before a release request arrives    They are checked against ``held`` as usual and reach the block before the release packet, whose count covers only credits that the source still held.
 Cap lowered below ``lent``                   A reclaim is due from the next cycle, whether or not the source is idle, and the source is a class 1 candidate. The block asks again after each answer until ``lent`` is at most the cap.
@@ -1042,4 +1067,6 @@ IDLE_TIMEOUT lowered below a running timer   The source is idle from the next cy
 Release packet while a write waits for data  The write is dropped as NODATA, as under `Protocol errors`_, and the release packet is then checked.
 Release requests of several sources          All are in class 1 with the starved sources and take turns there.
 ENABLE written while a source repays         Both apply. The surplus at the start of cycle e becomes the loan, and a credit freed in cycle e or e + 1 is owed back to the source as usual.
+ENABLE written to 1 while the pool is on     OKAY. POOL_LENT, the loans and the timers are unchanged.
+ENABLE written to 0 and a loan in one cycle  Cannot happen. The write needs every cap at 0 at the start of its cycle, so no packet of that cycle lends.
 ===========================================  ====================================================================

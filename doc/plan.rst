@@ -756,10 +756,14 @@ so the base's ring of CREDITS entries per source and its region of CREDITS slots
 requests (DR-16). The final revision takes slots from the whole buffer and keeps each source's
 order as a linked list through the slots.
 
-* ``ni_request_buffer`` keeps the 128-bit occupancy vector and a register with the lowest free slot,
-  which the receiver takes at decode. Two priority encoders find the lowest and the second-lowest
-  free slot of the occupancy as it stands after the select register's free, and the registered
-  accept of the decode only chooses between them, so no search follows the late accept.
+* ``ni_request_buffer`` keeps the 128-bit occupancy vector and a register with a free slot, which
+  the receiver takes at decode. Two priority encoders search the occupancy as it stands after the
+  select register's free. The first finds the lowest free slot. The second finds the lowest free
+  slot with the register's own slot marked in use. The late accept of the decode only chooses
+  between them, the second when it takes the register's slot, so no search follows it. A slot freed
+  below the register's slot in the cycle of an accept is therefore never handed out twice (DR-22).
+  The sources never hold more credits than there are free slots, so the register holds a free
+  slot whenever a header is accepted, even after the second encoder has found none.
 * ``ni_dispatcher`` keeps, for each slot, the next slot of its list (7 bits) and the head fields of
   the request in it (arrival number, line hash and write flag, 17 bits). For each source it keeps
   the head slot, the next head slot and the tail slot, the count, and the head fields of the head
@@ -769,9 +773,10 @@ order as a linked list through the slots.
   through one shared 128-to-1 read port of 24 bits. The base already makes a source sit out the
   cycle after it dispatches, so this costs no cycle, and at most one source needs the port in each
   cycle.
-* A request joins its list at the tail in the enqueue cycle, as in the base. Into an empty list it
-  becomes the head, and into a list of one it becomes the next head, including the case in which
-  the same edge dispatches the old head.
+* A request joins its list at the tail in the enqueue cycle, as in the base. The list is counted
+  after a dispatch at the same edge. A request that joins a list which is then empty becomes the
+  head, and one that joins a list which then holds one request becomes the next head. So a request
+  that joins a list of one while the same edge dispatches that request becomes the head (DR-29).
 
 The reorder buffer is unchanged, with CREDITS entries and IDs for each source, because pooling it
 would need every head's line hash compared with all 128 entries for the same-line hold instead of
@@ -784,30 +789,85 @@ Counters
 the late events only select among sums prepared from registers.
 
 * ``held`` is read as the sum of its base register and the refill register, as in the base. The
-  refill register now loads ``r + l``, the return and the loan of the source, both found from
-  registers before the grant. The draw-down selects the sum less one, and an accepted release the
-  sum less its count, which the pin register holds from the start of the cycle.
+  refill register now loads ``r + l``, where ``r`` comes from ``owed`` and the release flag and
+  ``l`` is the source's loan register, so both are known before the grant. The draw-down selects
+  the sum less one, and an accepted release the sum less its count, which the pin register holds
+  from the start of the cycle.
 * The candidates of ``owed`` are those of the base (``owed`` plus a pending change, plus one and
   two, and the change alone plus one and two for a return). Beside them the counters prepare
   ``owed - 15``, plus one and two. A return selects that set when ``owed`` is above 15 and the
   change-alone set otherwise (DR-20). With the pool on there is never a pending allotment change,
   so ``owed - 15`` needs no change term. A source with its release flag set returns nothing, and
   the grant then selects the sums without a return.
+* ``owed`` rises by at most two in a cycle, a freed credit and one refund. The receiver of the base
+  already lets only one refund leave per cycle. When a header that fails check 4 also ends a write
+  without data, the header's refund leaves at once, and the write waits in the receiver's pending
+  register with its slot still in use. Its refund and its slot free leave in the first later cycle
+  without a header refund, and ``held + owed + occupied`` stays exact meanwhile. The final revision
+  keeps this, and a release packet, which refunds nothing, never holds the pending refund back
+  (DR-26).
 * ``lent`` takes ``lent + l`` on a grant and ``lent - c`` on an accepted release. The two never
   meet for one source, because the release flag stops the loan.
 * POOL_LENT is kept like ``held``, as a base register and a loan register that the grant loads with
-  the winner's ``l`` through a one-hot multiplexer. The lending rule reads their sum at the start of
-  the cycle, so a loan is counted by the next cycle's rule, and an accepted release selects the sum
-  less its count.
-* The loan of each source, ``min(POOL_CAP - lent, POOL_SIZE - POOL_LENT)``, the count asked and
-  the reclaim flag are formed from registers early in the cycle, about four adder levels, and
-  registered with the credit-due flags for the packetizer.
+  the winner's ``l`` through a one-hot multiplexer. The base register takes the sum of both, less an
+  accepted release, in the next cycle, so the loan register holds a loan for one cycle only.
 
-The switch-on reuses the allotment change path. The ENABLE write loads each source's change
-register with ``-owed`` where ``owed`` is below 0, and the next cycle adds it to ``owed`` and
-``lent`` together. POOL_LENT is loaded in the same cycle with the sum of the 14 changes, which is
-the only wide adder of the pool and reads registers only (DR-17). The choice of this fix over
-starting with the pool on is that the pool-off state stays that of the base at reset, as the
+The loan ``l``, the reclaim flag and the count asked ``a`` of each source are registers, loaded at
+the end of cycle x for the selection of cycle x + 1. They must equal the rules of the interface
+applied to the state at the start of cycle x + 1. Forming them in the selection cycle itself does
+not fit. The review of DR-21 mapped the path from the POOL_LENT loan register through the sum, the
+free count, the minimum, ``r + l`` and the grant multiplexer to the refill register, and it had -157
+ps of slack with LVT cells at SS, with an ideal clock and no wires. Forming them from the registers
+of cycle x and using them in x + 1 lends twice from the same free credits and asks twice for one
+release (DR-21). They are therefore prepared like the credit-due flags. Early in cycle x, from
+registers only, each source forms candidates for the events that can still come, and the late events
+of the cycle only select one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Value for cycle x + 1
+     - Candidates formed early in cycle x
+     - Late selects in cycle x
+   * - free count ``F``
+     - ``POOL_SIZE - POOL_LENT``, and the same plus the count ``c`` in the pin register
+     - a release accepted (any source)
+   * - own headroom ``A``
+     - ``cap - lent`` and ``cap - lent + c``, where ``cap`` is the written value when the register
+       file's cap pulse names the source
+     - a release of this source accepted
+   * - loan ``l``
+     - ``min(A, F)`` of each pair above, 0 when ``A`` is at most 0, and 0 while the pool is off
+       or a switch-on or switch-off pulse is in the cycle
+     - any grant with ``l`` above 0 (loads 0 for every source), own grant with a release request
+       (flag set, 0), release flag still set (0), idle from the next cycle (0), own header (active)
+   * - reclaim flag and ``a``
+     - the rule on ``lent``, ``lent + l`` and ``lent - c``, each with the flag as it would be, the
+       idle flag with and without a restart, and the cap as above
+     - own grant (loan or release request), own release accepted, own header
+   * - idle flag
+     - ``timer + 1`` compared with IDLE_TIMEOUT, or with the written value in the cycle of a write
+     - own header (restart)
+
+A grant that lends loads 0 into every loan register, which is the interface's rule that the packet
+after a loan lends nothing. Without it, ``F`` would need the winner's loan, which is known only
+after the grant, and every source would need a minimum for each possible winner. The selection of
+cycle x + 1 then only multiplexes registers: ``l`` and ``a`` go through the grant into the refill,
+``lent`` and POOL_LENT loan registers, and the header stage merges them from registers loaded at
+selection, as before. The longest prepared path is the POOL_LENT sum, the free count and the
+minimum, about four adder levels from registers, followed by the late selects, about the depth of
+the credit-due flags. The first synthesis of the final revision must confirm that it fits.
+
+The switch-on reuses the allotment change path. The ENABLE write loads each source's change register
+with ``-owed`` where ``owed`` is below 0, and the next cycle adds it to ``owed`` and ``lent``
+together. POOL_LENT is loaded in the same cycle with the sum of the 14 changes, which is the only
+wide adder of the pool and reads registers only (DR-17). The loans, reclaim flags and counts
+prepared in cycles e and e + 1 are 0, because the sum is not ready in time to prepare them from, so
+the lending and reclaim rules act from cycle e + 3 as the interface states. A write of ENABLE that
+would not change it loads nothing (DR-23). The check of a write of 0 reads POOL_LENT and an all-zero
+flag of the cap registers at the start of the write's cycle (DR-24). The choice of this switch-on
+over starting with the pool on is that the pool-off state stays that of the base at reset, as the
 requirements ask, and that a silent source gives its surplus back at its first release request.
 
 Packetizer and receiver
@@ -829,7 +889,9 @@ Cell count and utilization
 
 The figures below are an estimate at 14 sources from the counts of the base's placement (run
 place-5), not from a synthesis of the final revision, which does not exist yet. Area uses the
-base's averages of 0.36 um2 for a scan flop and 0.096 um2 for any other cell.
+base's averages of 0.36 um2 for a scan flop and 0.096 um2 for any other cell. They replace the
+estimate of 8% under "Outline and utilization", which was made at 16 sources before the request
+lists were planned.
 
 .. list-table::
    :header-rows: 1
@@ -841,31 +903,41 @@ base's averages of 0.36 um2 for a scan flop and 0.096 um2 for any other cell.
      - Basis
    * - Request lists, added
      - 3,940
-     - 3,710
+     - 3,990
      - 128 x 24 bits of slot table, 14 x 62 bits of list registers, the shared read port, slot
-       decoders, two free-slot encoders
+       decoders, two free-slot encoders and the mask of the register's own slot
    * - Rings and regions of the base, removed
      - -2,980
      - -1,890
      - 14 rings of 9 x 21 bits, their read multiplexers, clock gates and region encoders
    * - Counters and timers
-     - 430
-     - 4,350
-     - 14 x (lent, flags, 16-bit timer, wider ``held`` and ``owed``), about 310 gates each
+     - 660
+     - 5,610
+     - 14 x 29 bits (``lent``, two flags, 16-bit timer, 3 more bits of ``held`` and 2 of
+       ``owed``), 14 x 13 bits of prepared loan, count asked and reclaim flag, 14 x 3 more refill
+       bits, the POOL_LENT base and loan registers, and about 400 gates for each source
    * - Registers, release checks, packetizer, switch-on sum
-     - 60
+     - 115
      - 1,040
-     - POOL_CTRL, IDLE_TIMEOUT, 14 caps, read multiplexer, R1 to R3, header merge
+     - 14 x 6 bits of POOL_CAP, IDLE_TIMEOUT, ENABLE, the cap write pulse and the POOL error bit,
+       the read multiplexer, R1 to R3, the header merge
    * - Total added
-     - 1,450
-     - 7,210
-     - 8,660 cells, 18% of the 46,975 placed cells of place-5
+     - 1,735
+     - 8,750
+     - 10,485 cells, 22% of the 46,975 placed cells of place-5
 
-The added cells take about 1,210 um2 (1,450 x 0.36 + 7,210 x 0.096), or 15% of the 8,270 um2 of
-standard cells in place-5. The placed design then fills 13,326 + 1,210 = 14,536 um2, 53.6% of the
-L, which is close to the 54% that the requirements give for the final revision. The added logic is
-about twice the requirements' 8% by cell count, mostly because the linked lists replace rings that
-were already paid for only in part, and the idle timers alone add 224 flops. The base's clock tree
-and hold cells (run cts-3) come on top, as they do for the base, so the final revision after the
-tree will stand near 61% of the L. The first synthesis of the final revision is to replace these
+The added cells take about 1,465 um2 (1,735 x 0.36 + 8,750 x 0.096), or 18% of the 8,270 um2 of
+standard cells in place-5. The placed design then fills 13,326 + 1,465 = 14,791 um2, 54.6% of the
+L. The added logic is nearly three times the requirements' 8% by cell count, mostly because the
+linked lists replace rings that were already paid for only in part, the idle timers alone add 224
+flops, and the prepared loans add 182 flops and their candidate logic. The base's clock tree and
+hold cells (run cts-3) come on top, as they do for the base, so the final revision after the tree
+will stand near 62% of the L. The first synthesis of the final revision is to replace these
 estimates.
+
+The final revision is held to the requirements' figure for the final drop, about 54% at
+placement, with the same margin of 3 points that the base has around its 50%, so its placed
+design must lie between 51% and 57% of the L. It cannot be held to the base's window of 47% to
+53%, because the outline is that of the base and all of the added cells go into it. The floorplan
+check of the flow applies the base's window to every placement, so it must take the final
+revision's window when it checks the final revision.

@@ -421,7 +421,11 @@ credits.
 
 The model starts from reset with the pool off and both allotments at 2. Software may write either
 allotment while the pool is off, switch the pool on once both allotments are 1, switch it off once
-POOL_LENT is 0, and write either cap at any time. Switch-on turns a negative ``owed`` into a loan.
+POOL_LENT and both caps are 0, and write either cap at any time. Switch-on turns a negative
+``owed`` into a loan and loads POOL_LENT, which is a register of its own, with their sum. A write of
+ENABLE = 1 while the pool is on is a step that changes nothing. The write of 0 may also fall in the
+step of a selection, which then still sees the pool on, while the check reads the state from before
+it. That is the race of DR-24, which the message model can show without a clock.
 In one of the two start states one source is silent: it sends no read at all but answers release
 requests. That is the case of DR-17, a source that holds its whole base allotment while software
 lowers it.
@@ -461,7 +465,8 @@ and sends it before any further read.
        the most credits a source can hold (ALLOT[s] + ``lent[s]`` of the specification).
    * - Pool and buffer
      - The allotments and POOL_LENT together never exceed the 4 slots, a read never finds the
-       buffer full, and no loan or open release exists while the pool is off.
+       buffer full, and no loan or open release exists while the pool is off. The POOL_LENT
+       register equals the sum of the loans.
    * - Response order
      - As in the message model.
    * - No deadlock and switching
@@ -510,12 +515,15 @@ release count and the loan together.
    * - Event
      - Timing in the model
    * - Loan
-     - Decided in the selection cycle from ``lent``, the cap, the idle and release flags and
-       POOL_LENT at the start of the cycle. The same edge adds it to ``held``, ``lent`` and
-       POOL_LENT.
+     - A register of each source, loaded at every edge by the lending rule applied to the counters
+       that the same edge loads, and used as it stands by the next cycle's selection. The rule's
+       free count leaves out the loan of that edge, as the RTL's prepared candidates do, and every
+       loan register is loaded with 0 at an edge that ends a cycle with a loan. The selection adds
+       the loan to ``held``, ``lent`` and POOL_LENT at the edge that ends it.
    * - Release request
-     - A reclaim-due source is a class 1 candidate. The release flag is set at the edge that ends
-       the selection cycle, and from then the source's packets return and lend nothing.
+     - The reclaim flag and the count asked are registers loaded in the same way as the loan. A
+       source whose flag is set is a class 1 candidate. The release flag is set at the edge that
+       ends the selection cycle, and from then the source's packets return and lend nothing.
    * - Release packet
      - Captured in the pin register and decoded in the next cycle, like a request header. Checks
        R1 to R3 use the counters at the start of that cycle, and its edge lowers ``held``, ``lent``
@@ -557,16 +565,18 @@ queued than its base share, a release request selected ahead of a complete head,
 old cap in the cycle of a cap write, a header that restarts an expiring idle timer, a draw-down,
 return and loan to one source in one cycle, a release and a selection of one source in one cycle, a
 release and a loan to another source in one cycle, a read sent in the cycle in which a release
-request arrives, and the covers of the pipeline model that apply at reads only and one reorder
-entry.
+request arrives, a loan held back in the cycle after a loan, a request that joins a list emptied by
+an issue at the same edge, and the covers of the pipeline model that apply at reads only and one
+reorder entry.
 
 Pool results
 ------------
 
 Both pool models pass. The figures come from one ``make model`` with four threads on the shared
-15-core machine, with the build folder outside the checkout, in which all four models passed (the
-message and pipeline models took 125 s and 242 s in that run). The pool model leaves about 60 s of
-the 300 s limit, so a heavily loaded machine can push it over.
+15-core machine while placement runs loaded it, with the build folder outside the checkout, in
+which all four models passed (the message and pipeline models took 123 s and 241 s in that run).
+The pool model leaves about 45 s of the 300 s limit, so a more heavily loaded machine can push it
+over.
 
 .. list-table::
    :header-rows: 1
@@ -579,14 +589,16 @@ the 300 s limit, so a heavily loaded machine can push it over.
      - Notes
    * - Pool model
      - 3,394,068
-     - 28,047,052
-     - 238 s
-     - 201-bit states. The search took 141 s and the liveness pass the rest. All 21 covers reached.
+     - 31,349,903
+     - 257 s
+     - 204-bit states. The search took about 150 s and the liveness pass the rest. All 21 covers
+       reached. The POOL_LENT register and the ENABLE steps of DR-23 and DR-24 added no state.
    * - Pool pipeline model
-     - 2,044,501
-     - 17,467,956
-     - 150 s
-     - 281-bit states. All 25 covers reached.
+     - 2,044,434
+     - 17,467,267
+     - 180 s
+     - 293-bit states. All 27 covers reached. The prepared loans and reclaim flags follow from the
+       counters and the pause after a loan, so they added almost no state.
 
 Two points were settled while the models were written, and the specification now states both. A
 release packet and a return can no longer meet for one source, since returns stop while the flag is
@@ -637,6 +649,16 @@ was caught in the run recorded here.
      - Returns go on while a release request is open.
      - "loan falls to the cap within the credits of the source"
      - about 325,000 states
+   * - pool
+     - 6
+     - A write of ENABLE = 1 while the pool is on runs the switch-on again, the rule before DR-23.
+     - "POOL_LENT is the sum of the loans"
+     - 435 states
+   * - pool
+     - 7
+     - The write of ENABLE = 0 checks POOL_LENT alone, the rule before DR-24.
+     - "no loan while the pool is off"
+     - 23,953 states
    * - pool pipeline
      - 3
      - As bug 3 of the pool model, at the return limit of 2.
@@ -647,11 +669,36 @@ was caught in the run recorded here.
      - As bug 4 of the pool model, in the list of slots.
      - "every request kept once"
      - about 85,000 states
+   * - pool pipeline
+     - 8
+     - The loans are formed from the registers of one cycle and used in the next, the plan before
+       DR-21.
+     - "pool lends no more than its size"
+     - 945 states
+   * - pool pipeline
+     - 9
+     - The reclaim flags and counts are formed the same way (DR-21).
+     - "one release answer for each release request"
+     - 4,559 states
+   * - pool pipeline
+     - 10
+     - The loans are prepared from the next cycle's counters, but a packet in the cycle after a
+       loan may lend.
+     - "pool lends no more than its size"
+     - 1,861 states
+   * - pool pipeline
+     - 11
+     - A request that joins a list of one at the edge that issues that list's request becomes the
+       next head, the plan before DR-29.
+     - "queue list in request order"
+     - 44,384 states
 
-The states are those of the run of ``make model-bugs`` recorded here, and they move by some
-percent between runs with four threads. The first run of the target, before the copies left out
-their covers and with bug 4 of the pool model expecting "every request kept once", reported bugs 1
-and 4 as not caught and failed, as it should.
+The states are those of the run of ``make model-bugs`` recorded here, and they move by some percent
+between runs with four threads. After DR-21 to DR-31 every bug in the table was run again on the
+present models, bugs 6 to 11 in one run of the target and the others in a second, and each was
+caught after about the number of states given. The first run of the target, before the copies left
+out their covers and with bug 4 of the pool model expecting "every request kept once", reported bugs
+1 and 4 as not caught and failed, as it should.
 
 The traces are cases for the bench. Bug 1 is DR-17: with one source silent and both allotments
 lowered to 1, the silent source keeps ``owed`` at -1 and the pool can never be switched on. In the
@@ -660,6 +707,14 @@ B sends reads, sends another read after the release request has reached it, answ
 sends a fourth read before the loan is back. In the trace of bug 4 in the pool pipeline model
 (DR-16), source B is lent 2 credits in a credit packet after its first read and then sends three
 reads in a row, and the third, queued behind two while the reorder entry is busy, is lost.
+
+The new bugs add these cases. In bug 7 (DR-24) both loans have come back and POOL_LENT is 0 with
+the caps at 2, and the write of ENABLE = 0 falls in the step of a response that lends, so the pool
+goes off with a loan out. In bugs 8 and 10 (DR-21) both sources send one read, and their freed
+credits go out in credit packets in consecutive cycles that each lend the whole pool. In bug 9
+both sources are lent and both caps are then written to 0, and a source is asked twice in
+consecutive cycles. In bug 11 (DR-29) source B sends two reads back to back while its earlier read
+waits, and the second joins the list in the cycle in which the first is issued.
 
 Earlier seeded bugs
 ~~~~~~~~~~~~~~~~~~~
@@ -769,8 +824,10 @@ What the pool models leave out
      - ``min(threshold, allotment)`` is 1 at an allotment of 1, and the base models cover the rest.
    * - Switching the pool on and off, allotment writes and negative ``owed``
      - pipeline
-     - Cut for time. The pool pipeline model starts with the pool on. The cycle of the switch-on
-       (``-owed`` through the change register, POOL_LENT loaded with the sum) is not modelled.
+     - Cut for time. The pool pipeline model starts with the pool on. The cycles of the switch-on
+       (``-owed`` through the change register, POOL_LENT loaded with the sum, no loan or release
+       request before cycle e + 3) and the ENABLE checks are not modelled. The pool model checks
+       the ENABLE rules of DR-23 and DR-24 without a clock.
    * - The count of reads above the cap
      - pipeline
      - Cut for time. With it the model had 4,048,888 states and took 285 s, too close to the
@@ -787,7 +844,13 @@ What the pool models leave out
      - As in the pipeline model.
    * - Sources that give back less than ``min(h, a)``, faulty sources and the drops R1 to R3
      - both
-     - Sources follow the protocol, so R1 to R3 are checked as errors that never happen.
+     - Sources follow the protocol, so R1 to R3 are checked as errors that never happen. The outcome
+       of a dropped release (DR-25) is specified and left to the bench.
+   * - The candidate sums from which the RTL prepares the loan, the reclaim flag and the count
+     - pipeline
+     - The model loads these registers with the rule applied to the counters of the same edge. It
+       checks that values prepared this way, with no loan in the cycle after a loan, keep every
+       property, but not the RTL's list of candidates and late selects.
    * - A core reset
      - both
      - Outside the protocol. The interface specifies it.

@@ -71,8 +71,9 @@ var
   link_in_count: 0 .. LINK_IN_DEPTH;
   link_in_credits: 0 .. LINK_IN_DEPTH;
 
-  -- credit counters and pool state
+  -- credit counters and pool state, with POOL_LENT as a register of its own
   pool_on: boolean;
+  pool_lent: 0 .. SOURCES * CAP_MAX;
   allot: array [source_t] of allot_t;
   held: array [source_t] of credit_t;
   owed: array [source_t] of owed_t;
@@ -262,12 +263,12 @@ end;
 function lend_amount(s: source_t): lent_t;
 var amount: lent_t;
 begin
-  if !pool_on | idle[s] | asked[s] | cap[s] <= lent[s] | total_lent() >= POOL then
+  if !pool_on | idle[s] | asked[s] | cap[s] <= lent[s] | pool_lent >= POOL then
     return 0;
   end;
   amount := cap[s] - lent[s];
-  if POOL - total_lent() < amount then
-    amount := POOL - total_lent();
+  if POOL - pool_lent < amount then
+    amount := POOL - pool_lent;
   end;
   return amount;
 end;
@@ -455,6 +456,7 @@ begin
   end;
   held[s] := held[s] + count + loan;
   lent[s] := lent[s] + loan;
+  pool_lent := pool_lent + loan;
 
   link_out[link_out_count].dest := s;
   link_out[link_out_count].kind := kind;
@@ -475,6 +477,7 @@ startstate "reset"
 var chosen: boolean;
 begin
   pool_on := false;
+  pool_lent := 0;
   chosen := false;
   for s: source_t do
     source_held[s] := CREDITS;
@@ -595,6 +598,7 @@ begin
     end;
     held[flit.source] := held[flit.source] - flit.count;
     lent[flit.source] := lent[flit.source] - flit.count;
+    pool_lent := pool_lent - flit.count;
     asked[flit.source] := false;
   end;
 end;
@@ -639,11 +643,22 @@ end;
 
 -- Response packetizer
 
+function response_selectable(s: source_t): boolean;
+begin
+  return head_complete(s)
+    & !exists t: source_t do first_class(t) end
+    & link_out_credits >= 2;
+end;
+
+function credit_selectable(s: source_t): boolean;
+begin
+  return (credit_due(s) & !head_complete(s) | reclaim_due(s)) & link_out_credits >= 1
+    & (first_class(s) | !exists t: source_t do first_class(t) | head_complete(t) end);
+end;
+
 ruleset s: source_t do
   rule "packetizer sends response"
-    head_complete(s)
-    & !exists t: source_t do first_class(t) end
-    & link_out_credits >= 2
+    response_selectable(s)
   ==>
   begin
     select_packet(s, READ_DATA, rob[s][0].id);
@@ -651,8 +666,7 @@ ruleset s: source_t do
   end;
 
   rule "packetizer sends credit packet"
-    (credit_due(s) & !head_complete(s) | reclaim_due(s)) & link_out_credits >= 1
-    & (first_class(s) | !exists t: source_t do first_class(t) | head_complete(t) end)
+    credit_selectable(s)
   ==>
   begin
     if !credit_due(s) then
@@ -739,6 +753,7 @@ rule "software switches the pool on"
 ==>
 begin
   pool_on := true;
+  pool_lent := 0;
   for s: source_t do
     idle[s] := false;
     over_requests[s] := 0;
@@ -749,19 +764,69 @@ begin
       end;
       lent[s] := lent[s] - owed[s];
       source_lent[s] := source_lent[s] - owed[s];
+      pool_lent := pool_lent - owed[s];
       owed[s] := 0;
     end;
   end;
 end;
 
-rule "software switches the pool off"
-  pool_on & total_lent() = 0
+-- A write of 1 while the pool is on changes nothing. Seeded bug 6 runs the
+-- switch-on again, which loads POOL_LENT with a sum of nothing and restarts
+-- the timers while the loans stay out.
+rule "software writes ENABLE 1 while the pool is on"
+  pool_on
 ==>
+begin
+  if SEEDED_BUG = 6 then
+    pool_lent := 0;
+    for s: source_t do
+      idle[s] := false;
+    end;
+  end;
+end;
+
+-- Switching off needs POOL_LENT at 0 and every cap at 0, read at the start
+-- of the write's cycle. Seeded bug 7 checks POOL_LENT alone.
+function may_switch_off(): boolean;
+begin
+  return pool_on & pool_lent = 0
+    & (SEEDED_BUG = 7 | forall s: source_t do cap[s] = 0 end);
+end;
+
+procedure switch_off();
 begin
   pool_on := false;
   cover "pool switched off" true;
   for s: source_t do
     idle[s] := false;
+  end;
+end;
+
+rule "software switches the pool off"
+  may_switch_off()
+==>
+begin
+  switch_off();
+end;
+
+-- The write and a selection in one cycle: the selection still sees the pool
+-- on, and the check reads the state from before it.
+ruleset s: source_t do
+  rule "software switches the pool off as a response is selected"
+    may_switch_off() & response_selectable(s)
+  ==>
+  begin
+    select_packet(s, READ_DATA, rob[s][0].id);
+    release_head(s);
+    switch_off();
+  end;
+
+  rule "software switches the pool off as a credit packet is selected"
+    may_switch_off() & credit_selectable(s)
+  ==>
+  begin
+    select_packet(s, CREDIT, 0);
+    switch_off();
   end;
 end;
 
@@ -819,6 +884,9 @@ end;
 
 invariant "allotments and loans fit the request buffer"
   total_allot() + total_lent() <= BUFFER;
+
+invariant "POOL_LENT is the sum of the loans"
+  pool_lent = total_lent();
 
 invariant "request link credits conserved"
   link_in_credits + link_in_count = LINK_IN_DEPTH;

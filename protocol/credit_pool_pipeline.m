@@ -84,6 +84,13 @@ var
   idle: array [source_t] of boolean;
   cap: array [source_t] of lent_t;
 
+  -- Loan, reclaim flag and count asked, prepared in the cycle before the
+  -- selection from the state that the next cycle starts with. The count is
+  -- undefined while no reclaim is due.
+  loan_ready: array [source_t] of lent_t;
+  reclaim_ready: array [source_t] of boolean;
+  ask_ready: array [source_t] of lent_t;
+
   -- Request buffer slots, taken from the whole buffer. Each source keeps its
   -- queue as a list through the slots, with its head and next head in
   -- registers. The next head is looked up in the cycle after an issue.
@@ -354,15 +361,16 @@ begin
   return lent[s] - cap[s];
 end;
 
-function lend_amount(s: source_t): lent_t;
+-- The loan by the registers as they stand, against a given POOL_LENT
+function lend_amount(s: source_t; pool_value: sum_t): lent_t;
 var amount: lent_t;
 begin
-  if idle[s] | asked[s] | cap[s] <= lent[s] | pool_lent >= POOL then
+  if idle[s] | asked[s] | cap[s] <= lent[s] | pool_value >= POOL then
     return 0;
   end;
   amount := cap[s] - lent[s];
-  if POOL - pool_lent < amount then
-    amount := POOL - pool_lent;
+  if POOL - pool_value < amount then
+    amount := POOL - pool_value;
   end;
   return amount;
 end;
@@ -370,7 +378,7 @@ end;
 -- A release request goes in a credit packet of the first class
 function selection_class(s: source_t): selection_t;
 begin
-  if reclaim_due(s) then
+  if reclaim_ready[s] then
     return STARVED_CREDIT;
   elsif head_complete[s] then
     return RESPONSE;
@@ -673,6 +681,35 @@ begin
   pin.kind := NO_FLIT;
 end;
 
+-- Prepare the loan, the reclaim flag and the count asked for the next
+-- cycle's selection from the registers just loaded. No source is lent in the
+-- cycle after a loan, because the free count that the RTL prepares leaves
+-- out the loan of its own cycle (seeded bug 10 drops that rule).
+procedure prepare_pool(loan: lent_t);
+var held_back: boolean;
+begin
+  held_back := false;
+  for s: source_t do
+    if loan > 0 & SEEDED_BUG != 10 then
+      if lend_amount(s, pool_lent - loan) > 0 then
+        held_back := true;
+      end;
+      loan_ready[s] := 0;
+    else
+      loan_ready[s] := lend_amount(s, pool_lent - loan);
+    end;
+    reclaim_ready[s] := reclaim_due(s);
+    if reclaim_ready[s] then
+      ask_ready[s] := ask_amount(s);
+    else
+      undefine ask_ready[s];
+    end;
+  end;
+  if held_back then
+    cover "loan held back in the cycle after a loan" true;
+  end;
+end;
+
 startstate "reset with the pool enabled"
 begin
   for s: source_t do
@@ -726,6 +763,7 @@ begin
   data_pending := false;
   undefine tx_queue;
   tx_count := 0;
+  prepare_pool(0);
   classify();
 end;
 
@@ -758,7 +796,26 @@ var
   id: id_t;
   slot: slot_t;
   ask_count: lent_t;
+  emptied: boolean;
+  stale_loan: array [source_t] of lent_t;
+  stale_reclaim: array [source_t] of boolean;
+  stale_ask: array [source_t] of lent_t;
 begin
+  -- seeded bugs 8 and 9: the loan, or the reclaim flag and count, are formed
+  -- from this cycle's registers and used in the next, the plan before DR-21
+  undefine stale_ask;
+  for s: source_t do
+    if SEEDED_BUG = 8 then
+      stale_loan[s] := lend_amount(s, pool_lent);
+    end;
+    if SEEDED_BUG = 9 then
+      stale_reclaim[s] := reclaim_due(s);
+      if stale_reclaim[s] then
+        stale_ask[s] := ask_amount(s);
+      end;
+    end;
+  end;
+
   -- decide issue and selection from registered state
   read_room := event != READ_FULL;
   issued := false;
@@ -800,9 +857,9 @@ begin
     if owed[pick] > RETURN_MAX & count > 0 then
       cover "owed above the return limit" true;
     end;
-    ask := reclaim_due(pick);
+    ask := reclaim_ready[pick];
     if ask then
-      ask_count := ask_amount(pick);
+      ask_count := ask_ready[pick];
       if idle[pick] & lent[pick] <= cap[pick] then
         cover "release asked of an idle source" true;
       end;
@@ -810,7 +867,7 @@ begin
         cover "release asked after the cap was lowered" true;
       end;
     else
-      loan := lend_amount(pick);
+      loan := loan_ready[pick];
       if loan > 0 then
         cover "credits lent" true;
         if loan < cap[pick] - lent[pick] then
@@ -1026,7 +1083,9 @@ begin
       lookup[s] := false;
     end;
   end;
+  emptied := false;
   if issued then
+    emptied := queue_count[issued_source] = 1;
     rob[issued_source][rob_count[issued_source]].id := slot_id[head[issued_source]];
     rob[issued_source][rob_count[issued_source]].complete := false;
     rob_count[issued_source] := rob_count[issued_source] + 1;
@@ -1038,6 +1097,16 @@ begin
   -- move the enqueue register into its queue behind the issue decision
   if enqueue_valid then
     push_queue(enqueue_source, enqueue_slot);
+    if emptied & enqueue_source = issued_source then
+      cover "request joins a list emptied by an issue at the same edge" true;
+      -- seeded bug 11: the list is counted before the issue, so the request
+      -- becomes the next head behind the head that has just left, the plan
+      -- before DR-29
+      if SEEDED_BUG = 11 then
+        head[enqueue_source] := select_slot;
+        next_head[enqueue_source] := enqueue_slot;
+      end;
+    end;
   end;
 
   -- load the enqueue register
@@ -1152,6 +1221,14 @@ begin
     end;
   end;
 
+  prepare_pool(loan);
+  if SEEDED_BUG = 8 then
+    loan_ready := stale_loan;
+  end;
+  if SEEDED_BUG = 9 then
+    reclaim_ready := stale_reclaim;
+    ask_ready := stale_ask;
+  end;
   classify();
 end;
 
