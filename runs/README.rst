@@ -21,6 +21,9 @@ cts-2      2026-12-20  14       repair     +11.5 ps    0 ps       +14.3 ps    no
 cts-3      2026-12-20  14       repair     +10.3 ps    0 ps       +7.7 ps     none      none   56.9% of the L              cts
 route-1    2026-12-21  14       route      +10.2 ps    0 ps       +2.6 ps     0         0      56.9% of the L              route-1
 signoff-1  2026-12-21  14       sign-off   +13.6 ps    0 ps       -53.8 ps    0         0      10,237 um2 of cells         signoff-1
+eco-1      2026-12-21  14       ECO        +12.2 ps    0 ps       +2.0 ps     0         0      57.1% of the L              eco-1
+signoff-2  2026-12-21  14       sign-off   +11.6 ps    0 ps       -8.6 ps     0         0      10,277 um2 of cells         signoff-2
+ir-1       2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-2         ir-1
 =========  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -29,7 +32,10 @@ exact RTL is not kept. place-5 ran commit 5995c03. Hold before the clock tree is
 
 cts-1 to cts-3, route-1 and signoff-1 ran commits f7e2b83 (RTL) with the flow of commits 1ca7f77 to
 0601010, as their records say. The route-1 row gives the slack on the global routes after repair,
-and the signoff-1 row the worst hold, which was in shift mode at SS.
+and the signoff-1 row the worst hold, which was in shift mode at SS. The eco-1 row gives the ECO
+passes' own figures on the wires of route-1, before its placement was routed afresh, and the
+signoff-2 row the worst hold of all modes and corners, at FF. ir-1 ran only sign-off's power and
+ir checks on the design of signoff-2, with the bump array moved four ways.
 
 RTL freeze
 ==========
