@@ -327,8 +327,13 @@ Scan and clock gating
 ---------------------
 
 The block has full scan in 16 chains. The flops are swapped to scan flops in the placed database by
-a script of the flow, and the chains are stitched by location after placement to keep chain wires
-short. The memories and the clock gates are outside the chains. In shift mode ``scan_en`` and
+a script of the flow, and the chains are stitched by location after placement. Once the clock tree
+is built, the chains are stitched again leaf by leaf: the flops are sorted by the tree net that
+clocks them, the leaves by their centres from west to east, and each chain runs up the west half of
+its strip and down the east half, taking the nearest flop of the current leaf next. Neighbours on
+one leaf see almost no skew, so the shift paths need few hold cells, and the chains keep their
+lengths (882 or 883 flops) and their ``scan_in`` and ``scan_out`` pins. The memories and the clock
+gates are outside the chains. In shift mode ``scan_en`` and
 ``scan_mode`` are both 1, ``clk`` runs at 100 MHz and reaches all flops.
 
 Clock gates are inferred in synthesis on every register bank of four or more flops with an
@@ -351,12 +356,19 @@ reaches its registers at the mean arrival of ``clk``. Tree buffers left without 
 Setup and hold are then repaired in three passes of one corner each, because with SS and FF
 loaded together OpenSTA gives ``csr_clk`` the slow latency up to its gate at FF as well. The first
 pass repairs slew, setup and hold at SS, the second hold at FF, and the third setup and hold at SS
-again. Hold repair keeps a margin of 3 ps on top of the 8 ps of hold uncertainty and may use the
-HB delay cells. Setup and hold are repaired once more on the global routes. After detailed
-routing, an ECO stage extracts the wires and repairs hold, slew and setup in six passes of one mode
-and one corner each, as sign-off times them, and routes the result again. In shift mode those
-passes read the constraints with ``scan_mode`` free, because OpenSTA passes no clock through a
-clock gate whose test enable is held at 1.
+again. Every input port meets a buffer of its own from placement on, and before hold repair each
+pass swaps the buffer of a port that misses hold for the shortest HB cell that covers the miss,
+because the port registers on the west edge are clocked up to about 30 ps after the mean arrival
+from which the input budgets count. Hold repair keeps a margin of 3 ps on top of the 8 ps of hold
+uncertainty and may use the HB delay cells. Setup and hold are repaired once more on the global
+routes.
+
+After detailed routing, an ECO stage runs two rounds. Each round extracts the routed wires in a
+session of its own, repairs hold, slew and setup in six passes of one mode and one corner each, as
+sign-off times them, routes the nets that each pass changed again globally, and ends by routing the
+design in detail along those global routes. In shift mode the passes read the constraints with
+``scan_mode`` free, because OpenSTA passes no clock through a clock gate whose test enable is held
+at 1. The second round repairs what the first round's new wires left.
 
 The figures of run cts-3, with wires estimated from placement:
 
