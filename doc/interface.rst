@@ -254,11 +254,16 @@ allotment changed from a to b                       ``owed + (b - a)`` one cycle
 packet for ``s`` selected with return count r       ``held + r`` and ``owed - r``
 ==================================================  ==============================
 
+The link receiver passes at most one refund a cycle to the counters. When a header dropped for
+framing and a write without data would refund in the same cycle, the write's refund, and the
+freeing of its slot, wait for the first later cycle without a header refund. ``owed`` therefore
+rises by at most 2 in one cycle, one for a refund and one for a dispatch.
+
 The return count is ``r = min(owed[s], 15)`` when ``owed[s]`` is positive, and 0 otherwise. Each
 response header carries the return count of its source at selection. Apart from the cycle after a
-request is sent to AXI and the cycle after an allotment changes, ``held + owed + occupied =
-allotment`` holds for each source, where ``occupied`` is the number of its request-buffer slots in
-use.
+request is sent to AXI, the cycle after an allotment changes and the cycles in which a write's
+refund waits, ``held + owed + occupied = allotment`` holds for each source, where ``occupied`` is
+the number of its request-buffer slots in use.
 
 A source is credit due when ``owed > 0`` and either ``owed >= min(THRESHOLD, allotment)`` or
 ``held = 0``. A credit-due source whose oldest outstanding request is not yet complete, or which has
