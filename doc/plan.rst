@@ -548,7 +548,8 @@ The core is a square of 190.08 um with a 95.04 um square notch at the northeast 
 memory controller's scheduler sits beside the PHY. The L has 190.08 x 190.08 - 95.04 x 95.04 =
 27,098 um2. Utilization is the area of cells and macros over the area of the L. A tool that
 measures it against the bounding square reports three quarters of that figure. The floorplan check
-of the flow holds the placed design between 47% and 53%.
+of the flow holds the placed design within 3 points of the starting utilization, 47% to 53% for the
+base and 51% to 57% for the final revision.
 
 =====================================  ============  ==============
 Quantity                               Area          Share of the L
@@ -560,9 +561,8 @@ standard cells, taps and ties          8,518 um2     31.4%
 hold buffers, at most                  418 um2       1.5%
 =====================================  ============  ==============
 
-The final revision adds about 8% of logic in the same outline. On the base at 16 sources that gives
-13,574 + 0.08 x 8,518 = 14,255 um2, or 52.6% of the L, and 54.2% with all 418 um2 of hold buffers,
-about the 54% planned for it.
+The final revision's logic, recounted in section "Final revision", puts it at about 54.6% of the
+same L after placement.
 
 Pins per edge
 ~~~~~~~~~~~~~
