@@ -12,10 +12,12 @@ ifeq ($(REVISION),final)
 DESIGN_DIR := $(BUILD)/darbuka_ni_final
 SOURCE_DIR := $(BUILD)/final_source
 DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
-REVISION_PATCH := eco/final_rtl.patch eco/final_bench.patch
+RTL_PATCH := eco/final_rtl.patch
+REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
 else ifeq ($(REVISION),base)
 DESIGN_DIR := $(BUILD)/darbuka_ni
 DESIGN_JSON_FILE := design.json
+RTL_PATCH :=
 REVISION_PATCH :=
 else
 $(error REVISION is base or final, not $(REVISION))
@@ -54,7 +56,7 @@ FORCE:
 
 # Synthesis reads only the top and the file list of design.json, so its bench entries don't stamp it.
 SYNTH_DESIGN := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"])')
-$(eval $(call stage_stamp,synth,$(RTL_FILES) $(REVISION_PATCH) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
+$(eval $(call stage_stamp,synth,$(RTL_FILES) $(RTL_PATCH) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
 $(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/pin_order.txt $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,place,flow/place.tcl $(FLOW_SCRIPTS)))
