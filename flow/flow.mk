@@ -96,7 +96,7 @@ $(SOURCE_DIR)/design.json: design.json $(REVISION_PATCH) $(RTL_FILES) $(wildcard
 	    d["files"] = [prefix + name for name in d["files"]]; d["bench"]["files"] = [prefix + name for name in d["bench"]["files"]]; \
 	    d["model"] = prefix + d["model"]; json.dump(d, open(path, "w"), indent=2)' $@ $(SOURCE_DIR)/
 
-$(DESIGN_DIR)/1_synth.v: $(STAMP_DIR)/synth $(filter-out design.json,$(DESIGN_JSON_FILE))
+$(DESIGN_DIR)/1_synth.v: $(STAMP_DIR)/synth | $(filter-out design.json,$(DESIGN_JSON_FILE))
 	mkdir -p $(DESIGN_DIR)/reports $(DESIGN_DIR)/logs
 	set -o pipefail; yosys -c flow/synth.tcl 2>&1 | tee $(DESIGN_DIR)/logs/1_synth.log | $(PROGRESS)
 
