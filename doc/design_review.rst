@@ -472,3 +472,16 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
      - Fixed. Writes ignore bits 23:8, which play no part in the response.
      - Bench run ``registers`` of the final revision (to be written) with that write.
      - bench not written
+   * - DR-32
+     - Every cap written 0 under saturating reads (bench runs ``pool_idle_saturated`` and
+       ``pool_cap_busy``). Thirteen busy sources hold no credit, answer each release request with
+       0, and are asked again at once in class 1. Class 1 then takes every outbound flit, no
+       response leaves, no request is dispatched, ``owed`` stays 0 and every answer stays 0.
+       POOL_LENT still read 34 about 3,000 cycles later, and the pool could not be switched off.
+     - high
+     - Fixed in the interface. A source with a reclaim due is a class 1 candidate only while it is
+       idle or ``owed`` is above 0, so a busy source is asked again only with returned credits,
+       which its answer gives back, and the responses that free credits keep their turns.
+     - Bench runs ``pool_idle_saturated`` and ``pool_cap_busy``, which switch the pool off under
+       traffic. The RTL and bench patches of 2026-12-21 predate the fix.
+     - both runs fail on the RTL patch of 08:31 (POOL_LENT 34 and 35 after 3,000 cycles)

@@ -786,7 +786,10 @@ clear, and the source is idle or ``lent[s]`` is above POOL_CAP[s]. The block the
 ``a = lent[s]`` when the source is idle, and ``a = lent[s] - POOL_CAP[s]`` otherwise.
 
 A source with a reclaim due is a candidate of class 1 in `Responses`_, ahead of complete heads,
-whether or not it has requests in the block. It is sent a credit packet that carries the release
+when it is idle or when ``owed[s]`` is above 0. A source that is not idle and has nothing owed
+waits, without a class 1 place, until one of its requests is dispatched. Otherwise sources that
+hold no credit, asked again and again, would answer 0 each time and take every outbound flit from
+the responses that free their credits. The candidate is sent a credit packet that carries the release
 request, the count ``a`` in its ``lent`` field, and the return ``r`` of `Returns above 15`_, which
 may be 0. The packet lends nothing. The release flag is set in the selection cycle, so that no
 later packet asks again before the answer arrives. Each reclaim costs one outbound flit.
@@ -815,8 +818,9 @@ which ``lent[s]`` first exceeds POOL_CAP[s], the source sends at most as many re
 holds or has on their way to it, which is at most ALLOT[s] + ``lent[s]`` (67), before it sends the
 release packet that brings ``lent[s]`` down to the cap. Every credit that reaches it later comes
 with a release request and goes first to the release. A release that gives less than ``a`` leaves
-the source with no credit, and the block asks again with its next packet for the source. When you
-lower a cap again before that, the bound starts afresh.
+the source with no credit, and the block asks again with its next packet that returns credits to
+the source, or as soon as the source is idle. When you lower a cap again before that, the bound
+starts afresh.
 
 The release request of an idle source leaves promptly even when complete heads fill the outbound
 link. If the last request header of a source with a loan is on ``link_in_*`` in cycle t, and no
@@ -1066,7 +1070,7 @@ Release packet and a loan to another source  The loan uses POOL_LENT from before
 Two loans due in consecutive cycles          Only the first source selected is lent. A packet selected in the next cycle lends nothing, and its source is lent by a later packet from what is then free.
 Request header as the idle timer expires     The header restarts the timer, and the source does not become idle.
 Requests before a release request arrives    They are checked against ``held`` as usual and reach the block before the release packet, whose count covers only credits that the source still held.
-Cap lowered below ``lent``                   A reclaim is due from the next cycle, whether or not the source is idle, and the source is a class 1 candidate. The block asks again after each answer until ``lent`` is at most the cap.
+Cap lowered below ``lent``                   A reclaim is due from the next cycle, whether or not the source is idle. The source is a class 1 candidate while it is idle or ``owed`` is above 0. The block asks again after each answer, with returned credits or once the source is idle, until ``lent`` is at most the cap.
 Cap raised while the release flag is set     No loan until the answer has arrived. The answer keeps the count asked before.
 IDLE_TIMEOUT lowered below a running timer   The source is idle from the next cycle.
 Release packet while a write waits for data  The write is dropped as NODATA, as under `Protocol errors`_, and the release packet is then checked.
