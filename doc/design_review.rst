@@ -226,8 +226,17 @@ the field widths, the release checks, a release and a loan in one cycle, the idl
 limits, both resets in the middle of a loan, the reset caps and the link traffic at reset settings
 were found to hold. The rows below are the faults found and the fixes now in "Darbuka-NI
 interface", section "Pooled credits (final revision)", and in "Darbuka-NI design plan", section
-"Final revision". The pool RTL and its bench runs do not exist yet, so every bench run named below
-is still to be written and none has been run.
+"Final revision".
+
+The final revision's bench keeps the 12 runs that sign-off takes. Each run except ``workload``
+follows its base test with a pool test after a core reset, ``latency`` with two, and a run is named
+by its tests (``ordering,pool_burst``). In every run the bench's reference model checks each loan
+against its bounds, including the pause after a lending packet, each release request and its count,
+the credits returned with a release request to an active source, and the pool registers at the
+end. A row therefore names the runs that provoke its case. The status is that of the final
+revision's RTL and bench patches of 2026-12-21 08:58, with which all 12 runs pass. "Partly covered"
+means that the named runs pass but part of the case is never provoked, and "not written" that the
+test does not exist.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +265,12 @@ is still to be written and none has been run.
        base, for 53.6% of the L.
      - Pool pipeline model, invariants "every request kept once" and "queue list in request
        order", with seeded bug 4 (a queue of CREDITS entries) caught by the first. Pool model, with
-       the same bug caught by "credits conserved", since the lost read takes its credit with it. Bench run ``pool_burst`` (to be written): one source at
-       cap 63 sends 80 reads with the others idle, every read answered once and in order, and
-       the requests inside the block reach 18 with the pool off and 76 with it on.
-     - models pass, bench not written
+       the same bug caught by "credits conserved", since the lost read takes its credit with it.
+       Bench run ``ordering,pool_burst``. One source at cap 63 sends 80 reads with the others
+       idle, every read is answered once and in order, and its requests inside the block reach 18
+       with the pool off and 76 with it on. The failing case follows, with ALLOT 4 and POOL_CAP 6
+       under a reordering memory.
+     - passes
    * - DR-17
      - After a core reset every source holds 9. Software lowers all 14 allotments to 4, so each
        ``owed`` is -5 and rises only as that source's own requests are dispatched. Source 13
@@ -272,10 +283,11 @@ is still to be written and none has been run.
        longer be that of the base. While the pool is on, ALLOT writes get SLVERR.
      - Pool model with switching on and off and a silent source, liveness "the pool can be
        switched on" and "the pool can be switched off", with seeded bug 1 (the old rule) caught.
-       Bench run ``pool_switch`` (to be written): lower the allotments, switch on with one source
-       idle throughout, check that its surplus comes back and that POOL_LENT reaches 0 after the
-       caps are set to 0, then switch off.
-     - model passes, bench not written
+       Bench run ``registers,pool_switch``. The allotments are lowered and the pool is switched on
+       with one source silent throughout and another that has repaid part of its surplus. Both
+       surpluses come back, ALLOT writes get SLVERR while the pool is on, and the pool is switched
+       off under traffic once the caps are 0.
+     - passes
    * - DR-18
      - Source 5 has ALLOT 4, is lent 4 and sends reads as fast as its credits allow. POOL_CAP[5]
        is written 0. A response returns 1 credit with the release request, the source spends it
@@ -289,10 +301,11 @@ is still to be written and none has been run.
        after its loan goes above its cap before the loan is back at the cap.
      - Pool model, invariant "loan falls to the cap within the credits of the source" (a count of
        the requests sent while the loan is above the cap), with seeded bugs 2 (the old answer)
-       and 5 (returns while a release is open) caught. Bench run ``pool_cap_busy``
-       (to be written): lower a busy source's cap to 0, count its requests until POOL_LENT is 0,
-       then switch the pool off under traffic.
-     - models pass, bench not written
+       and 5 (returns while a release is open) caught. Bench run ``aging,pool_cap_busy``. A busy
+       source with ALLOT 4, a loan of 4 and no credit held has its cap written 0, and it sends 0
+       requests before its loan is back, against a limit of 8. ENABLE = 0 gets SLVERR while
+       credits are lent, and the pool is then switched off under traffic.
+     - passes
    * - DR-19
      - 13 sources send only reads, so every selection finds a complete head. Source 13 is idle
        with ``lent`` = 4 and no request in the block. Its credit packet that only asks for a
@@ -303,9 +316,11 @@ is still to be written and none has been run.
        block, at the cost of one outbound flit per reclaim. The release request is on
        ``link_out_*`` by cycle t + IDLE_TIMEOUT + 34 after the source's last header in cycle t.
      - Pool pipeline model, cover "release request ahead of a complete head". Bench run
-       ``pool_idle_saturated`` (to be written): a read-saturated link and one idle borrower,
-       checking that bound.
-     - model passes, bench not written
+       ``credits,pool_idle_saturated``. With 13 sources reading at 1.000 flits per cycle, the idle
+       borrower's release request leaves 1,029 cycles after its last header, within the bound of
+       1,058 at IDLE_TIMEOUT 1,024. Bench run ``ordering,pool_reclaim`` checks the same bound for
+       every borrower, with a header at the timer's edge among them.
+     - passes
    * - DR-20
      - Source 2 is lent 20, holds 24 and sends 16 reads with ``last`` 0, each refunded by the
        framing check, so ``owed`` reaches 16. The counter plan took all of ``owed`` in one return,
@@ -317,16 +332,19 @@ is still to be written and none has been run.
        5.
      - Both pool models, with the return limit scaled to 1 credit in the pool model and 2 in the
        pool pipeline model, cover "owed above the return limit", and seeded bug 3 (a return
-       clears ``owed``) caught by "credits conserved" in each. Bench
-       run ``pool_framing`` (to be written): a borrower's framing errors, with credits balanced
+       clears ``owed``) caught by "credits conserved" in each. Bench run
+       ``latency,pool_framing,pool_release``. A borrower lent 20 and then 40 sends read headers
+       with ``last`` 0 while the outbound link is blocked. Its ``owed`` of 16 comes back as 15 and
+       then 1 at THRESHOLD 1, its ``owed`` of 40 as 15, 15 and 10, and its credits balance
        afterwards.
-     - models pass, bench not written
+     - passes
 
 A second review of the pool, made from the requirements, the interface and the plan only, worked
 the cases below through them. The rows are its faults and what was done with each. The review also
 recomputed the field widths, the slot bound at every legal ``N_SOURCES``, the register values, the
 release handshake on in-order links, the switch-on accounting, the release request bound and the
-estimate arithmetic, and found them to hold. The bench runs named here are still to be written.
+estimate arithmetic, and found them to hold. Against the RTL patch of 08:45 the same bench fails 9
+of its 12 runs, on the checks added for DR-21, DR-23, DR-24 and DR-32.
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +373,13 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
      - Pool pipeline model, invariants "pool lends no more than its size" and "one release answer
        for each release request", with seeded bugs 8 (the loan from the cycle before), 9 (the
        reclaim flag from the cycle before) and 10 (no pause after a loan), and cover "loan held
-       back in the cycle after a loan". Bench run ``pool_loans`` (to be written): loans to two
-       sources in consecutive cycles from a short pool, and one release request to an idle source
-       that is the only class 1 candidate.
-     - models pass, bench not written
+       back in the cycle after a loan". Bench run ``ordering,pool_burst`` makes loans due to two
+       sources in consecutive cycles four times, and the second packet lends nothing in all four.
+       The reclaim flag and the count asked are checked at every release request, which
+       ``ordering,pool_reclaim`` makes to idle sources on a quiet link. The switch-on timing from
+       cycle e + 3 is in the bench model but never provoked, so an RTL that lends in cycle e + 2
+       would pass.
+     - partly covered, switch-on timing not provoked
    * - DR-22
      - The slot register holds 5 while slots 0 to 4 are in use. In one cycle a header takes slot 5
        and the select register frees slot 2. The accept chose the second-lowest free slot, which
@@ -366,19 +387,22 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
      - high
      - Fixed. The second encoder searches the occupancy with the register's own slot marked in
        use, and the late accept still only chooses between the two encoders.
-     - Bench run ``pool_burst`` (to be written) with a header accepted in the cycle in which a
-       lower slot is freed, every request answered once with its own data. The models take any
-       free slot, so they do not see the encoders.
-     - bench not written
+     - Bench run ``ordering,pool_burst``, in which four borrowers read and write few lines under a
+       reordering memory and every request must be answered once with its own data. No test aims
+       a header at the cycle in which a lower slot is freed, and the ports cannot show when that
+       happens, so the case is likely in this traffic but not certain. The models take any free
+       slot, so they do not see the encoders.
+     - partly covered, coincidence not provoked
    * - DR-23
      - A write of 1 to ENABLE while the pool is on ran the switch-on again. POOL_LENT became 0 while
        64 credits stayed lent, the block lent 64 more, and every idle timer restarted.
      - high
      - Fixed. A write that would not change ENABLE gets OKAY and changes nothing.
      - Pool model, invariant "POOL_LENT is the sum of the loans", with seeded bug 6 (the switch-on
-       repeated). Bench run ``pool_switch`` (to be written) repeats the write and checks POOL_LENT,
-       POOL_STATE and the idle flags.
-     - model passes, bench not written
+       repeated). Bench run ``registers,pool_switch`` writes ENABLE = 1 again with credits lent
+       and the silent source idle, and checks POOL_LENT, POOL_CTRL and that source's idle flag in
+       POOL_STATE. The RTL patch of 08:45 fails it by clearing the idle flag.
+     - passes
    * - DR-24
      - Switching off checked only POOL_LENT. With POOL_LENT 0 and caps of 4, a packet selected in
        the cycle of the ENABLE write of 0 lends 4, and the pool is off with a loan that is never
@@ -387,9 +411,12 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
      - Fixed. The write of 0 gets SLVERR unless POOL_LENT and every POOL_CAP[s] are 0 at the start
        of its cycle, so no packet of that cycle can lend.
      - Pool model, invariant "no loan while the pool is off", with rules for a write that meets a
-       selection and seeded bug 7 (POOL_LENT checked alone). Bench run ``pool_switch`` (to be
-       written) writes ENABLE = 0 with a cap above 0 and POOL_LENT 0.
-     - model passes, bench not written
+       selection and seeded bug 7 (POOL_LENT checked alone). Bench run ``registers,pool_switch``
+       writes ENABLE = 0 with POOL_LENT 0 and POOL_CAP[0] = 4 at 12 offsets, 0 to 33 cycles after
+       a read of source 0 that brings it a loan. Every write must get SLVERR and the loan must
+       still arrive. The RTL patch of 08:45 answers OKAY and switches the pool off. Whether a loan
+       falls in the cycle of the write cannot be seen at the ports.
+     - passes
    * - DR-25
      - A release packet dropped by R2, R3 or FRAMING leaves the release flag set. Every later packet
        then returns no credit, the source stops once its credits are spent, and POOL_LENT never
@@ -401,25 +428,25 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
        and ``lent``, and each later release request would take credits of the source's own
        allotment until it held none, while the block kept asking. The NoC-wide core reset
        recovers, and the POOL bit and POOL_STATE show the case.
-     - Bench run ``pool_release_errors`` (to be written): a release with a count above ``lent``,
-       checking the POOL bit, the flag still set and no further credit for the source. The
-       models leave faulty sources out.
-     - bench not written
+     - Bench run ``errors,pool_release_errors``. Answers that ask back more than the source's
+       loan (R2) or more than it holds (R3) set the POOL bit and leave the release flag set in
+       POOL_STATE, and the model checks that the source gets no credit until its valid answer
+       arrives. The models leave faulty sources out.
+     - passes
    * - DR-26
      - A write dropped for missing data, a read header with ``last`` 0 in its place and a dispatch
        of the same source fall in one cycle. Each adds one to ``owed``, and the plan prepared only
        plus one and plus two.
      - medium
      - No change to the counters. The receiver lets one refund leave per cycle, and parks the
-       write's refund with its slot for the next cycle without a header refund, so ``owed`` rises
-       by at most two. The plan now says so for the final revision. The base interface places both
-       refunds in the same cycle, which the RTL does not do.
+       write's refund with its slot for the first later cycle without a header refund, so
+       ``owed`` rises by at most two. The interface and the plan state this for both revisions.
      - A directed simulation of the base RTL with this sequence at 12 dispatch offsets, with and
        without a second bad header, kept ``held + owed + occupied`` exact and never raised
        ``owed`` by more than two, and a copy that lets both refunds leave together lost a credit
-       in every case. It is not part of the bench. Bench run ``pool_framing`` (to be written)
-       takes the sequence.
-     - base RTL checked, bench not written
+       in every case. No bench run takes the sequence, since test ``pool_framing`` provokes
+       header refunds alone.
+     - partly covered, base RTL only and in no bench run
    * - DR-27
      - The estimate put the final revision at 53.6% of the L, above the 53% that the floorplan
        check accepts at placement, and "Outline and utilization" still gave an older figure of
@@ -450,9 +477,11 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
        head.
      - Pool pipeline model, invariant "queue list in request order", with seeded bug 11 (the list
        counted before the dispatch) and cover "request joins a list emptied by an issue at the
-       same edge". Bench run ``pool_burst`` (to be written) with one queued request dispatched at
-       the enqueue edge of the next.
-     - model passes, bench not written
+       same edge". Bench run ``ordering,pool_burst`` holds 1 to 3 reads of one source behind a
+       stalled AXI port, sends one more, and releases the port 0 to 8 cycles later. Every read of
+       the 27 cases must be answered in order. The ports cannot show whether a read joined its
+       list at the edge of the head's dispatch, so the sweep makes the case likely but not certain.
+     - passes
    * - DR-30
      - IDLE_TIMEOUT 300 and memory answering in 400 cycles. A busy source whose credits are all in
        the block sends nothing while it waits, goes idle, and is asked for its whole loan. Each
@@ -462,26 +491,30 @@ estimate arithmetic, and found them to hold. The bench runs named here are still
        plus the credit round trip. A shorter timeout loses nothing but costs a flit each way per
        reclaim. Counting a source with requests in the block as active was rejected, because it
        moves the release request bound of DR-19.
-     - Bench run ``pool_idle_latency`` (to be written) at IDLE_TIMEOUT 300 with 400-cycle reads,
-       every request answered.
-     - bench not written
+     - Test ``pool_idle_latency``, at IDLE_TIMEOUT 300 with 400-cycle reads and every request
+       answered, is not written and is in no bench run.
+     - not written
    * - DR-31
      - POOL_CTRL is RW with read-only fields in bits 23:8. The rules did not say whether a write of
        0x0000_0001 is answered OKAY or SLVERR.
      - low
      - Fixed. Writes ignore bits 23:8, which play no part in the response.
-     - Bench run ``registers`` of the final revision (to be written) with that write.
-     - bench not written
+     - Bench run ``registers,pool_switch``, which takes the POOL_CTRL checks of the final revision.
+       ENABLE = 1 with bits 23:8 set is written at switch-on and while the pool is on, and
+       ENABLE = 0 with them set at switch-off. Each write must get OKAY and act on ENABLE alone.
+     - passes
    * - DR-32
-     - Every cap written 0 under saturating reads (bench runs ``pool_idle_saturated`` and
+     - Every cap written 0 under saturating reads (tests ``pool_idle_saturated`` and
        ``pool_cap_busy``). Thirteen busy sources hold no credit, answer each release request with
        0, and are asked again at once in class 1. Class 1 then takes every outbound flit, no
        response leaves, no request is dispatched, ``owed`` stays 0 and every answer stays 0.
        POOL_LENT still read 34 about 3,000 cycles later, and the pool could not be switched off.
      - high
-     - Fixed in the interface. A source with a reclaim due is a class 1 candidate only while it is
-       idle or ``owed`` is above 0, so a busy source is asked again only with returned credits,
-       which its answer gives back, and the responses that free credits keep their turns.
-     - Bench runs ``pool_idle_saturated`` and ``pool_cap_busy``, which switch the pool off under
-       traffic. The RTL and bench patches of 2026-12-21 predate the fix.
-     - both runs fail on the RTL patch of 08:31 (POOL_LENT 34 and 35 after 3,000 cycles)
+     - Fixed. A source with a reclaim due is a class 1 candidate only while it is idle or
+       ``owed`` is above 0, so a busy source is asked again only with returned credits, which its
+       answer gives back, and the responses that free credits keep their turns.
+     - Bench runs ``credits,pool_idle_saturated`` and ``aging,pool_cap_busy``, which write every
+       cap 0 and switch the pool off within 3,000 cycles under read traffic. The model checks that
+       a release request to an active source comes with returned credits, and the RTL patch of
+       08:45 fails ``aging,pool_cap_busy`` on that check.
+     - passes
