@@ -84,31 +84,38 @@ reason from a report, a review or a failing test, stated in its commit.
 
 You need the installed tools of the chip machine: `signoff` (the project's sign-off command, read
 `signoff help`), Yosys, OpenROAD (with its GUI, drawn offscreen for the pictures), Verilator, Icarus
-Verilog and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in `$PYTHON_EXE` for the
-GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). The stages of the runs of
-2026-12-21 add up to about three hours on 8 threads, of which detailed routing took 44 minutes,
-routing the ECO 39 and the sign-off run about 45. A clean `make signoff` in one go has not been
-timed.
+Verilog, `jq` and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in `$PYTHON_EXE` for
+the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). The base's stages
+from placement to fill took about 3.5 hours on 8 threads on 2026-12-21, of which each of the three
+detailed routings took 43 to 45 minutes. A clean `make signoff` in one go has not been timed.
+
+Every target builds the base revision unless `REVISION=final` is given. The final revision is the
+base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
+sources in `build/final_source/`, built by the same scripts into `build/darbuka_ni_final/`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset simulation, the flow through placement, `signoff --early` on the placed design, and the floorplan and scan check |
-| `make bench` | `signoff run signoff/darbuka_ni.toml --only lock,design,bench,coverage,mutants` |
-| `make place` | synthesis, floorplan, power grid and placement into `build/darbuka_ni/` |
+| `make bench` | `signoff run` of the revision's configuration with `--only lock,design,bench,coverage,mutants` |
+| `make place` | synthesis, floorplan, power grid and placement, with a buffer at every input port |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check; `make check-floorplan-fault` shows it refusing a turned macro |
-| `make scan`, `make scan-shift` | the 16 scan chains stitched by location, and the shift simulation through them; `scan-shift-fault` shows it refusing two swapped links |
-| `make cts`, `make route`, `make final` | the clock tree and its repair passes, global routing with repair, and detailed routing, the ECO passes and fill, into `6_final.odb`, `.def` and `.v` |
+| `make scan`, `make cts` | the 16 scan chains stitched by location; the clock tree, the chains stitched again leaf by leaf, and three repair passes |
+| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing) and fill, into `6_final.odb`, `.def` and `.v` |
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/darbuka_ni.toml` (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` writes `runs/signoff.csv` |
-| `make own-checks` | the scan shift simulation, the four-state simulations, the floorplan check, `make targets` (cell shares, count, utilization and hold cells; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (insertion delay at the port registers and the memory clock lead, at SS and FF) |
+| `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
+| `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
 | `make paths`, `make pictures` | the worst paths of a database at one corner, and the routed and congestion pictures |
 | `make power-sources` | the bump feed points of the IR drop check, written into `signoff/darbuka_ni.power.toml` from the final DEF |
-| `make model` | the four Murphi models, outside CI |
+| `make ir-offsets` | sign-off's power and ir checks with the bump array at its nominal place and moved by half a pitch in x, y and both |
+| `make model`, `make model-bugs` | the four Murphi models, and each seeded bug of `protocol/seeded_bugs.txt` caught, outside CI |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
-CI (`.ci/run`) calls `make ci` with an empty home. In a clean clone of commit 1daa403 it passed in
-34 minutes on 2026-12-21, over the 20 that CI aims at. `build/` is kept out of the repository;
+CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench runs beside
+synthesis and placement. In a clean clone of commit 7ed2629 it passed in 23.9 minutes on
+2026-12-21, while a detailed routing on 8 threads ran on the same machine: synthesis about 5
+minutes, placement 10, the scan swap 3 and `signoff --early` 3 in a row, with the bench, coverage
+and mutants (8 minutes) beside them. The aim is 20 minutes. `build/` is kept out of the repository;
 make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
@@ -118,9 +125,11 @@ make it a link to a folder of your own if you want the results elsewhere.
 | `rtl/` | the Verilog, one module per file, top `darbuka_ni` |
 | `macros/` | the behavioural model of `fakeregfile_128x64` with the pins of its LEF |
 | `tb/`, `model/` | the self-checking testbench and its reference model |
+| `eco/` | the final revision's patches: the RTL, and the bench with its reference model |
 | `protocol/` | the Murphi models |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, their settings and the pin order |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | the plan, the interface, the protocol models and the design review |
+| `doc/` | the plan, the interface, the protocol models, the design review and the integration notes |
+| `tests/` | the scan shift and four-state simulations |
 | `runs/` | the table of runs and a record of each run that decided something |
