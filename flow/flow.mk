@@ -114,7 +114,7 @@ $(DESIGN_DIR)/4_place.odb: $(DESIGN_DIR)/4_1_place.odb $(STAMP_DIR)/scan_swap
 
 # Constraints and taps on the placed design
 early: $(DESIGN_DIR)/4_place.odb
-	signoff run signoff/darbuka_ni.toml --early $(DESIGN_DIR)/4_place.odb --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/4_place.odb --out $(BUILD)/signoff/early$(if $(filter final,$(REVISION)),_final)
 
 # Floorplan and scan targets on the placed design
 CHECK_ODB ?= $(DESIGN_DIR)/4_place.odb
