@@ -106,11 +106,12 @@ dict for {kind count} $kinds {
   puts [format "check: placed cells, %s %d" $kind $count]
 }
 
-# Compare the placed cells with the plan's estimate
-# About 48,000 is taken as within 10% either way.
-set planned_cells 48000
+# Compare the placed cells with the plan's figure
+# The plan's figure counts the tree, the port and repair buffers and the hold cells on top of synthesis, and a
+# count more than 5% either way from it fails.
+set planned_cells $::env(PLANNED_CELLS)
 set deviation [expr {100.0 * ($cell_count - $planned_cells) / $planned_cells}]
-verdict "placed cells" [expr {abs($deviation) <= 10.0 && $unplaced == 0}] \
+verdict "placed cells" [expr {abs($deviation) <= 5.0 && $unplaced == 0}] \
     [format "%d standard cells besides taps, fill and decap, %+.1f%% from %d, %d unplaced" \
          $cell_count $deviation $planned_cells $unplaced]
 

@@ -38,6 +38,12 @@ TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),54,50)
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 
+# Placed cells of the plan, besides taps, fill and decap
+# The base's figure is run eco-2's count: 44,549 synthesized cells left after repair, 1,218 tie cells, 1,162 port
+# buffers, 4,249 tree cells, 3,278 setup and slew repair buffers and 1,472 hold buffers. The final revision's adds
+# the base's growth after its scan swap to its own count there, 72,961, and is an estimate until it is routed.
+PLANNED_CELLS ?= $(if $(filter final,$(REVISION)),75000,56000)
+
 # Port buffers
 # Every input port meets a buffer of its own, which hold repair may swap for a delay cell, shortest first.
 PORT_BUFFER ?= BUFx2_ASAP7_75t_R
