@@ -511,6 +511,28 @@ buffers come on top of the placed count (DR-9 in the Darbuka-NI design review). 
 block would therefore end above 48,000 cells, and 14 sources, about 1,900 cells fewer, come nearest
 to it.
 
+The 47,336 synthesized cells at 14 sources meet the estimate of 48,000. The placed design has more,
+because placement splits the tie nets and buffers every input port, and the tree and timing repair
+add their own cells. The plan's figure for the placed base is therefore 56,000 cells, from the count
+of run eco-2 by the stage that added each cell, and ``make targets`` fails a count more than 5% from
+it.
+
+==============================  ======  ==================================================
+Stage                           Cells   Note
+==============================  ======  ==================================================
+synthesis, after repair         44,549  47,336 synthesized, some removed or merged by repair
+tie cells                       1,218   one for each tied input
+input port buffers              1,162   1,039 of them swapped for HB delay cells
+clock tree                      4,249   2,782 buffers, 1,250 balancing loads, 68 delay buffers
+setup and slew repair           3,278
+hold buffers                    1,472   870 on scan links, 371 between registers, the rest at ports
+placed design                   55,928  runs cts-4 and eco-2
+==============================  ======  ==================================================
+
+The hold cells, the hold buffers and the swapped port buffers together, are 2,511 cells of
+243.8 um2, within the 418 um2 that DR-9 set aside. The final revision synthesizes to 63,804 cells and
+placed 72,961 before the tree, so its figure is 75,000, an estimate until it is routed.
+
 Area
 ~~~~
 
@@ -538,8 +560,9 @@ that area, 190.3 um. The side is rounded to 190.08 um and the notch to 95.04 um,
 core edges keep their pins on track.
 
 The clock tree of run cts-3 added 6,729 hold cells (HB4xp67, 686.8 um2), more than the 418 um2
-that DR-9 set aside, mostly on the input ports and the scan links (see "Clock tree"). With them, the
-tree and the repair buffers, the cells and macros fill 56.9% of the L after the tree.
+that DR-9 set aside, mostly on the input ports and the scan links. With the chains stitched again
+leaf by leaf and the input port buffers swapped for delay cells (run cts-4), the routed design of
+run eco-2 has 2,511 hold cells of 243.8 um2, and the cells and macros fill 55.4% of the L.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
