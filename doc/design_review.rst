@@ -454,11 +454,10 @@ of its 12 runs, on the checks added for DR-21, DR-23, DR-24 and DR-32.
      - medium
      - Fixed in the plan. The final revision is held to 54% with 3 points of margin, 51% to 57% at
        placement, because the outline is that of the base and the requirements give about 54% for
-       the final drop. The floorplan check still applies 47% to 53% to every placement and must
-       take this window for the final revision. The older figure is replaced by the estimate under
-       "Final revision".
-     - First placement of the final revision, with the floorplan check at 51% to 57%.
-     - not yet run, check not changed
+       the final drop. The floorplan check takes this window for the final revision. The older
+       figure is replaced by the estimate under "Final revision".
+     - Run final-place-1, ``make REVISION=final check-floorplan``: 59.4% of the L.
+     - fails, 2.4 points above the window
    * - DR-28
      - The registers row counted 60 flops, but the caps, IDLE_TIMEOUT and ENABLE take 101, and the
        counters left out the prepared loans, counts and reclaim flags, the wider refill registers
@@ -466,8 +465,9 @@ of its 12 runs, on the checks added for DR-21, DR-23, DR-24 and DR-32.
      - low
      - Fixed. The flops are counted again, with the candidate logic of DR-21: 10,485 added cells
        and 14,791 um2, 54.6% of the L before the tree, until the first synthesis replaces it.
-     - First synthesis of the final revision.
-     - not yet run
+     - First synthesis of the final revision (run final-place-1): 2,023 flops and 16,468 cells
+       added, 14,315.4 um2 with the macros.
+     - flops as counted, cells 57% above the estimate
    * - DR-29
      - A request joins a list of one at the edge that dispatches that list's request. Read
        literally, the plan made it the next head, so the list had no head and the request and its
