@@ -24,6 +24,11 @@ signoff-1  2026-12-21  14       sign-off   +13.6 ps    0 ps       -53.8 ps    0 
 eco-1      2026-12-21  14       ECO        +12.2 ps    0 ps       +2.0 ps     0         0      57.1% of the L              eco-1
 signoff-2  2026-12-21  14       sign-off   +11.6 ps    0 ps       -8.6 ps     0         0      10,277 um2 of cells         signoff-2
 ir-1       2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-2         ir-1
+cts-4      2026-12-21  14       repair     +14.4 ps    0 ps       +8.4 ps     none      none   50.2% of the L placed       cts-4
+route-2    2026-12-21  14       route      +10.1 ps    0 ps       +4.3 ps     0         0      placement of cts-4          cts-4
+eco-2      2026-12-21  14       ECO        +12.7 ps    0 ps       +2.0 ps     0         0      55.4% of the L              eco-2
+signoff-3  2026-12-21  14       sign-off   +12.8 ps    0 ps       -0.9 ps     0         0      9,803 um2 of cells          signoff-3
+fplace-1   2026-12-21  14       placement  -88.1 ps    -10842 ps  +18.5 ps    none      none   16,091 um2, 59.4% of the L  final-place-1
 =========  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -36,6 +41,12 @@ and the signoff-1 row the worst hold, which was in shift mode at SS. The eco-1 r
 passes' own figures on the wires of route-1, before its placement was routed afresh, and the
 signoff-2 row the worst hold of all modes and corners, at FF. ir-1 ran only sign-off's power and
 ir checks on the design of signoff-2, with the bump array moved four ways.
+
+cts-4, route-2, eco-2 and signoff-3 ran the RTL of f7e2b83 with the flow of commits eb74407 to
+f941f70, as their records say: cts-4 gives the slack after the tree's repair passes, route-2 on the
+global routes after repair, eco-2 the passes' own figures on the second round's input wires, and
+signoff-3 the worst of all modes and corners. fplace-1 is the final revision's first placement,
+run final-place-1, with ideal clocks.
 
 RTL freeze
 ==========

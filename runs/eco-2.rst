@@ -44,7 +44,8 @@ Pass   Mode   Corner  Round 1             Round 2
 3      shift  FF      -5.6 to +2.0, 158   -0.1 to +2.1, 18
 4      func   FF      +2.0, 0             +1.1 to +2.0, 30
 5      func   TT      +6.2, 0             +6.3, 0
-6      func   SS      +7.9, setup +12.7   see below
+6      func   SS      +7.9, setup +12.7   +12.9, setup -15.2
+                                          to +12.7
 =====  =====  ======  ==================  ==================
 
 The first pass of round 1 also buffered 37 ports whose net fed other cells. Round 1 changed 478
@@ -52,3 +53,24 @@ nets and was routed in detail in 2,637 s with no violations. On its new wires, r
 endpoints at -12.2 ps in shift mode at SS, on paths whose wires the new routing had lengthened, and
 a handful within 1.2 ps of zero at TT and FF: routing the whole design again, even along the same
 global routes, moves the slack of a few paths by up to about 16 ps.
+
+In functional mode at SS the second round found setup at -15.2 ps on the first round's wires (the
+first round had left +12.7 ps), and repaired it to +12.7 ps. Round 2 changed 104 nets, and its
+detailed routing took 3,062 s with no violations and no antenna repair. Fill followed.
+
+Sign-off run signoff-3 judged the result: one hold miss of -0.9 ps at FF in both modes, on the input
+path ``link_in_data[150]`` to ``u_link_rx.pin_data[150]``, which the second round had left at
++2.0 ps or better on its own wires. The flow's figure on a round's wires and sign-off's agree, as
+in eco-1, so what remains is the movement that the round's own detailed routing brings. An ECO
+routing that keeps the unchanged wires would remove it; the hold margin of 2 ps does not cover it.
+
+==========================  ==================  ==================
+Figure                      eco-1               eco-2
+==========================  ==================  ==================
+hold cells, make targets    7,139, 728.6 um2    2,511, 243.8 um2
+placed cells                60,365              55,928
+utilization of the L        57.1%               55.4%
+sign-off hold misses        38, -8.6 ps         1, -0.9 ps
+==========================  ==================  ==================
+
+Not run: a third round, which the remaining miss would call for.

@@ -1,0 +1,49 @@
+Sign-off run signoff-3, after the two ECO rounds
+================================================
+
+``make signoff-revision REVISION=base RECORD=1 CORES=12`` on commit f941f70 (RTL of f7e2b83), on
+2026-12-21, on the design of runs cts-4 and eco-2, which ``make`` on that commit finds up to date,
+with the bump array moved by half a pitch both ways (run ir-1). The figures recorded in ``runs/signoff.csv`` come from this run.
+
+=====================  ==========  ==========  ==============
+Mode and corner        Setup       Hold        Hold misses
+=====================  ==========  ==========  ==============
+func, SS               +12.8 ps    +12.8 ps    0
+func, TT               +131.9 ps   +6.8 ps     0
+func, FF               +181.5 ps   -0.9 ps     1
+shift, SS              +5.55 ns    +11.1 ps    0
+shift, TT              +5.68 ns    +6.2 ps     0
+shift, FF              +5.75 ns    -0.9 ps     1
+=====================  ==========  ==========  ==============
+
+Against signoff-2, the hold misses fell from 38 endpoints (worst -8.6 ps) to 1 (-0.9 ps at FF in
+both modes, ``link_in_data[150]`` to ``u_link_rx.pin_data[150]``), the slew misses from 3 pins to
+none and the ports without a buffer from 7 to 2 (``scan_in[2]`` and ``scan_in[6]``). The VSS drop
+passes, as run ir-1 showed it would with the bump array over the edges.
+
+=================================  ==============  ==============
+Item                               signoff-2       signoff-3
+=================================  ==============  ==============
+hold misses, worst                 38, -8.6 ps     1, -0.9 ps
+slew pins over 320 ps              3               0
+input ports without a buffer       7               2
+IR drop, VDD / VSS                 2.15% / 3.53%   SEE_IR
+power at SS                        81.3 mW         SEE_POWER
+placed cells                       60,365          55,928
+hold cells                         7,139, 728.6    2,511, 243.8
+                                   um2             um2
+utilization of the L, final        57.1%           55.4%
+=================================  ==============  ==============
+
+Open
+----
+
+- The one hold miss is an input port path whose wires the second round's detailed routing moved:
+  the round's own passes had left every corner at +2.0 ps or better on the first round's wires.
+  Routing the whole design again, even along the same global routes, moves a few paths by up to
+  about 16 ps (run eco-2).
+- The two ports: scan stitching links the first flop of a chain to the ``scan_in`` port's own net,
+  not to its port buffer's output, the tree stage then removes the buffer as it drives nothing,
+  and the ECO's port step passes over nets with a single pin.
+
+Both stand in ``signoff/pending``.
