@@ -14,16 +14,16 @@ the edge is not part of the block.
 81.3 mW at SS on the sustained workload) with the array at its nominal place and moved by half a
 pitch in x, in y and in both, on 2026-12-21, commit eb74407.
 
-==================  ======  ===============  ===============  ============================================
-Array               Bumps   VDD drop         VSS drop         Worst place
-==================  ======  ===============  ===============  ============================================
-signoff-2's array   6 + 6   2.15%            3.53% (22.2 mV)  VSS at the request bank's strobe macro
-nominal             10 + 10 1.91% (12.0 mV)  1.64% (10.3 mV)  a memory clock buffer, the csr_clk tree
-half a pitch in x   8 + 8   1.91% (12.0 mV)  1.74% (11.0 mV)  the csr_clk tree at (119.9, 82.6)
-half a pitch in y   7 + 8   1.73% (10.9 mV)  1.48% (9.3 mV)   request bank, macro at (68.7, 175.2)
-half a pitch both   6 + 6   2.06% (13.0 mV)  2.07% (13.1 mV)  request bank, macros at (35.9, 175.6) and
-                                                              (93.0, 175.2)
-==================  ======  ===============  ===============  ============================================
+==================  =======  ===============  ===============  ============================================
+Array               Bumps    VDD drop         VSS drop         Worst place
+==================  =======  ===============  ===============  ============================================
+signoff-2's array   6 + 6    2.15%            3.53% (22.2 mV)  VSS at the request bank's strobe macro
+nominal             10 + 10  1.91% (12.0 mV)  1.64% (10.3 mV)  a memory clock buffer, the csr_clk tree
+half a pitch in x   8 + 8    1.91% (12.0 mV)  1.74% (11.0 mV)  the csr_clk tree at (119.9, 82.6)
+half a pitch in y   7 + 8    1.73% (10.9 mV)  1.48% (9.3 mV)   request bank, macro at (68.7, 175.2)
+half a pitch both   6 + 6    2.06% (13.0 mV)  2.07% (13.1 mV)  request bank, macros at (35.9, 175.6) and
+                                                               (93.0, 175.2)
+==================  =======  ===============  ===============  ============================================
 
 The array moved by half a pitch both ways gives the largest drop on both rails, 0.93 points under
 the limit, so sign-off reads that case (``BUMP_SHIFT_X`` and ``BUMP_SHIFT_Y`` of 0.5). The grid is
