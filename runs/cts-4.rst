@@ -1,5 +1,5 @@
 Placement and clock tree with port buffers and leaf-ordered chains, run cts-4
-============================================================================
+=============================================================================
 
 Runs cts-3 and eco-1 inserted 7,139 hold cells (728.6 um2), against the 418 um2 that the design
 plan sets aside. ``make targets`` sorts them by the path that they delay: 5,391 on scan links,

@@ -1,5 +1,5 @@
 First placement of the final revision, run final-place-1
-=========================================================
+========================================================
 
 ``make REVISION=final build/darbuka_ni_final/4_place.odb`` on commit fbccfbc (RTL and bench patches
 of 2026-12-21 08:58), on 2026-12-21 with 8 threads: the base's synthesis, floorplan, power grid,
