@@ -16,21 +16,20 @@ The block comes in two revisions with the same outline, pins and pin order. The 
 (REVISION 1) can turn half of that buffer into a pool of credits lent to active sources, and it is
 the one that tapes out. With its pool off, the final revision behaves as the base does.
 
-Neither revision is signed off. The last full sign-off run of the base, signoff-2, ended SIGNOFF
-FAIL. Its misses, each with its figure and cause in ``signoff/pending``, are these:
+Neither revision is signed off. The last full sign-off run of the base, signoff-3 on the routed base
+of runs cts-4 and eco-2, ended SIGNOFF FAIL on two items, each with its figure and cause in
+``signoff/pending``:
 
-* hold at TT and FF in both modes, 38 endpoints on scan links, worst -8.6 ps,
-* slew on 3 pins, worst 432 ps against 320 ps,
-* 7 input ports that meet one logic pin without a buffer, among them ``clk_csr_en`` and
-  ``csr_bready``,
-* the static drop on VSS, 3.53% against 3% with the bump array assumed at the time (see
-  `Supply feed and IR drop`_),
-* 60,365 placed standard cells against the planned 48,000, and 728.6 um2 of hold cells against
-  418 um2 set aside.
+* one hold endpoint at -0.9 ps at FF in both modes, the input path ``link_in_data[150]`` to
+  ``u_link_rx.pin_data[150]``,
+* two scan inputs, ``scan_in[2]`` and ``scan_in[6]``, that meet a scan flop without a buffer.
+
+Every other check of signoff-3 passes, the IR drop among them, and so do the project's own checks.
 
 The final revision's RTL and testbench changes are patches on the frozen base, which make applies to
-a copy of the sources when you set ``REVISION=final``. No run of the final revision is recorded yet,
-so none of its timing, power or layout figures exist.
+a copy of the sources when you set ``REVISION=final``. Its bench passes, and its first placement
+(run final-place-1) fills 59.4% of the L and misses setup by 88 ps before the tree, so none of its
+routed timing, power or layout figures exist. Its pins keep the base's sides and order there.
 
 Hand-off views
 --------------
@@ -178,38 +177,34 @@ generated clock is declared with fixed edges. The full rule is in the Darbuka-NI
 The port budgets below count from the mean arrival of ``clk`` at the block's registers, not from the
 ``clk`` pin. You must therefore treat the ``clk`` pin as a sink with the block's insertion delay, so
 that the top's flops on paths to and from the block are clocked at that mean arrival. The register
-clock gate is placed so that ``csr_clk`` reaches its registers at the same mean. The latest figures
-on extracted wires are those of run signoff-2, on the routed base of run eco-1.
+clock gate is placed so that ``csr_clk`` reaches its registers at the same mean. The figures below
+come from ``make clock-report`` on the routed base of run eco-2, with the parasitics that sign-off
+run signoff-3 extracted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 18 24
+   :widths: 40 20 20 20
 
    * - Insertion delay from the ``clk`` pin
      - SS
      - FF
      - Run
    * - ``clk`` at the registers, range
-     - 317 to 402 ps
-     - 189 to 236 ps
-     - signoff-2
+     - 318.7 to 391.5 ps
+     - 183.3 to 230.9 ps
+     - signoff-3
    * - ``clk`` at the registers, mean
-     - 365 ps
-     - not recorded
-     - signoff-2
-   * - ``clk`` at the registers, mean
-     - 389 ps
-     - 225 ps
-     - cts-3, wires estimated
+     - 361.4 ps
+     - 211.3 ps
+     - signoff-3
    * - ``csr_clk`` at its registers, range
-     - 399 to 408 ps
-     - 227 to 230 ps
-     - cts-3, wires estimated
+     - 370.7 to 380.2 ps
+     - 213.8 to 217.6 ps
+     - signoff-3
 
-The port registers lie within 32.6 ps of the mean (signoff-2), against the 41.7 ps (5% of the
-period) that sign-off allows. Run cts-4 placed the base afresh and put the mean at 373.7 ps at SS with
-wires estimated from placement. Each new routed database, and the final revision's first, changes
-these figures, and the Liberty views are to carry them.
+The port registers lie within 21.6 ps of the mean at SS and 19.5 ps at FF (signoff-3), against the
+41.7 ps (5% of the period) that sign-off allows. Each new routed database, and the final revision's
+first, changes these figures, and the Liberty views are to carry them.
 
 Resets
 ------
@@ -330,7 +325,9 @@ moved both ways, which puts 6 bumps of each rail on the L.
 The limit is a static drop of 3% of each rail at SS (18.9 mV of 0.63 V) from the bumps to any cell
 or macro, with each SRAM taken as 3 mW. The block is flat and takes the whole 3% from the pads
 down, so any drop ahead of the pads adds to it and must be budgeted by the chip. Run ir-1 ran on
-the routed base of run signoff-2 (81.3 mW at SS on the sustained workload).
+the routed base of run signoff-2 (81.3 mW at SS on the sustained workload). On the routed base of
+run eco-2 (81.0 mW), sign-off run signoff-3 read 2.06% on VDD and 2.08% on VSS with the array moved
+half a pitch both ways.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +364,8 @@ the routed base of run signoff-2 (81.3 mW at SS on the sustained workload).
      - 3.53% (22.2 mV)
      - request bank, strobe macro
 
-The 3.53% of signoff-2 came from an array that stopped short of the north edge, and it stays a
-pending miss until a sign-off run reads the array above. If the chip's bump map leaves no VSS bump
+The 3.53% of signoff-2 came from an array that stopped short of the north edge. If the chip's bump
+map leaves no VSS bump
 near the north end of the request bank, in the west arm beside the notch, the drop there must be
 analysed again. The final revision's figures come with its own sign-off run.
 
@@ -465,15 +462,14 @@ timing of each step is in the Darbuka-NI interface, section "Switching the pool 
 Open items
 ----------
 
-* Sign-off of the base. The misses of run signoff-2 listed under `Revisions and status`_ are open.
-  The next database is the placement of run cts-4 with the two ECO rounds of run eco-2, and no
-  sign-off run has read it yet.
-* The final revision has no recorded synthesis, placement or sign-off run. The comparison of its
-  outline, pins and pin order with the base's placed database has not run.
+* Sign-off of the base. The two misses of run signoff-3 listed under `Revisions and status`_ are
+  open.
+* The final revision is placed but not routed: it fills 59.4% of the L and misses setup by 88 ps
+  at the prepared loans (run final-place-1). The comparison of its outline, pins and pin order
+  with the base's placed database by sign-off's frozen check has not run, because it reads the
+  final revision's routed database.
 * ``make views`` does not exist, so the LEF abstract, the Liberty views, the SPEF of each corner and
   the SDC of each mode for the top are not available.
 * The IR drop rests on an assumed bump array. It must be checked against the chip's bump map.
-* The scan shift simulation has not been run on the final netlist, whose scan links carry hold
-  cells. It passed on the stitched netlist.
 * The register file views are typical only, and the timing figures that involve them are
   estimates. The GDS holds the register files as empty cells.

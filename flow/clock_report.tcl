@@ -89,7 +89,7 @@ proc net_length {net} {
   if {$box eq "NULL"} {
     return 0.0
   }
-  return [expr {([$box getDX] + [$box getDY]) / $::units}]
+  return [expr {([$box dx] + [$box dy]) / $::units}]
 }
 set level_nets [list $clock_net]
 set level 0
@@ -117,9 +117,12 @@ while {[llength $level_nets] > 0} {
   }
   if {$cells == 0} break
   incr level
-  puts [format "clock: %s tree level %d, %d cells, mean fanout %.1f, input wire %.0f um, output arrival %.1f to %.1f ps" \
-            $corner $level $cells [expr {double($fanout) / $cells}] $wire [tcl::mathfunc::min {*}$arrivals] \
-            [tcl::mathfunc::max {*}$arrivals]]
+  set span "no driven outputs"
+  if {[llength $arrivals] > 0} {
+    set span [format "output arrival %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts [format "clock: %s tree level %d, %d cells, mean fanout %.1f, input wire %.0f um, %s" \
+            $corner $level $cells [expr {double($fanout) / $cells}] $wire $span]
   set level_nets $next
 }
 

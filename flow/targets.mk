@@ -68,8 +68,9 @@ targets-fault: $(TARGETS_ODB) | $(TARGETS_DIR)/fault
 	@echo "check: the SLVT cells were caught"
 
 # Clock insertion, port registers and memory clock lead, one corner per session
-CHECK_SPEF_SLOW ?=
-CHECK_SPEF_FAST ?=
+SIGNOFF_SPEF := $(BUILD)/signoff/$(notdir $(DESIGN_DIR))/parasitics
+CHECK_SPEF_SLOW ?= $(wildcard $(SIGNOFF_SPEF)/SS.spef)
+CHECK_SPEF_FAST ?= $(wildcard $(SIGNOFF_SPEF)/FF.spef)
 CLOCK_REPORT := CHECK_ODB=$(abspath $(TARGETS_ODB)) THREADS=$(REPORT_THREADS) CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
     $(OPENROAD) flow/clock_report.tcl
 

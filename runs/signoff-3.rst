@@ -27,8 +27,8 @@ Item                               signoff-2       signoff-3
 hold misses, worst                 38, -8.6 ps     1, -0.9 ps
 slew pins over 320 ps              3               0
 input ports without a buffer       7               2
-IR drop, VDD / VSS                 2.15% / 3.53%   SEE_IR
-power at SS                        81.3 mW         SEE_POWER
+IR drop, VDD / VSS                 2.15% / 3.53%   2.06% / 2.08%
+power at SS                        81.3 mW         81.0 mW
 placed cells                       60,365          55,928
 hold cells                         7,139, 728.6    2,511, 243.8
                                    um2             um2
@@ -47,3 +47,9 @@ Open
   and the ECO's port step passes over nets with a single pin.
 
 Both stand in ``signoff/pending``.
+
+Also passing: DRC, with the kit's deck run on 80 of the die's 400 windows as sign-off draws them
+(118,057 markers of 16 rules that stock blocks also break are not judged), LVS by tracing the GDS's
+metal and vias to the cells' pins, routing, equivalence, gate-level simulation, bench, coverage,
+mutants, crossings, clocks (port registers within 21.6 ps of the mean clock arrival at SS, clock
+skew 73 ps) and the constraint checks. The run took 49 minutes on 12 processes.

@@ -10,60 +10,74 @@ L-shaped outline whose northeast notch holds the memory controller's scheduler.
 
 ![Routed base revision](doc/figures/routed.png)
 
-The picture is the routed base revision at 14 sources after the timing ECO (run eco-1), drawn by
-`make pictures`: the request bank in the west arm and the reorder bank in the south arm, beside the
-notch, with the NoC link on the west edge and the register port and clocks on the south edge.
-`doc/figures/congestion.png` is the global-route congestion map of run route-1.
+The picture is the routed base revision at 14 sources after the two ECO rounds of run eco-2, drawn
+by `make pictures`: the request bank in the west arm and the reorder bank in the south arm, beside
+the notch, with the NoC link on the west edge and the register port and clocks on the south edge.
+`doc/figures/congestion.png` is the global-route congestion map of the same database.
 
 ## Status
 
-The base revision runs from RTL to GDS and through the full sign-off, and is **not signed off**.
-The last full sign-off run, signoff-2 on commit fe78891 (RTL of f7e2b83), ended SIGNOFF FAIL with
-four checks failing on small margins: hold at TT and FF (38 endpoints, worst -8.6 ps), slew (3
-pins), 7 input ports without a buffer, and the VSS drop (3.53% against 3%). Each stands in
-`signoff/pending` with its figure and cause. The final revision (shared credit pool) has its
-specification and two protocol models, and no RTL yet. The runs are in `runs/`.
+Neither revision is signed off. The base revision runs from RTL to GDS and through the full
+sign-off. Its last run, signoff-3 on commit f941f70 (RTL of f7e2b83), ended SIGNOFF FAIL on two
+items only: one hold endpoint at -0.9 ps at FF in both modes (the input path `link_in_data[150]` to
+`u_link_rx.pin_data[150]`), and two scan inputs (`scan_in[2]`, `scan_in[6]`) that meet a scan flop
+without a buffer. Both stand in `signoff/pending` with their cause. Every other check passes,
+the IR drop and slew among them, and so do the project's own checks.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-2 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-2 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-2 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +11.6 ps, TT +152.0 ps, FF +209.1 ps (shift: +5.5 ns) | signoff-2 |
-| Hold, both modes, routed | no negative slack | SS +3.2 ps, TT -3.2 ps (6 endpoints), FF -8.6 ps (32) | signoff-2 |
-| Slew, routed | at most 320 ps | 3 pins over, worst 432 ps | signoff-2 |
-| Port registers from the mean clock arrival | within 41.7 ps | 32.7 ps | signoff-2 |
-| SLVT share of cells | at most 28% | 5.2% | eco-1 (`make targets`) |
-| Utilization of the L | 50% at placement | 49.9% placed, 57.1% final | scan swap, eco-1 (`make targets`) |
-| Placed cells | about 48,000 | 60,365, of which 7,139 hold cells | eco-1 (`make targets`) |
-| Power at SS, sustained workload | none set | 81.3 mW, about 56.5 mW of it in the SRAMs | signoff-2, power-1 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.15%, VSS 3.53% | signoff-2 |
-| DRC, LVS, router violations | clean | pass (the deck on 80 of the 400 windows of the die), pass, 0 | signoff-2 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 98.52% / 98.47% | signoff-2 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | signoff-2 |
-| Memory clocks ahead of their launching flops | about 60 ps | 59.5 to 106.7 ps at SS, 35.8 to 71.9 ps at FF | eco-1 (`make clock-report`) |
-| Protocol models | no error | all four pass | `make model`, see doc/protocol_models.rst |
+The final revision (the shared credit pool, which tapes out) is specified, reviewed twice and
+model-checked, and its RTL and bench are patches in `eco/`. Its bench passes all 12 runs with
+coverage and mutants, but its first placement (run final-place-1) fills 59.4% of the L against the
+specification's 54% and misses setup by 88 ps at the prepared loans, so it has not gone on to the
+clock tree, routing or sign-off.
 
-What is closed: the specification, the interface and both protocol models of the base, the RTL
+| Target | Limit | Base, measured | Base run | Final, measured | Final run |
+|---|---|---|---|---|---|
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-3 (bench) | 1.0, pool on | bench of fbccfbc |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-3 (bench) | 0.9994, pool on | bench of fbccfbc |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-3 (bench) | 6 and 6, pool on | bench of fbccfbc |
+| Setup, core clock 833 ps, routed | no negative slack | SS +12.8 ps, TT +131.9 ps, FF +181.5 ps (shift: +5.55 ns) | signoff-3 | -88.1 ps at SS after placement, ideal clocks | final-place-1 |
+| Hold, both modes, routed | no negative slack | SS +12.8 ps, TT +6.8 ps, FF -0.9 ps (1 endpoint) | signoff-3 | not routed | |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | slew and capacitance pass; 2 scan inputs without a buffer | signoff-3 | not routed | |
+| SLVT share of cells | at most 28% | 5.7% | eco-2 (`make targets`) | not routed | |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% final | cts-4, eco-2 | 59.4% placed | final-place-1 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 63,804 final) | 55,928 against the plan's 56,000 | eco-2 (`make targets`) | 72,961 before the tree, plan 75,000 | final-place-1 |
+| Hold cells | at most 418 um2 | 2,511 cells, 243.8 um2 | eco-2 (`make targets`) | not routed | |
+| Power at SS, sustained workload | none set | 81.0 mW, 56.5 mW of it in the SRAMs | signoff-3 | not routed | |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.06%, VSS 2.08%, bump array moved half a pitch both ways | signoff-3 | not routed | |
+| DRC, LVS, router violations | clean | pass (the deck on 80 of the 400 windows of the die), pass, 0 | signoff-3 | not routed | |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | bench-mutants | 99.2% / 99.0% | bench of fbccfbc |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | bench-mutants | 30 of 30 / 17 of 20 | bench of fbccfbc |
+| Protocol models | no error | all four pass, 11 seeded bugs caught | `make model`, `make model-bugs` | | |
+
+The final revision's bench figures come from `signoff run` with `--only design,bench,coverage,mutants`
+on a copy of its configuration, outside `make`, on the patches of commit fbccfbc.
+
+What is closed for the base: the specification, the interface and both protocol models, the RTL
 (frozen, see below) with its bench of 12 runs, the constraints of both modes, and the flow from
-synthesis to GDS with scan, clock tree, routing, an ECO stage and fill. Setup is met at every
-corner, and DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage, mutants,
-power, crossings and the floorplan and grid checks pass.
+synthesis to GDS with a buffer at every input port, scan chains ordered by clock leaf, a clock tree
+with the memories clocked ahead, three repair passes, routing, two ECO rounds and fill. Setup,
+slew, capacitance, IR drop, DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage,
+mutants, power, crossings and the clock checks pass, and so do the project's own checks on the
+same design: the scan shift simulation through all 16 chains of the final netlist, the four-state
+simulations of the RTL and of the synthesized netlist, the floorplan check, `make targets` and
+`make clock-report` (port registers within 21.6 ps of the mean arrival at SS, memory clocks 50.2
+to 99.1 ps ahead of their launching flops at SS and 32.7 to 71.5 ps at FF).
 
 What is open, in the order of the next work:
 
-- A second ECO round on the final wires for the last hold misses at TT and FF, the 3 slew pins
-  and the 7 unbuffered input ports. The first round repaired on the wires of route-1 and then
-  routed the placement afresh, which moved slack by a few ps.
-- The VSS drop of 3.53%, at the request bank, which no bump of the assumed 45.36 um grid reaches
-  within 80 um. It needs the chip's bump map.
-- 60,365 placed cells against the planned 48,000: the hold cells (7,139, of 728.6 um2 against
-  418 um2 set aside) come mostly from input ports and scan links. Ordering the scan chains by
-  clock branch would remove most of the scan-link ones.
-- The four mutants that survive the bench (runs/bench-mutants.rst): three SLVERR marks of register
-  accesses caught by a core reset, where the specification allows an OKAY answer too, and one that
-  delays a credit-due flag by a cycle, which the specification does not time.
-- The final revision: its RTL, bench, flow and sign-off configuration.
+- The base's hold miss: the ECO's rounds repair on their own wires and then route the whole design
+  again in detail, which moves a few paths by up to 16 ps (run eco-2). Routing only the changed
+  nets stopped on a pin without an access point (DRT-1231). An ECO routing that keeps the unchanged
+  wires, or a last round with a margin above that movement, is next.
+- The base's two scan inputs: scan stitching links each chain's first flop to the `scan_in` port's
+  own net instead of its port buffer's output.
+- The clock tree: 4,249 cells (2,782 buffers, 1,250 balancing loads) in 14 levels, with 318.7 to
+  391.5 ps of insertion at SS (mean 361.4 ps, `make clock-report` on signoff-3's wires). It has not
+  been changed yet.
+- The final revision: 16,468 added cells against the plan's 10,485, and the prepared loan path 88 ps
+  short. Its tree, routing, ECO and sign-off, the hand-off views (`make views` does not exist yet),
+  and release 1.0 follow once both are closed.
+- CI takes 23.9 minutes against the aim of 20.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -78,7 +92,7 @@ reason from a report, a review or a failing test, stated in its commit.
 | Synthesized area | 12,223.2 um2, of which 4,950 um2 are the macros by their Liberty area (5,056 um2 by their outlines) |
 | Die, bounding rectangle | 194.40 x 194.40 um |
 | Core | an L of 190.08 um with a 95.04 um notch at the northeast corner, 27,098 um2 |
-| Utilization of the L after placement | 49.9% (run of the scan swap, commit 0601010) |
+| Utilization of the L after placement | 49.9% (run of the scan swap, commit 0601010); 50.2% with the input port buffers (run cts-4) |
 
 ## Use
 
