@@ -53,3 +53,30 @@ Also passing: DRC, with the kit's deck run on 80 of the die's 400 windows as sig
 metal and vias to the cells' pins, routing, equivalence, gate-level simulation, bench, coverage,
 mutants, crossings, clocks (port registers within 21.6 ps of the mean clock arrival at SS, clock
 skew 73 ps) and the constraint checks. The run took 49 minutes on 12 processes.
+
+Worst paths
+-----------
+
+Setup, functional mode at SS, from ``timing/func/SS/setup.rpt`` (lines kept: ends, arrival and
+required times)::
+
+    Startpoint: scan_in[1] (input port clocked by clk)
+    Endpoint: link_out_data[508]$_DFF_P_
+      1.0842 ^ link_out_data[508]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+      1.1532 ^ link_out_data[508]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -0.0250    1.1282   clock uncertainty
+     -0.0312    1.0970   library setup time
+                0.0128   slack (MET)
+
+Hold, functional mode at FF, from ``timing/func/FF/hold.rpt``. The port's buffer was swapped for an
+HB2 cell in the tree stage's FF pass, which covered the miss on the wires estimated then::
+
+    Startpoint: link_in_data[150] (input port clocked by clk)
+    Endpoint: u_link_rx.pin_data[150]$_DFF_P_
+      0.1952 v input external delay
+      0.2494 v input2275/Y (HB2xp67_ASAP7_75t_R)
+      0.2507 v u_link_rx.pin_data[150]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+      0.2406 ^ u_link_rx.pin_data[150]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.0080    0.2486   clock uncertainty
+      0.0030    0.2516   library hold time
+               -0.0009   slack (VIOLATED)
