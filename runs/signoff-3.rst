@@ -9,7 +9,7 @@ with the bump array moved by half a pitch both ways (run ir-1). The figures reco
 Mode and corner        Setup       Hold        Hold misses
 =====================  ==========  ==========  ==============
 func, SS               +12.8 ps    +12.8 ps    0
-func, TT               +131.9 ps   +6.8 ps     0
+func, TT               +131.9 ps   +6.2 ps     0
 func, FF               +181.5 ps   -0.9 ps     1
 shift, SS              +5.55 ns    +11.1 ps    0
 shift, TT              +5.68 ns    +6.2 ps     0

@@ -36,7 +36,7 @@ clock tree, routing or sign-off.
 | Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-3 (bench) | 0.9994, pool on | bench of fbccfbc |
 | Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-3 (bench) | 6 and 6, pool on | bench of fbccfbc |
 | Setup, core clock 833 ps, routed | no negative slack | SS +12.8 ps, TT +131.9 ps, FF +181.5 ps (shift: +5.55 ns) | signoff-3 | -88.1 ps at SS after placement, ideal clocks | final-place-1 |
-| Hold, both modes, routed | no negative slack | SS +12.8 ps, TT +6.8 ps, FF -0.9 ps (1 endpoint) | signoff-3 | not routed | |
+| Hold, both modes, routed | no negative slack | SS +12.8 ps, TT +6.2 ps, FF -0.9 ps (1 endpoint) | signoff-3 | not routed | |
 | Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | slew and capacitance pass; 2 scan inputs without a buffer | signoff-3 | not routed | |
 | SLVT share of cells | at most 28% | 5.7% | eco-2 (`make targets`) | not routed | |
 | Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% final | cts-4, eco-2 | 59.4% placed | final-place-1 |
