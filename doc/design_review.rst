@@ -105,8 +105,10 @@ First review
        with the final revision.
      - The pool message model, which fails on a copy that lowers ``held`` at the release request,
        the pool pipeline model (see "Protocol models", sections "Pool model" and "Pool pipeline
-       model"), and the final revision's bench runs.
-     - models pass, bench not yet run (no pool RTL)
+       model"), and the final revision's bench runs ``ordering,pool_reclaim`` and
+       ``credits,pool_idle_saturated``, in which idle borrowers give their loans back by release
+       packets and every request is answered.
+     - models pass, bench passes on the patches of commit fbccfbc
    * - DR-9
      - A hard halo over each pin channel leaves no site for the hold buffers and capture flops
        planned there. Five facing pairs are wider than the 90 um quadrant, so the banks stack two
