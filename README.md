@@ -45,8 +45,8 @@ clock tree, routing or sign-off.
 | Power at SS, sustained workload | none set | 81.0 mW, 56.5 mW of it in the SRAMs | signoff-3 | not routed | |
 | Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.06%, VSS 2.08%, bump array moved half a pitch both ways | signoff-3 | not routed | |
 | DRC, LVS, router violations | clean | pass (the deck on 80 of the 400 windows of the die), pass, 0 | signoff-3 | not routed | |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | bench-mutants | 99.2% / 99.0% | bench of fbccfbc |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | bench-mutants | 30 of 30 / 17 of 20 | bench of fbccfbc |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-3 | 99.2% / 99.0% | bench of fbccfbc |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-3 | 30 of 30 / 17 of 20 | bench of fbccfbc |
 | Protocol models | no error | all four pass, 11 seeded bugs caught | `make model`, `make model-bugs` | | |
 
 The final revision's bench figures come from `signoff run` with `--only design,bench,coverage,mutants`
