@@ -122,8 +122,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_in\[$chain\] or scan_out\[$chain\] is missing"
   }
-  set previous_net [$scan_in getNet]
   set box [[lindex [$scan_in getBPins] 0] getBBox]
+
+  # Give scan_in a buffer at its pin
+  # The RTL does not read scan_in, so placement left the port without a buffer, and the chain starts at the
+  # buffer's output.
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] scan_in_buffer_$chain]
+  set previous_net [odb::dbNet_create $block scan_in_net_$chain]
+  [$port_buffer findITerm A] connect [$scan_in getNet]
+  [$port_buffer findITerm Y] connect $previous_net
+  $port_buffer setLocation [$box xMin] [$box yMin]
+  $port_buffer setPlacementStatus PLACED
   set previous_x [$box xMin]
   set previous_y [$box yMin]
   set chain_length 0
