@@ -69,8 +69,10 @@ What is open, in the order of the next work:
   again in detail, which moves a few paths by up to 16 ps (run eco-2). Routing only the changed
   nets stopped on a pin without an access point (DRT-1231). An ECO routing that keeps the unchanged
   wires, or a last round with a margin above that movement, is next.
-- The base's two scan inputs: scan stitching links each chain's first flop to the `scan_in` port's
-  own net instead of its port buffer's output.
+- The base's two scan inputs: scan stitching linked each chain's first flop to the `scan_in` port's
+  own net, which had no buffer because the RTL does not read it. The scan stage now gives each
+  `scan_in` a buffer at its pin; this is tested on the placed design but has not been through a
+  full run, so `make` on the current commit rebuilds from the scan stage.
 - The clock tree: 4,249 cells (2,782 buffers, 1,250 balancing loads) in 14 levels, with 318.7 to
   391.5 ps of insertion at SS (mean 361.4 ps, `make clock-report` on signoff-3's wires). It has not
   been changed yet.
