@@ -79,7 +79,6 @@ What is open, in the order of the next work:
 - The final revision: 16,468 added cells against the plan's 10,485, and the prepared loan path 88 ps
   short. Its tree, routing, ECO and sign-off, the hand-off views (`make views` does not exist yet),
   and release 1.0 follow once both are closed.
-- CI takes 23.9 minutes against the aim of 20.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -127,12 +126,12 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make model`, `make model-bugs` | the four Murphi models, and each seeded bug of `protocol/seeded_bugs.txt` caught, outside CI |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
-CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench runs beside
-synthesis and placement. In a clean clone of commit 7ed2629 it passed in 23.9 minutes on
-2026-12-21, while a detailed routing on 8 threads ran on the same machine: synthesis about 5
-minutes, placement 10, the scan swap 3 and `signoff --early` 3 in a row, with the bench, coverage
-and mutants (8 minutes) beside them. The aim is 20 minutes. `build/` is kept out of the repository;
-make it a link to a folder of your own if you want the results elsewhere.
+CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
+mutants run beside synthesis and placement. In a clean clone of commit 72c3f63 on an otherwise idle
+machine it passed in 18.5 minutes on 2026-12-21: synthesis, placement, the scan swap and
+`signoff --early` run in a row, with the bench, coverage and mutants (6 minutes) beside them. A clean
+clone of commit 7ed2629 took 23.9 minutes while a detailed routing ran on the same machine.
+`build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
 
