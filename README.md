@@ -32,9 +32,9 @@ clock tree, routing or sign-off.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-3 (bench) | 1.0, pool on | bench of fbccfbc |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-3 (bench) | 0.9994, pool on | bench of fbccfbc |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-3 (bench) | 6 and 6, pool on | bench of fbccfbc |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-3 (bench) | 1.0 pool off; at least 0.99 pool on | final bench |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-3 (bench) | 0.9994 pool off; at least 0.99 pool on | final bench |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-3 (bench) | 6 and 6 pool off; at most 7 pool on | final bench |
 | Setup, core clock 833 ps, routed | no negative slack | SS +12.8 ps, TT +131.9 ps, FF +181.5 ps (shift: +5.55 ns) | signoff-3 | -88.1 ps at SS after placement, ideal clocks | final-place-1 |
 | Hold, both modes, routed | no negative slack | SS +12.8 ps, TT +6.2 ps, FF -0.9 ps (1 endpoint) | signoff-3 | not routed | |
 | Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | slew and capacitance pass; 2 scan inputs without a buffer | signoff-3 | not routed | |
@@ -45,12 +45,16 @@ clock tree, routing or sign-off.
 | Power at SS, sustained workload | none set | 81.0 mW, 56.5 mW of it in the SRAMs | signoff-3 | not routed | |
 | Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.06%, VSS 2.08%, bump array moved half a pitch both ways | signoff-3 | not routed | |
 | DRC, LVS, router violations | clean | pass (the deck on 80 of the 400 windows of the die), pass, 0 | signoff-3 | not routed | |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-3 | 99.2% / 99.0% | bench of fbccfbc |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-3 | 30 of 30 / 17 of 20 | bench of fbccfbc |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-3 | 99.24% / 99.02% | final bench |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-3 | 30 of 30 / 17 of 20 | final bench |
+| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
 | Protocol models | no error | all four pass, 11 seeded bugs caught | `make model`, `make model-bugs` | | |
 
-The final revision's bench figures come from `signoff run` with `--only design,bench,coverage,mutants`
-on a copy of its configuration, outside `make`, on the patches of commit fbccfbc.
+The final revision's bench figures come from `make bench REVISION=final` on commit 37d0889 (lock,
+design, bench, coverage and mutants all pass, 12 runs). With the pool on, the runs `pool_workload`
+and `pool_latency` check the throughput and latency limits rather than print them. The last row is
+the case that the pool improves: one source can hold 76 requests in the block instead of 18, while
+its read throughput stays bound by its 9 reorder entries, which the pool does not lend.
 
 What is closed for the base: the specification, the interface and both protocol models, the RTL
 (frozen, see below) with its bench of 12 runs, the constraints of both modes, and the flow from
