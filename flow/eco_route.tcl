@@ -23,24 +23,33 @@ if {$missing > 0} {
   error "$missing nets have no global route"
 }
 
-# Route every signal net in detail along the kept global routes
-# Routing only the changed nets, with the other wires kept, stopped with a pin left without an access point
-# (DRT-1231) and, on a second attempt in the same session, with a broken connectivity check (DRT-0206). The global
-# routes of the unchanged nets are those of the routing stage, so their new wires follow the old ones closely.
-if {$unrouted > 0} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
+# Unroute the nets of pins that lost their access point in an earlier attempt
+# The detailed router can stop on a pin of a kept net that has no access point left once the round's cells stand
+# beside it (DRT-1231). Such a net is routed again with the changed ones. The make rule collects the pins from the
+# failed attempts' logs.
+set access_pins {}
+if {[file exists $::env(ECO_ACCESS_PINS)]} {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  set access_pins [split [string trim [read $file]] "\n"]
+  close $file
+}
+foreach pin $access_pins {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "pin $pin of an access failure not found"
   }
-  progress route "$removed signal wires removed"
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+progress route "[llength $access_pins] nets of pins without access unrouted as well"
 
+# Route the unrouted nets in detail with every other wire kept
+if {$unrouted > 0} {
   detailed_route -output_drc $build/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
-  progress route "ECO placement routed in detail"
+  progress route "changed nets routed in detail"
 
   set round 0
   while {[check_antennas] && $round < 3} {
