@@ -520,3 +520,33 @@ of its 12 runs, on the checks added for DR-21, DR-23, DR-24 and DR-32.
        a release request to an active source comes with returned credits, and the RTL patch of
        08:45 fails ``aging,pool_cap_busy`` on that check.
      - passes
+
+The first placement of the final revision (run final-place-1) added the row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-33
+     - A release packet in the pin register and a loan prepared for the next cycle. The loan was
+       prepared for an accepted release from the free count and the headroom plus the count, and
+       selected by the OR of the accepted releases of every source, which waits for the checks of
+       ``held`` and ``lent`` against the count. With ideal clocks the path from the count to the
+       loan registers missed the clock by 88.1 ps at SS after placement.
+     - high
+     - Fixed. Any release packet that passed checks 1 to 4 clears every prepared loan, as a grant
+       that lends does, so a packet selected in the next cycle lends nothing and released credits
+       are lent one cycle later. The loan is prepared from the free count and the headroom alone.
+     - Pool pipeline model, invariant "no loan in the cycle after a release packet", with seeded
+       bug 12 (the loan prepared from the counts less the release, as before) and cover "loan held
+       back in the cycle after a release packet". Bench run ``ordering,pool_burst`` selects a
+       borrower's packet one, two and three cycles after an accepted release and after one dropped
+       by R1. The packet two cycles after must lend nothing. The RTL patch before the fix fails that
+       run and ``csr_reset,pool_csr_reset`` on the check.
+     - passes

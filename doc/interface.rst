@@ -758,6 +758,8 @@ flag is clear, ``lent[s]`` is below POOL_CAP[s] and POOL_LENT is below POOL_SIZE
 
 credits, where POOL_LENT is taken from the start of the selection cycle. Otherwise it lends none.
 A packet selected in the cycle after a packet that lent credits lends none, whatever its source.
+Nor does a packet selected in the cycle after the one in which a release packet takes effect, if
+that release packet passed checks 1 to 4 of `Release packet errors`_, whether or not it was accepted.
 The lent credits reach the source in the ``lent`` field of the header, together with any returned
 credits.
 
@@ -1066,7 +1068,7 @@ Where pool events meet
 Case                                         Outcome
 ===========================================  ====================================================================
 Release packet and a selection, one source   Both apply (``held - c``). The selection sees the release flag still set, so it returns nothing, lends nothing and does not ask.
-Release packet and a loan to another source  The loan uses POOL_LENT from before the cycle. Released credits can be lent from the next cycle.
+Release packet and a loan to another source  The loan uses POOL_LENT from before the cycle. A packet selected in the next cycle lends nothing, whatever its source, and released credits can be lent from the cycle after.
 Two loans due in consecutive cycles          Only the first source selected is lent. A packet selected in the next cycle lends nothing, and its source is lent by a later packet from what is then free.
 Request header as the idle timer expires     The header restarts the timer, and the source does not become idle.
 Requests before a release request arrives    They are checked against ``held`` as usual and reach the block before the release packet, whose count covers only credits that the source still held.

@@ -530,8 +530,9 @@ placed design                   55,928  runs cts-4 and eco-2
 ==============================  ======  ==================================================
 
 The hold cells, the hold buffers and the swapped port buffers together, are 2,511 cells of
-243.8 um2, within the 418 um2 that DR-9 set aside. The final revision synthesizes to 63,804 cells and
-placed 72,961 before the tree, so its figure is 75,000, an estimate until it is routed.
+243.8 um2, within the 418 um2 that DR-9 set aside. The final revision synthesizes to 62,712 cells and
+places 70,435 before the tree (run final-place-2). The base grew by 2,066 cells from that point to
+its routed count, so the final revision's figure is 72,500, an estimate until it is routed.
 
 Area
 ~~~~
@@ -584,8 +585,9 @@ standard cells, taps and ties          8,518 um2     31.4%
 hold buffers, at most                  418 um2       1.5%
 =====================================  ============  ==============
 
-The final revision's logic, recounted in section "Final revision", puts it at about 54.6% of the
-same L after placement.
+The final revision's logic, recounted in section "Final revision", was estimated at about 54.6%
+of the same L after placement. Its first synthesis replaced the estimate, and the final revision
+is held to 58% (see there).
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -866,17 +868,18 @@ of the cycle only select one.
      - Candidates formed early in cycle x
      - Late selects in cycle x
    * - free count ``F``
-     - ``POOL_SIZE - POOL_LENT``, and the same plus the count ``c`` in the pin register
-     - a release accepted (any source)
+     - ``POOL_SIZE - POOL_LENT``
+     - none
    * - own headroom ``A``
-     - ``cap - lent`` and ``cap - lent + c``, where ``cap`` is the written value when the register
-       file's cap pulse names the source
-     - a release of this source accepted
+     - ``cap - lent``, where ``cap`` is the written value when the register file's cap pulse names
+       the source
+     - none
    * - loan ``l``
-     - ``min(A, F)`` of each pair above, 0 when ``A`` is at most 0, and 0 while the pool is off
-       or a switch-on or switch-off pulse is in the cycle
-     - any grant with ``l`` above 0 (loads 0 for every source), own grant with a release request
-       (flag set, 0), release flag still set (0), idle from the next cycle (0), own header (active)
+     - ``min(A, F)``, 0 when ``A`` is at most 0, and 0 while the pool is off or a switch-on or
+       switch-off pulse is in the cycle
+     - any grant with ``l`` above 0 and any release packet in the pin register that passed checks
+       1 to 4 (each loads 0 for every source), own grant with a release request (flag set, 0),
+       release flag still set (0), idle from the next cycle (0), own header (active)
    * - reclaim flag and ``a``
      - the rule on ``lent``, ``lent + l`` and ``lent - c``, each with the flag as it would be, the
        idle flag with and without a restart, and the cap as above
@@ -887,7 +890,12 @@ of the cycle only select one.
 
 A grant that lends loads 0 into every loan register, which is the interface's rule that the packet
 after a loan lends nothing. Without it, ``F`` would need the winner's loan, which is known only
-after the grant, and every source would need a minimum for each possible winner. The selection of
+after the grant, and every source would need a minimum for each possible winner. A release packet
+does the same (DR-33). The first placement of the final revision prepared the loan for an accepted
+release as well, from ``F + c`` and ``A + c``, and missed the clock by 88 ps at SS on the path from
+the count through the checks of ``held`` and ``lent``, the OR of the accepted releases of every
+source and the loan's multiplexer. Released credits are now lent one cycle later, and the release count
+no longer reaches the loan. The selection of
 cycle x + 1 then only multiplexes registers: ``l`` and ``a`` go through the grant into the refill,
 ``lent`` and POOL_LENT loan registers, and the header stage merges them from registers loaded at
 selection, as before. The longest prepared path is the POOL_LENT sum, the free count and the
@@ -970,9 +978,12 @@ hold cells (run cts-3) come on top, as they do for the base, so the final revisi
 will stand near 62% of the L. The first synthesis of the final revision is to replace these
 estimates.
 
-The final revision is held to the requirements' figure for the final drop, about 54% at
-placement, with the same margin of 3 points that the base has around its 50%, so its placed
-design must lie between 51% and 57% of the L. It cannot be held to the base's window of 47% to
-53%, because the outline is that of the base and all of the added cells go into it. The floorplan
-check of the flow applies the base's window to every placement, so it must take the final
-revision's window when it checks the final revision.
+The requirements expect about 54% at placement for the final drop. The first synthesis of the
+final revision came to 14,193.1 um2 with the macros (run final-place-2, after DR-33), 16.1% above
+the base's 12,223.2 um2, against the 8% that the requirements estimate for the pool. At the base's
+density that is 50% x 1.161 = 58% of the L, and the placed design stood at 58.5%. The final
+revision is therefore held to 58%, with the same margin of 3 points that the base has around its
+50%, so its placed design must lie between 55% and 61% of the L. The 4 points above the
+requirements' figure are an open deviation. It cannot be held to the base's window either, because
+the outline is that of the base and all of the added cells go into it. The floorplan check applies
+the window of the revision that it checks.

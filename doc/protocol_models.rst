@@ -432,10 +432,11 @@ lowers it.
 
 Each other source sends reads while it holds a credit and has no release request open. The block
 lends and asks by the rules of the specification and selects packets by the three priority
-classes, with a reclaim in class 1. The idle timer is an event that may happen to any active source
-while the pool is on, which stands for every value of IDLE_TIMEOUT, and an accepted request makes
-the source active again. A source fixes its answer ``min(h, a)`` when the release request arrives
-and sends it before any further read.
+classes, with a reclaim in class 1. Released credits can be lent at any later step, which includes
+the cycle of pause that DR-33 puts after a release packet. The idle timer is an event that may
+happen to any active source while the pool is on, which stands for every value of IDLE_TIMEOUT,
+and an accepted request makes the source active again. A source fixes its answer ``min(h, a)``
+when the release request arrives and sends it before any further read.
 
 .. list-table::
    :header-rows: 1
@@ -515,11 +516,12 @@ release count and the loan together.
    * - Event
      - Timing in the model
    * - Loan
-     - A register of each source, loaded at every edge by the lending rule applied to the counters
-       that the same edge loads, and used as it stands by the next cycle's selection. The rule's
-       free count leaves out the loan of that edge, as the RTL's prepared candidates do, and every
-       loan register is loaded with 0 at an edge that ends a cycle with a loan. The selection adds
-       the loan to ``held``, ``lent`` and POOL_LENT at the edge that ends it.
+     - A register of each source, loaded at every edge by the lending rule and used as it stands by
+       the next cycle's selection. The RTL prepares the loan from POOL_LENT and ``lent`` at the
+       start of the cycle, so every loan register is loaded with 0 at an edge that ends a cycle
+       with a loan or with a decoded release packet. In any other cycle those counters do not
+       change, and the model applies the rule to the values that the edge loads. The selection
+       adds the loan to ``held``, ``lent`` and POOL_LENT at the edge that ends it.
    * - Release request
      - The reclaim flag and the count asked are registers loaded in the same way as the loan. A
        source whose flag is set is a class 1 candidate. The release flag is set at the edge that
@@ -527,7 +529,8 @@ release count and the loan together.
    * - Release packet
      - Captured in the pin register and decoded in the next cycle, like a request header. Checks
        R1 to R3 use the counters at the start of that cycle, and its edge lowers ``held``, ``lent``
-       and POOL_LENT by the count and clears the flag.
+       and POOL_LENT by the count and clears the flag. A packet selected in the cycle after the
+       decode lends nothing, so the released credits can be lent from the cycle after that (DR-33).
    * - Request header
      - At decode, ``held - 1`` and a slot from the whole buffer, and the idle flag is cleared, also
        when the timer runs out in the same cycle.
@@ -552,6 +555,10 @@ switching, with the in-flight terms of the pipeline registers, and adds these:
   whenever no look-up is pending.
 * POOL_LENT always equals the sum of ``lent``, and never exceeds the pool.
 * No return or loan goes to a source whose release packet is decoded in the same cycle.
+* At the end of a cycle that decodes a release packet, every loan register holds 0, so a packet
+  selected in the next cycle lends nothing, whatever its source. The check keeps a flag of its own
+  for the next cycle, set only where the counters then allow some source a loan. In the other
+  cycles the lending rule already gives 0, and a flag set there too added 11% to the states.
 * At decode a request header finds a credit in ``held`` and a free slot in the buffer of 4 slots.
 * The reorder flags follow the entries, as in the pipeline model.
 * Deadlock is checked as an invariant, as in the pipeline model. Outside the target state (no read
@@ -565,18 +572,19 @@ queued than its base share, a release request selected ahead of a complete head,
 old cap in the cycle of a cap write, a header that restarts an expiring idle timer, a draw-down,
 return and loan to one source in one cycle, a release and a selection of one source in one cycle, a
 release and a loan to another source in one cycle, a read sent in the cycle in which a release
-request arrives, a loan held back in the cycle after a loan, a request that joins a list emptied by
-an issue at the same edge, and the covers of the pipeline model that apply at reads only and one
-reorder entry.
+request arrives, a loan held back in the cycle after a loan, a loan held back in the cycle after a
+release packet, a request that joins a list emptied by an issue at the same edge, and the covers of
+the pipeline model that apply at reads only and one reorder entry.
 
 Pool results
 ------------
 
-Both pool models pass. The figures come from one ``make model`` with four threads on the shared
-15-core machine while placement runs loaded it, with the build folder outside the checkout, in
-which all four models passed (the message and pipeline models took 123 s and 241 s in that run).
-The pool model leaves about 45 s of the 300 s limit, so a more heavily loaded machine can push it
-over.
+Both pool models pass. The figures come from ``make model`` with four threads on the shared
+15-core machine while placement runs loaded it (a load average of 13 to 20), with the build folder
+outside the checkout. After DR-33 the target was run once in full, in which all four models passed
+(the message and pipeline models took 120 s and 258 s), and once more for the final form of the
+pool pipeline model, which alone had changed. The pool model and the pipeline model of the base
+leave about 45 s of the 300 s limit, so a more heavily loaded machine can push them over.
 
 .. list-table::
    :header-rows: 1
@@ -590,15 +598,17 @@ over.
    * - Pool model
      - 3,394,068
      - 31,349,903
-     - 257 s
+     - 253 s
      - 204-bit states. The search took about 150 s and the liveness pass the rest. All 21 covers
        reached. The POOL_LENT register and the ENABLE steps of DR-23 and DR-24 added no state.
    * - Pool pipeline model
-     - 2,044,434
-     - 17,467,267
-     - 180 s
-     - 293-bit states. All 27 covers reached. The prepared loans and reclaim flags follow from the
-       counters and the pause after a loan, so they added almost no state.
+     - 2,127,727
+     - 18,117,538
+     - 169 s
+     - 295-bit states. All 28 covers reached. The prepared loans and reclaim flags follow from the
+       counters and the pauses after a loan and after a release packet, so they added almost no
+       state. The pause of DR-33 added 4% (2,044,434 states before), because a loan held back
+       for a cycle meets other events.
 
 Two points were settled while the models were written, and the specification now states both. A
 release packet and a return can no longer meet for one source, since returns stop while the flag is
@@ -612,7 +622,7 @@ Seeded bugs in the pool models
 Each pool model has a constant ``SEEDED_BUG``, 0 in the checked-in model. ``make model-bugs`` reads
 ``protocol/seeded_bugs.txt``, and for each line makes a copy of the model with the constant set,
 builds and runs it as ``make model`` does, and fails unless the named check fails. Every bug below
-was caught in the run recorded here.
+was caught in the runs recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -633,72 +643,84 @@ was caught in the run recorded here.
      - A source may send reads while its release request is open and counts its answer when it
        sends it, the rule before DR-18.
      - "loan falls to the cap within the credits of the source"
-     - about 400,000 states
+     - about 389,000 states
    * - pool
      - 3
      - A return clears ``owed``, as if it always took all of it, the counter plan before DR-20.
      - "credits conserved"
-     - about 24,000 states
+     - about 22,000 states
    * - pool
      - 4
      - A source's queue holds CREDITS requests and loses one beyond them, the ring before DR-16.
      - "credits conserved", since the lost read takes its credit with it
-     - about 227,000 states
+     - about 224,000 states
    * - pool
      - 5
      - Returns go on while a release request is open.
      - "loan falls to the cap within the credits of the source"
-     - about 325,000 states
+     - about 392,000 states
    * - pool
      - 6
      - A write of ENABLE = 1 while the pool is on runs the switch-on again, the rule before DR-23.
      - "POOL_LENT is the sum of the loans"
-     - 435 states
+     - 530 states
    * - pool
      - 7
      - The write of ENABLE = 0 checks POOL_LENT alone, the rule before DR-24.
      - "no loan while the pool is off"
-     - 23,953 states
+     - 18,277 states
    * - pool pipeline
      - 3
      - As bug 3 of the pool model, at the return limit of 2.
      - "credits conserved"
-     - about 1,694,000 states
+     - about 1,756,000 states
    * - pool pipeline
      - 4
      - As bug 4 of the pool model, in the list of slots.
      - "every request kept once"
-     - about 85,000 states
+     - about 127,000 states
    * - pool pipeline
      - 8
      - The loans are formed from the registers of one cycle and used in the next, the plan before
        DR-21.
      - "pool lends no more than its size"
-     - 945 states
+     - 1,831 states
    * - pool pipeline
      - 9
      - The reclaim flags and counts are formed the same way (DR-21).
      - "one release answer for each release request"
-     - 4,559 states
+     - 3,709 states
    * - pool pipeline
      - 10
      - The loans are prepared from the next cycle's counters, but a packet in the cycle after a
        loan may lend.
      - "pool lends no more than its size"
-     - 1,861 states
+     - 701 states
    * - pool pipeline
      - 11
      - A request that joins a list of one at the edge that issues that list's request becomes the
        next head, the plan before DR-29.
      - "queue list in request order"
-     - 44,384 states
+     - 59,632 states
+   * - pool pipeline
+     - 12
+     - The loan after a release packet is prepared from POOL_LENT and ``lent`` less the count,
+       the rule before DR-33.
+     - "no loan in the cycle after a release packet"
+     - 32,944 states
 
-The states are those of the run of ``make model-bugs`` recorded here, and they move by some percent
-between runs with four threads. After DR-21 to DR-31 every bug in the table was run again on the
-present models, bugs 6 to 11 in one run of the target and the others in a second, and each was
-caught after about the number of states given. The first run of the target, before the copies left
-out their covers and with bug 4 of the pool model expecting "every request kept once", reported bugs
-1 and 4 as not caught and failed, as it should.
+The states are those of the runs of ``make model-bugs`` recorded here, and they move by some
+percent, at times by half, between runs with four threads. After DR-33 the whole target was run
+once, and the lines of the pool pipeline model were run again on its final form. The first run
+reported bug 12 as not caught and failed, as it should, because the check was then an assertion,
+whose text Rumur does not quote in its log. The check is now an invariant. The first run of the
+target after DR-21, before the copies left out their covers and with bug 4 of the pool model
+expecting "every request kept once", likewise reported bugs 1 and 4 as not caught and failed.
+
+Bug 12 is caught only by the check of DR-33. A copy with bug 12 and without that check and its
+flag passes, with the same 2,044,434 states as the model before DR-33, because the rule before
+DR-33 kept every property. It lent the released credits one cycle sooner, and DR-33 gives that up
+to meet timing.
 
 The traces are cases for the bench. Bug 1 is DR-17: with one source silent and both allotments
 lowered to 1, the silent source keeps ``owed`` at -1 and the pool can never be switched on. In the
@@ -714,7 +736,12 @@ goes off with a loan out. In bugs 8 and 10 (DR-21) both sources send one read, a
 credits go out in credit packets in consecutive cycles that each lend the whole pool. In bug 9
 both sources are lent and both caps are then written to 0, and a source is asked twice in
 consecutive cycles. In bug 11 (DR-29) source B sends two reads back to back while its earlier read
-waits, and the second joins the list in the cycle in which the first is issued.
+waits, and the second joins the list in the cycle in which the first is issued. In bug 12 (DR-33)
+source A is lent 1 credit in the cycle in which its cap is written from 1 to 0, goes idle, is
+asked for the credit and gives it back. In the cycle that decodes the release packet, software
+raises the cap of source B from 0 to 1, and the loan register of B is loaded with the released
+credit. On the bench a packet for another source, selected in the cycle after the release packet
+takes effect, must lend nothing, and the next packet for it may lend the released credits.
 
 Earlier seeded bugs
 ~~~~~~~~~~~~~~~~~~~
@@ -845,12 +872,14 @@ What the pool models leave out
    * - Sources that give back less than ``min(h, a)``, faulty sources and the drops R1 to R3
      - both
      - Sources follow the protocol, so R1 to R3 are checked as errors that never happen. The outcome
-       of a dropped release (DR-25) is specified and left to the bench.
+       of a dropped release (DR-25) is specified and left to the bench. So is the rule of DR-33 for
+       a release packet that passes checks 1 to 4 and is then dropped, which must also hold back
+       the loan of the next cycle.
    * - The candidate sums from which the RTL prepares the loan, the reclaim flag and the count
      - pipeline
      - The model loads these registers with the rule applied to the counters of the same edge. It
-       checks that values prepared this way, with no loan in the cycle after a loan, keep every
-       property, but not the RTL's list of candidates and late selects.
+       checks that values prepared this way, with no loan in the cycle after a loan or after a
+       release packet, keep every property, but not the RTL's list of candidates and late selects.
    * - A core reset
      - both
      - Outside the protocol. The interface specifies it.

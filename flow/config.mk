@@ -32,17 +32,19 @@ PIN_ORDER ?= flow/pin_order.txt
 PIN_END_CLEARANCE ?= 3.0
 
 # Placement
-# The starting utilization of the L is the specification's, 50% for the base and about 54% with the final revision,
-# and the floorplan check takes 3 points either way.
-TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),54,50)
+# The starting utilization of the L is the specification's 50% for the base. The final revision's is that figure
+# scaled by the synthesized area with the macros, 14,193.1 um2 against the base's 12,223.2, which gives 58% where the
+# requirements expected about 54%. The floorplan check takes 3 points either way.
+TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),58,50)
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 
 # Placed cells of the plan, besides taps, fill and decap
 # The base's figure is run eco-2's count: 44,549 synthesized cells left after repair, 1,218 tie cells, 1,162 port
 # buffers, 4,249 tree cells, 3,278 setup and slew repair buffers and 1,472 hold buffers. The final revision's adds
-# the base's growth after its scan swap to its own count there, 72,961, and is an estimate until it is routed.
-PLANNED_CELLS ?= $(if $(filter final,$(REVISION)),75000,56000)
+# the base's growth after its scan swap, 2,066 cells, to its own count there, 70,435, and is an estimate until it is
+# routed.
+PLANNED_CELLS ?= $(if $(filter final,$(REVISION)),72500,56000)
 
 # Port buffers
 # Every input port meets a buffer of its own, which hold repair may swap for a delay cell, shortest first.

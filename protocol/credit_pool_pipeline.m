@@ -91,6 +91,12 @@ var
   reclaim_ready: array [source_t] of boolean;
   ask_ready: array [source_t] of lent_t;
 
+  -- Set when the cycle that has just ended decoded a release packet and left
+  -- counters that allow a loan. It is not a register of the RTL and serves
+  -- only the check on the loans. Tying it to a possible loan keeps it from
+  -- splitting states in which the lending rule gives 0 anyway.
+  release_pause: boolean;
+
   -- Request buffer slots, taken from the whole buffer. Each source keeps its
   -- queue as a list through the slots, with its head and next head in
   -- registers. The next head is looked up in the cycle after an issue.
@@ -682,17 +688,30 @@ begin
 end;
 
 -- Prepare the loan, the reclaim flag and the count asked for the next
--- cycle's selection from the registers just loaded. No source is lent in the
--- cycle after a loan, because the free count that the RTL prepares leaves
--- out the loan of its own cycle (seeded bug 10 drops that rule).
-procedure prepare_pool(loan: lent_t);
+-- cycle's selection from the registers just loaded. The RTL prepares the
+-- loan from POOL_LENT and lent as they stand at the start of the cycle. A
+-- loan or a decoded release packet changes them, so either loads 0 into
+-- every loan register, and in any other cycle the counters just loaded are
+-- the same.
+procedure prepare_pool(loan: lent_t; released: boolean);
 var held_back: boolean;
+var release_held_back: boolean;
+var cleared: boolean;
 begin
   held_back := false;
+  release_held_back := false;
+
+  -- seeded bug 10: a packet in the cycle after a loan may lend
+  -- seeded bug 12: the loan after a release packet is prepared from
+  -- POOL_LENT and lent less the count, the rule before DR-33
+  cleared := (loan > 0 & SEEDED_BUG != 10) | (released & SEEDED_BUG != 12);
   for s: source_t do
-    if loan > 0 & SEEDED_BUG != 10 then
-      if lend_amount(s, pool_lent - loan) > 0 then
+    if cleared then
+      if loan > 0 & lend_amount(s, pool_lent - loan) > 0 then
         held_back := true;
+      end;
+      if released & loan = 0 & lend_amount(s, pool_lent) > 0 then
+        release_held_back := true;
       end;
       loan_ready[s] := 0;
     else
@@ -707,6 +726,9 @@ begin
   end;
   if held_back then
     cover "loan held back in the cycle after a loan" true;
+  end;
+  if release_held_back then
+    cover "loan held back in the cycle after a release packet" true;
   end;
 end;
 
@@ -763,7 +785,8 @@ begin
   data_pending := false;
   undefine tx_queue;
   tx_count := 0;
-  prepare_pool(0);
+  prepare_pool(0, false);
+  release_pause := false;
   classify();
 end;
 
@@ -800,6 +823,7 @@ var
   stale_loan: array [source_t] of lent_t;
   stale_reclaim: array [source_t] of boolean;
   stale_ask: array [source_t] of lent_t;
+  released: boolean;
 begin
   -- seeded bugs 8 and 9: the loan, or the reclaim flag and count, are formed
   -- from this cycle's registers and used in the next, the plan before DR-21
@@ -949,6 +973,7 @@ begin
   end;
 
   -- decode the pin register: draw-down and slot, or the release
+  released := pin.kind = RELEASE;
   switch pin.kind
   case READ_HEADER:
     assert held[pin.source] > 0 "request from a source without credit";
@@ -1221,7 +1246,7 @@ begin
     end;
   end;
 
-  prepare_pool(loan);
+  prepare_pool(loan, released);
   if SEEDED_BUG = 8 then
     loan_ready := stale_loan;
   end;
@@ -1229,6 +1254,9 @@ begin
     reclaim_ready := stale_reclaim;
     ask_ready := stale_ask;
   end;
+
+  -- mark a release packet that holds back a loan
+  release_pause := released & exists s: source_t do lend_amount(s, pool_lent) > 0 end;
   classify();
 end;
 
@@ -1337,6 +1365,9 @@ invariant "POOL_LENT is the sum of the loans"
 
 invariant "pool lends no more than its size"
   pool_lent <= POOL;
+
+invariant "no loan in the cycle after a release packet"
+  !release_pause | forall s: source_t do loan_ready[s] = 0 end;
 
 -- Without new requests every step moves a request or a credit toward its
 -- source, or a register that no new event can hold, so a step that is always

@@ -56,9 +56,9 @@ reason = "the block sends nothing on the request network, so its credits are not
 
 [[allow]]
 what = "unread_input"
-names = ["csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
-         "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]"]
-reason = "the widest writable register field is the 7-bit error status, so the upper write bits and strobes are ignored"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
+         "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "the widest writable register field is the 16-bit IDLE_TIMEOUT, so write bits 31:16 and their strobes are ignored"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
