@@ -23,28 +23,32 @@ if {$missing > 0} {
   error "$missing nets have no global route"
 }
 
-# Unroute the nets of pins that lost their access point in an earlier attempt
+# Unroute the kept nets on which an earlier attempt stopped
 # The detailed router can stop on a pin of a kept net that has no access point left once the round's cells stand
-# beside it (DRT-1231). Such a net is routed again with the changed ones. The make rule collects the pins from the
-# failed attempts' logs.
-set access_pins {}
-if {[file exists $::env(ECO_ACCESS_PINS)]} {
-  set file [open $::env(ECO_ACCESS_PINS)]
-  set access_pins [split [string trim [read $file]] "\n"]
+# beside it (DRT-1231), or on a kept net that its repairs left open (DRT-0206). Such a net is routed again with the
+# changed ones. The make rule collects the pins and nets from the failed attempts' logs, one a line.
+set failed {}
+if {[file exists $::env(ECO_FAILED_NETS)]} {
+  set file [open $::env(ECO_FAILED_NETS)]
+  set failed [split [string trim [read $file]] "\n"]
   close $file
 }
-foreach pin $access_pins {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "pin $pin of an access failure not found"
+foreach name $failed {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set net [$block findNet $name]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]}]
   }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "net of $name, where an earlier attempt stopped, not found"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-progress route "[llength $access_pins] nets of pins without access unrouted as well"
+progress route "[llength $failed] nets of earlier attempts unrouted as well"
 
 # Route the unrouted nets in detail with every other wire kept
 if {$unrouted > 0} {

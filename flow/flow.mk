@@ -203,8 +203,9 @@ $(DESIGN_DIR)/6_2_route.odb: $(DESIGN_DIR)/6_1_grt.odb $(STAMP_DIR)/detail_route
 # register that is nearest the mean at every corner together, not at each one, and hold misses at the register port
 # in shift mode went unseen. Each pass routes the nets that it changed again globally, and the round ends by routing
 # them in detail with the rest of the wiring kept. The second round repairs what the new wires of the first left.
-# When the detailed router stops on a kept pin without an access point (DRT-1231), the attempt is repeated in a new
-# session with that pin's net unrouted as well, since a second try in the same session breaks its connectivity check.
+# When the detailed router stops on a kept pin without an access point (DRT-1231) or on a kept net left open
+# (DRT-0206), the attempt is repeated in a new session with that net unrouted as well, since a second try in the same
+# session breaks its connectivity check.
 ECO_ROUTE_ATTEMPTS := 1 2 3 4 5
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
@@ -224,14 +225,15 @@ $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 	    | tee $(DESIGN_DIR)/logs/6_3_extract_$(1).log | $(PROGRESS)
 $(foreach index,1 2 3 4 5 6,$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_PASSES)))))
 $(DESIGN_DIR)/6_eco_$(1)_route.odb: $(DESIGN_DIR)/6_eco_$(1)_6.odb $(STAMP_DIR)/eco_route
-	set -o pipefail; rm -f $(DESIGN_DIR)/eco_$(1)_access.txt; \
+	set -o pipefail; rm -f $(DESIGN_DIR)/eco_$(1)_failed.txt; \
 	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 	  log=$(DESIGN_DIR)/logs/6_4_eco_$(1)_route_$$$$attempt.log; \
-	  ECO_INPUT=6_eco_$(1)_6 ECO_OUTPUT=6_eco_$(1)_route ECO_ACCESS_PINS=$(DESIGN_DIR)/eco_$(1)_access.txt \
+	  ECO_INPUT=6_eco_$(1)_6 ECO_OUTPUT=6_eco_$(1)_route ECO_FAILED_NETS=$(DESIGN_DIR)/eco_$(1)_failed.txt \
 	      $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$$$log | $(PROGRESS) && exit 0; \
-	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$$$/\1/p' $$$$log > $(DESIGN_DIR)/eco_$(1)_new.txt; \
+	  sed -n -e 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$$$/\1/p' \
+	      -e 's/^Error: checkConnectivity break, net \(.*\)$$$$/\1/p' $$$$log > $(DESIGN_DIR)/eco_$(1)_new.txt; \
 	  test -s $(DESIGN_DIR)/eco_$(1)_new.txt || exit 1; \
-	  cat $(DESIGN_DIR)/eco_$(1)_new.txt >> $(DESIGN_DIR)/eco_$(1)_access.txt; \
+	  cat $(DESIGN_DIR)/eco_$(1)_new.txt >> $(DESIGN_DIR)/eco_$(1)_failed.txt; \
 	done; exit 1
 endef
 $(eval $(call eco_round,1,$(DESIGN_DIR)/6_2_route.odb))
