@@ -19,6 +19,7 @@ MACRO_LIB := $(DESIGN_DIR)/fakeregfile_128x64.nopower.lib
 
 include flow/gds.mk
 include flow/targets.mk
+include flow/views.mk
 include protocol/protocol.mk
 include tests/four_state/four_state.mk
 
