@@ -50,6 +50,19 @@ foreach name $failed {
 }
 progress route "[llength $failed] nets of earlier attempts unrouted as well"
 
+# Unroute every input port net
+# The detailed router left kept input port nets open at their pins (DRT-0206, on axi_rdata[16] and axi_rdata[80]).
+# Each input meets a buffer at its pin, so these nets are a few microns long and route again at no cost in timing.
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ports
+  }
+}
+progress route "$ports input port nets unrouted as well"
+
 # Route the unrouted nets in detail with every other wire kept
 if {$unrouted > 0} {
   detailed_route -output_drc $build/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
