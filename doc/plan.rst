@@ -806,10 +806,21 @@ order as a linked list through the slots.
   the head slot, the next head slot and the tail slot, the count, and the head fields of the head
   and the next head in registers. A dispatch moves the next head and its fields into the head
   registers, so the dispatch reads only registers.
-* The next head behind the new head is read from the slot table in the cycle after the dispatch,
-  through one shared 128-to-1 read port of 24 bits. The base already makes a source sit out the
-  cycle after it dispatches, so this costs no cycle, and at most one source needs the port in each
-  cycle.
+* The next head behind the new head is read from the slot table through one shared 128-to-1 read
+  port of 24 bits, in two steps. In the cycle after the dispatch each group of 16 slots is merged
+  into a register beside the group, and in the next cycle the eight group registers are merged and
+  the source takes the result directly as its next head. The base already makes a source sit out
+  the cycle after it dispatches, so this costs no cycle, and at most one source needs the port in
+  each cycle.
+* A request that joins a list writes the link of the tail one cycle later, from registers of the
+  slot, the value and the write. A link is read no earlier than two cycles after the request behind
+  it joins (the read needs a dispatch from a list of three or more whose next head is that tail), so
+  the late write is always in time.
+* The first routing of the final revision (run final-route-1) showed why both steps are needed. The
+  3,072 link registers, their 128 clock gates and the read port's tree formed the most congested
+  region of the block, about 50 by 45 um west of the dispatcher, and after global routing the read
+  port missed the clock by up to 194 ps at SS and the clock gate enables of the link registers by up
+  to 233 ps, from the tail decode across the table.
 * A request joins its list at the tail in the enqueue cycle, as in the base. The list is counted
   after a dispatch at the same edge. A request that joins a list which is then empty becomes the
   head, and one that joins a list which then holds one request becomes the next head. So a request
