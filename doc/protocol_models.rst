@@ -497,12 +497,24 @@ two sources with an own allotment of 1 credit, a pool of 2 credits, caps of 0 to
 entry each and reads only. CREDITS is 2, the base share that a loan exceeds. The return limit is
 scaled to 2 credits, so ``owed`` of 3 takes two returns. ``make model`` runs it last.
 
-The request buffer is modelled as the design plan keeps it. The 4 slots form one table, with the
-owner, request and next slot of each. Each source has its head, next head and tail in registers.
-The decode cycle takes a free slot of the whole buffer, the enqueue cycle links it behind the tail,
-and an issue moves the next head up, while the slot behind it is looked up in the next cycle, in
-which the source sits out. The slot is freed at the select register. The slots are a scalarset,
-since a free slot holds nothing, so the slot taken stands for any allocation order.
+The request buffer is modelled as it is kept in "Darbuka-NI design plan", section "Final revision".
+The 4 slots form one table, with the owner, request and next slot of each. Each source has its head,
+next head and tail in registers. The decode cycle takes a free slot of the whole buffer, and in the
+enqueue cycle the request joins its list behind the tail. The slot is freed at the select register.
+The slots are a scalarset, since a free slot holds nothing, so the slot taken stands for any
+allocation order.
+
+The dispatcher's table follows the two timing steps of the final RTL:
+
+* A request that joins behind tail x in cycle p loads the slot, the value and the write flag into
+  the link register, and link[x] is written at the end of cycle p + 1. The table entry of a slot
+  stays undefined from its decode until that write, so a read that comes too early is seen.
+* An issue in cycle d moves the next head up. In cycle d + 1 (the lookup cycle, in which the source
+  sits out) the table entry of the new head is read into the read register. In cycle d + 2 (the
+  fetched cycle) the source takes the read register as its next head, and at the end of that cycle
+  the next-head register is loaded from it. A request that joins a list which then holds one
+  request, also at the edge of an issue, becomes the next head directly, without a lookup. The
+  next-head register stays undefined from the issue until the end of the fetched cycle.
 
 The pool events take effect as in "Darbuka-NI interface", section "Counter updates" of "Pooled
 credits (final revision)". Each counter adds up all the events of its cycle once, so ``held`` takes
@@ -550,9 +562,12 @@ before it.
 The model checks the properties of the pool model except the count of reads above the cap and the
 switching, with the in-flight terms of the pipeline registers, and adds these:
 
-* The list of each source, walked from its head register through the slot table, holds its queued
-  requests in request order, ends at the tail register, and agrees with the next-head register
-  whenever no look-up is pending.
+* The list of each source, walked from its head register through the slot table and the link
+  register, holds its queued requests in request order and ends at the tail register. In the
+  fetched cycle the read register, and outside the lookup and fetched cycles the next-head
+  register, holds the link of the head.
+* In the lookup cycle the table entry of the head is already written ("link written before its
+  lookup"). The link register never writes a free slot.
 * POOL_LENT always equals the sum of ``lent``, and never exceeds the pool.
 * No return or loan goes to a source whose release packet is decoded in the same cycle.
 * At the end of a cycle that decodes a release packet, every loan register holds 0, so a packet
@@ -573,18 +588,19 @@ old cap in the cycle of a cap write, a header that restarts an expiring idle tim
 return and loan to one source in one cycle, a release and a selection of one source in one cycle, a
 release and a loan to another source in one cycle, a read sent in the cycle in which a release
 request arrives, a loan held back in the cycle after a loan, a loan held back in the cycle after a
-release packet, a request that joins a list emptied by an issue at the same edge, and the covers of
-the pipeline model that apply at reads only and one reorder entry.
+release packet, a request that joins a list emptied by an issue at the same edge, a link read in
+the lookup cycle right after its late write, and the covers of the pipeline model that apply at
+reads only and one reorder entry.
 
 Pool results
 ------------
 
-Both pool models pass. The figures come from ``make model`` with four threads on the shared
-15-core machine while placement runs loaded it (a load average of 13 to 20), with the build folder
-outside the checkout. After DR-33 the target was run once in full, in which all four models passed
-(the message and pipeline models took 120 s and 258 s), and once more for the final form of the
-pool pipeline model, which alone had changed. The pool model and the pipeline model of the base
-leave about 45 s of the 300 s limit, so a more heavily loaded machine can push them over.
+Both pool models pass. The figures come from ``make model`` with four threads on the shared 15-core
+machine while placement runs loaded it, with the build folder outside the checkout. The target was
+last run in full after the late link write and the two-step lookup were added to the pool pipeline
+model, at a load average of 11 to 14, and all four models passed. The message and pipeline models
+took 116 s and 230 s. The pool model and the pipeline model of the base leave 56 to 70 s of the
+300 s limit, so a more heavily loaded machine can push them over.
 
 .. list-table::
    :header-rows: 1
@@ -598,17 +614,18 @@ leave about 45 s of the 300 s limit, so a more heavily loaded machine can push t
    * - Pool model
      - 3,394,068
      - 31,349,903
-     - 253 s
+     - 244 s
      - 204-bit states. The search took about 150 s and the liveness pass the rest. All 21 covers
        reached. The POOL_LENT register and the ENABLE steps of DR-23 and DR-24 added no state.
    * - Pool pipeline model
-     - 2,127,727
-     - 18,117,538
-     - 169 s
-     - 295-bit states. All 28 covers reached. The prepared loans and reclaim flags follow from the
+     - 2,273,798
+     - 19,411,355
+     - 184 s
+     - 321-bit states. All 29 covers reached. The prepared loans and reclaim flags follow from the
        counters and the pauses after a loan and after a release packet, so they added almost no
        state. The pause of DR-33 added 4% (2,044,434 states before), because a loan held back
-       for a cycle meets other events.
+       for a cycle meets other events. The late link write and the two-step lookup added 7%
+       (2,127,727 states and 169 s before).
 
 Two points were settled while the models were written, and the specification now states both. A
 release packet and a return can no longer meet for one source, since returns stop while the flag is
@@ -708,10 +725,26 @@ was caught in the runs recorded here.
        the rule before DR-33.
      - "no loan in the cycle after a release packet"
      - 32,944 states
+   * - pool pipeline
+     - 13
+     - A link is written two cycles after the request behind it joins, instead of one.
+     - "link written before its lookup"
+     - 276,995 states
+   * - pool pipeline
+     - 14
+     - The fetched cycle takes the next-head register, which still holds the head that has just
+       moved up, instead of the read register.
+     - "queue list in request order"
+     - 577,619 states
 
 The states are those of the runs of ``make model-bugs`` recorded here, and they move by some
 percent, at times by half, between runs with four threads. After DR-33 the whole target was run
-once, and the lines of the pool pipeline model were run again on its final form. The first run
+once, and the lines of the pool pipeline model were run again on its final form. After the late
+link write and the two-step lookup were added, the whole target was run once more (771 s) and
+caught every bug. The table keeps the earlier figures of bugs 1 to 12, whose traces are described
+below, because the traces of that run differ from them. Bugs 13 and 14 come from that run. The
+check of bug 13 tests the table entry for an undefined value, since Rumur reports the read of one
+without a check name. The first run after DR-33
 reported bug 12 as not caught and failed, as it should, because the check was then an assertion,
 whose text Rumur does not quote in its log. The check is now an invariant. The first run of the
 target after DR-21, before the copies left out their covers and with bug 4 of the pool model
@@ -742,6 +775,14 @@ asked for the credit and gives it back. In the cycle that decodes the release pa
 raises the cap of source B from 0 to 1, and the loan register of B is loaded with the released
 credit. On the bench a packet for another source, selected in the cycle after the release packet
 takes effect, must lend nothing, and the next packet for it may lend the released credits.
+
+Bugs 13 and 14 share one case. Source B is lent 2 credits while its first read is at the memory, and
+then sends three reads back to back. The third joins behind the second in cycle 14, and the first
+issues in cycle 15, after a full read channel has held it back. With bug 13 the link of the second
+is still unwritten when its lookup cycle 16 begins. With bug 14 the next-head register still holds
+the second, which is then the head, after the fetched cycle 17. At this size neither bug can reach a
+dispatch in the fetched cycle (see `What the pool models leave out`_). On the bench the three reads
+must be answered in order.
 
 Earlier seeded bugs
 ~~~~~~~~~~~~~~~~~~~
@@ -863,6 +904,14 @@ What the pool models leave out
      - pipeline
      - Not reachable at this size. It needs a source with two queued requests behind an issue and
        a third entering, so 4 credits, against at most 3 here. The bench must cover it.
+   * - A dispatch in the fetched cycle
+     - pipeline
+     - Not reachable at this size. A source must issue in cycles d and d + 2, which needs a second
+       reorder entry. A copy with two entries, in which the memory answered in order, was still
+       running after 300 s with 4.46 million states explored. The model checks the fetched cycle
+       without a dispatch, in which the next-head register is loaded from the read register. The
+       bench must dispatch in the fetched cycle, where the head is taken from the read register,
+       also when a request joins a list of two at that edge and becomes the next head.
    * - Returns of more than 15 credits as such
      - both
      - The limit is scaled to 1 and 2 credits. The field width is not checked.

@@ -99,7 +99,11 @@ var
 
   -- Request buffer slots, taken from the whole buffer. Each source keeps its
   -- queue as a list through the slots, with its head and next head in
-  -- registers. The next head is looked up in the cycle after an issue.
+  -- registers. A link is written from the link register at the edge after
+  -- the request behind it joins. The next head is read from the table into
+  -- the read register in the cycle after an issue (lookup), and taken from
+  -- that register in the cycle after that (fetched). The next head register
+  -- stays undefined from the issue until the end of the fetched cycle.
   occupied: array [source_t] of 0 .. SHARE;
   slot_used: array [slot_t] of boolean;
   slot_owner: array [slot_t] of source_t;
@@ -109,6 +113,14 @@ var
   next_head: array [source_t] of slot_t;
   tail: array [source_t] of slot_t;
   lookup: array [source_t] of boolean;
+  fetched: array [source_t] of boolean;
+  fetch_value: array [source_t] of slot_t;
+  link_valid: boolean;
+  link_slot: slot_t;
+  link_value: slot_t;
+  late_link_valid: boolean;
+  late_link_slot: slot_t;
+  late_link_value: slot_t;
   queue_count: array [source_t] of 0 .. SHARE;
   arrival: array [0 .. BUFFER - 1] of source_t;
   arrival_count: 0 .. BUFFER;
@@ -525,7 +537,12 @@ begin
   else
     head[s] := next_head[s];
   end;
-  undefine next_head[s];
+
+  -- seeded bug 14: the next head register keeps the head that has just
+  -- moved up, and the fetched cycle takes it instead of the value read
+  if SEEDED_BUG != 14 then
+    undefine next_head[s];
+  end;
   lookup[s] := queue_count[s] >= 2;
 
   found := false;
@@ -554,7 +571,9 @@ begin
   if queue_count[s] = 0 then
     head[s] := slot;
   else
-    slot_next[tail[s]] := slot;
+    link_valid := true;
+    link_slot := tail[s];
+    link_value := slot;
   end;
   if queue_count[s] = 1 then
     next_head[s] := slot;
@@ -580,6 +599,22 @@ begin
   error "no free slot in the request buffer";
 end;
 
+-- The link of a slot, with the writes still in the link registers
+function link_of(slot: slot_t): slot_t;
+begin
+  if link_valid then
+    if link_slot = slot then
+      return link_value;
+    end;
+  end;
+  if late_link_valid then
+    if late_link_slot = slot then
+      return late_link_value;
+    end;
+  end;
+  return slot_next[slot];
+end;
+
 -- The list of a source, walked from its head, holds its queued requests in
 -- request order and ends at the tail.
 function list_in_order(s: source_t): boolean;
@@ -593,12 +628,17 @@ begin
   for i: 0 .. SHARE - 1 do
     if i < queue_count[s] then
       if i > 0 then
-        if i = 1 & !lookup[s] then
-          if next_head[s] != slot_next[slot] then
+        if i = 1 & fetched[s] then
+          if fetch_value[s] != link_of(slot) then
             return false;
           end;
         end;
-        slot := slot_next[slot];
+        if i = 1 & !lookup[s] & !fetched[s] then
+          if next_head[s] != link_of(slot) then
+            return false;
+          end;
+        end;
+        slot := link_of(slot);
         if slot_id[slot] <= previous then
           return false;
         end;
@@ -751,6 +791,8 @@ begin
     undefine next_head[s];
     undefine tail[s];
     lookup[s] := false;
+    fetched[s] := false;
+    undefine fetch_value[s];
     queue_count[s] := 0;
     rested[s] := true;
     undefine rob[s];
@@ -765,6 +807,12 @@ begin
   undefine slot_owner;
   undefine slot_id;
   undefine slot_next;
+  link_valid := false;
+  undefine link_slot;
+  undefine link_value;
+  late_link_valid := false;
+  undefine late_link_slot;
+  undefine late_link_value;
   undefine ahead;
   clear_pin();
   enqueue_valid := false;
@@ -820,6 +868,8 @@ var
   slot: slot_t;
   ask_count: lent_t;
   emptied: boolean;
+  written: boolean;
+  written_slot: slot_t;
   stale_loan: array [source_t] of lent_t;
   stale_reclaim: array [source_t] of boolean;
   stale_ask: array [source_t] of lent_t;
@@ -1101,13 +1151,52 @@ begin
       end;
     end;
   end;
-  -- look up the next head of a source that issued in the last cycle
+
+  -- take the read register as the next head in the fetched cycle
+  for s: source_t do
+    if fetched[s] then
+      if SEEDED_BUG != 14 then
+        next_head[s] := fetch_value[s];
+      end;
+      fetched[s] := false;
+      undefine fetch_value[s];
+    end;
+  end;
+
+  -- read the link table in the lookup cycle, ahead of this edge's write
   for s: source_t do
     if lookup[s] then
-      next_head[s] := slot_next[head[s]];
+      fetch_value[s] := slot_next[head[s]];
+      fetched[s] := true;
       lookup[s] := false;
     end;
   end;
+
+  -- write the link of the request that joined in the last cycle
+  -- seeded bug 13: the link is written two cycles after the join
+  written := link_valid;
+  if written then
+    written_slot := link_slot;
+  end;
+  if late_link_valid then
+    slot_next[late_link_slot] := late_link_value;
+    late_link_valid := false;
+    undefine late_link_slot;
+    undefine late_link_value;
+  end;
+  if link_valid & SEEDED_BUG = 13 then
+    late_link_valid := true;
+    late_link_slot := link_slot;
+    late_link_value := link_value;
+    written := false;
+  elsif link_valid then
+    assert slot_used[link_slot] "link written to a free slot";
+    slot_next[link_slot] := link_value;
+  end;
+  link_valid := false;
+  undefine link_slot;
+  undefine link_value;
+
   emptied := false;
   if issued then
     emptied := queue_count[issued_source] = 1;
@@ -1115,6 +1204,11 @@ begin
     rob[issued_source][rob_count[issued_source]].complete := false;
     rob_count[issued_source] := rob_count[issued_source] + 1;
     pop_queue(issued_source);
+    if written & lookup[issued_source] then
+      if written_slot = head[issued_source] then
+        cover "link read in the cycle after its late write" true;
+      end;
+    end;
   end;
   rob_space := next_space;
   head_complete := next_complete;
@@ -1354,6 +1448,9 @@ ruleset s: source_t do
 
   invariant "queue list in request order"
     list_in_order(s);
+
+  invariant "link written before its lookup"
+    !lookup[s] | !isundefined(slot_next[head[s]]);
 
   invariant "reorder flags follow the entries"
     (rob_space[s] = (rob_count[s] < ENTRIES))
