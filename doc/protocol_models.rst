@@ -910,8 +910,10 @@ What the pool models leave out
        reorder entry. A copy with two entries, in which the memory answered in order, was still
        running after 300 s with 4.46 million states explored. The model checks the fetched cycle
        without a dispatch, in which the next-head register is loaded from the read register. The
-       bench must dispatch in the fetched cycle, where the head is taken from the read register,
-       also when a request joins a list of two at that edge and becomes the next head.
+       final revision's bench dispatches in the fetched cycle 4,504 times over its 12 runs (a count
+       taken once with a probe in a scratch copy of the RTL, on the patch of commit ba1c8c1), and
+       every run passes its order checks. Whether a request also joined a list of two at such an
+       edge was not counted.
    * - Returns of more than 15 credits as such
      - both
      - The limit is scaled to 1 and 2 credits. The field width is not checked.
