@@ -259,14 +259,17 @@ test does not exist.
        requests.
      - high
      - Fixed. Slots come from the whole buffer, and each source's order is a linked list through
-       the slots with its head and next head in registers, the next head behind them read in the
-       cycle in which the source sits out. Limiting ALLOT + POOL_CAP to CREDITS was rejected,
+       the slots with its head and next head in registers, the next head behind them read in two
+       steps from the cycle in which the source sits out, and each link written a cycle after its
+       request joins (run final-route-1). Limiting ALLOT + POOL_CAP to CREDITS was rejected,
        since the pool would then do nothing. The reorder buffer stays at CREDITS entries per
        source, so the pool raises the requests that one source can have in the block (18 to 76)
        and not its throughput. The added logic is re-estimated at about 8,700 cells, 18% of the
        base, for 53.6% of the L.
      - Pool pipeline model, invariants "every request kept once" and "queue list in request
-       order", with seeded bug 4 (a queue of CREDITS entries) caught by the first. Pool model, with
+       order", with seeded bug 4 (a queue of CREDITS entries) caught by the first, and the link
+       timing with seeded bugs 13 (a link written two cycles late, caught by "link written before
+       its lookup") and 14 (the stale next head taken in the fetched cycle). Pool model, with
        the same bug caught by "credits conserved", since the lost read takes its credit with it.
        Bench run ``ordering,pool_burst``. One source at cap 63 sends 80 reads with the others
        idle, every read is answered once and in order, and its requests inside the block reach 18
