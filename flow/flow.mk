@@ -14,11 +14,13 @@ SOURCE_DIR := $(BUILD)/final_source
 DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
 RTL_PATCH := eco/final_rtl.patch
 REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
+PLACE_SCRIPT := flow/place_padded.tcl
 else ifeq ($(REVISION),base)
 DESIGN_DIR := $(BUILD)/darbuka_ni
 DESIGN_JSON_FILE := design.json
 RTL_PATCH :=
 REVISION_PATCH :=
+PLACE_SCRIPT := flow/place.tcl
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -59,7 +61,7 @@ SYNTH_DESIGN := $(shell python3 -c 'import json; d = json.load(open("design.json
 $(eval $(call stage_stamp,synth,$(RTL_FILES) $(RTL_PATCH) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
 $(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/pin_order.txt $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl $(FLOW_SCRIPTS)))
-$(eval $(call stage_stamp,place,flow/place.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,place,$(sort flow/place.tcl $(PLACE_SCRIPT)) $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,scan,flow/scan_stitch.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,cts,flow/cts.tcl $(FLOW_SCRIPTS)))
@@ -107,7 +109,7 @@ $(DESIGN_DIR)/3_pdn.odb: $(DESIGN_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn
 	set -o pipefail; $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(DESIGN_DIR)/logs/3_pdn.log | $(PROGRESS)
 
 $(DESIGN_DIR)/4_1_place.odb: $(DESIGN_DIR)/3_pdn.odb $(STAMP_DIR)/place
-	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(DESIGN_DIR)/logs/4_1_place.log | $(PROGRESS)
+	set -o pipefail; $(OPENROAD) $(PLACE_SCRIPT) 2>&1 | tee $(DESIGN_DIR)/logs/4_1_place.log | $(PROGRESS)
 
 $(DESIGN_DIR)/4_place.odb: $(DESIGN_DIR)/4_1_place.odb $(STAMP_DIR)/scan_swap
 	set -o pipefail; $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(DESIGN_DIR)/logs/4_2_scan_swap.log | $(PROGRESS)

@@ -45,29 +45,6 @@ foreach bterm [$block getBTerms] {
 progress place "input ports buffered, $inserted of them by insert_buffer"
 read_constraints
 
-# Pad the final revision's link table
-# The 3,072 link registers of the final revision and their clock gates formed the block's most congested region, and
-# global routing detoured the read tree and the gated clocks there by up to 300 ps (runs final-route-1 and -2). The
-# padding spreads them for placement only. The base has no link table and sets no padding.
-if {$::env(LINK_TABLE_PADDING) > 0} {
-  set table {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match {u_dispatcher.g_link*} [$inst getName]]} continue
-    lappend table $inst
-    set clock [[$inst findITerm CLK] getNet]
-    foreach iterm [$clock getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend table [$iterm getInst]
-      }
-    }
-  }
-  set table [lsort -unique $table]
-  foreach inst $table {
-    set_placement_padding -instances [get_cells [$inst getName]] -left $::env(LINK_TABLE_PADDING) -right $::env(LINK_TABLE_PADDING)
-  }
-  progress place "[llength $table] link table cells padded by $::env(LINK_TABLE_PADDING) sites"
-}
-
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 progress place "global placement done"
