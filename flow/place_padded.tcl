@@ -3,8 +3,9 @@
 # Pad the link table ahead of global placement
 # The 3,072 link registers of the final revision and their clock gates formed the block's most congested region, and
 # global routing detoured the read tree and the gated clocks there by up to 300 ps (runs final-route-1 and -2). The
-# padding spreads them for placement only. The final revision runs the base's placement script through this one, so
-# that the base's script and its stamp stay as they are.
+# padding is the detailed placer's, so it spreads them when the placement is legalized; global placement takes no
+# padding by instance. The final revision runs the base's placement script through this one, so that the base's
+# script and its stamp stay as they are.
 rename global_placement flow_global_placement
 proc global_placement {args} {
   set table {}

@@ -29,6 +29,13 @@ route-2        2026-12-21  14       route      +10.1 ps    0 ps       +4.3 ps   
 eco-2          2026-12-21  14       ECO        +12.7 ps    0 ps       +2.0 ps     0         0      55.4% of the L              eco-2
 signoff-3      2026-12-21  14       sign-off   +12.8 ps    0 ps       -0.9 ps     0         0      9,803 um2 of cells          signoff-3
 final-place-1  2026-12-21  14       placement  -88.1 ps    -10842 ps  +18.5 ps    none      none   16,091 um2, 59.4% of the L  final-place-1
+cts-5          2026-12-21  14       repair     +14.4 ps    0 ps       +8.4 ps     none      none   50.2% of the L placed       eco-3
+route-3        2026-12-21  14       route      +10.2 ps    0 ps       +3.3 ps     0         0      placement of cts-4          eco-3
+eco-3          2026-12-21  14       ECO        +11.1 ps    0 ps       +2.0 ps     0         0      55,915 cells                eco-3
+signoff-4      2026-12-21  14       sign-off   +11.1 ps    0 ps       +2.1 ps     0         0      9,802 um2 of cells          signoff-4
+final-place-2  2026-12-21  14       placement  -16.3 ps    -77 ps     +18.3 ps    none      none   58.5% of the L              final-place-2
+final-route-1  2026-12-21  14       route      -141.1 ps   -12359 ps  +3.1 ps     0         none   58.5% of the L placed       final-route-1
+final-route-2  2026-12-21  14       route      -390.0 ps   -40531 ps  -339.3 ps   0         none   59.3% of the L placed       final-route-2
 =============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -47,6 +54,14 @@ f941f70, as their records say: cts-4 gives the slack after the tree's repair pas
 global routes after repair, eco-2 the passes' own figures on the second round's input wires, and
 signoff-3 the worst of all modes and corners. final-place-1 is the final revision's first placement,
 run final-place-1, with ideal clocks.
+
+cts-5, route-3, eco-3 and signoff-4 ran the placement of cts-4 again from the scan stage, with the
+scan_in buffers of commit 3d1dbd2 and the ECO flow of commits cac8999 to 2666b67: cts-5 and route-3
+equal cts-4 and route-2, eco-3 gives the passes' own figures on its second round's input wires, and
+signoff-4 the worst of all modes and corners (SIGNOFF PASS). final-place-2 and final-route-1 ran
+the final revision's RTL patch of commit fe0e088, and final-route-2 that of ba1c8c1: final-route-1
+gives the slack after repair on the global routes, final-route-2 the slack before that repair, at
+which point it was stopped.
 
 RTL freeze
 ==========

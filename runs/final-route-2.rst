@@ -9,7 +9,7 @@ which the link is written a cycle late from registers and the link table is read
 Step                                       final-route-1                    final-route-2
 =========================================  ===============================  ===============================
 synthesized cells, flops                   62,712, 16,145                   63,903, 16,383
-placed cells, utilization of the L        70,435, 58.5%                    72,118, 59.3%
+placed cells, utilization of the L         70,435, 58.5%                    72,118, 59.3%
 placed, setup WNS / TNS at SS              -16.3 ps / -77 ps                -43.3 ps / -732 ps
 tree built                                 -149.7 ps, hold -62.5 ps         -163.1 ps, hold -77.3 ps
 after the three repair passes              +10.1 ps, hold +3.3 ps           +10.1 ps, hold +7.2 ps

@@ -10,79 +10,76 @@ L-shaped outline whose northeast notch holds the memory controller's scheduler.
 
 ![Routed base revision](doc/figures/routed.png)
 
-The picture is the routed base revision at 14 sources after the two ECO rounds of run eco-2, drawn
-by `make pictures`: the request bank in the west arm and the reorder bank in the south arm, beside
-the notch, with the NoC link on the west edge and the register port and clocks on the south edge.
-`doc/figures/congestion.png` is the global-route congestion map of the same database.
+The picture is the routed base revision at 14 sources, the design of sign-off run signoff-4 after
+the two ECO rounds of run eco-3, drawn by `flow/pictures.tcl` (`make pictures`): the request bank in
+the west arm and the reorder bank in the south arm, beside the notch, with the NoC link on the west
+edge and the register port and clocks on the south edge. `doc/figures/congestion.png` is the
+global-route congestion map of the same database.
 
 ## Status
 
-Neither revision is signed off. The base revision runs from RTL to GDS and through the full
-sign-off. Its last run, signoff-3 on commit f941f70 (RTL of f7e2b83), ended SIGNOFF FAIL on two
-items only: one hold endpoint at -0.9 ps at FF in both modes (the input path `link_in_data[150]` to
-`u_link_rx.pin_data[150]`), and two scan inputs (`scan_in[2]`, `scan_in[6]`) that meet a scan flop
-without a buffer. Both stand in `signoff/pending` with their cause. Every other check passes,
-the IR drop and slew among them, and so do the project's own checks.
-
-The final revision (the shared credit pool, which tapes out) is specified, reviewed twice and
-model-checked, and its RTL and bench are patches in `eco/`. Its bench passes all 12 runs with
-coverage and mutants, but its first placement (run final-place-1) fills 59.4% of the L against the
-specification's 54% and misses setup by 88 ps at the prepared loans, so it has not gone on to the
-clock tree, routing or sign-off.
+The base revision is signed off: sign-off run signoff-4 on commit c51fecb (RTL of f7e2b83) ended
+SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and the project's own
+checks pass on the same design. The stages of that design ran in several `make` invocations in one
+build folder (placement in the previous session, the scan stage to fill in this one), and a clean
+`make signoff` from a fresh clone has not been run or timed. The final revision (the shared credit
+pool, which tapes out) is not signed off: its bench passes, but its routed timing is open at the
+dispatcher's link table, and it has not been detailed-routed. No release has been made.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-3 (bench) | 1.0 pool off; at least 0.99 pool on | final bench |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-3 (bench) | 0.9994 pool off; at least 0.99 pool on | final bench |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-3 (bench) | 6 and 6 pool off; at most 7 pool on | final bench |
-| Setup, core clock 833 ps, routed | no negative slack | SS +12.8 ps, TT +131.9 ps, FF +181.5 ps (shift: +5.55 ns) | signoff-3 | -88.1 ps at SS after placement, ideal clocks | final-place-1 |
-| Hold, both modes, routed | no negative slack | SS +12.8 ps, TT +6.2 ps, FF -0.9 ps (1 endpoint) | signoff-3 | not routed | |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | slew and capacitance pass; 2 scan inputs without a buffer | signoff-3 | not routed | |
-| SLVT share of cells | at most 28% | 5.7% | eco-2 (`make targets`) | not routed | |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% final | cts-4, eco-2 | 59.4% placed | final-place-1 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 63,804 final) | 55,928 against the plan's 56,000 | eco-2 (`make targets`) | 72,961 before the tree, plan 75,000 | final-place-1 |
-| Hold cells | at most 418 um2 | 2,511 cells, 243.8 um2 | eco-2 (`make targets`) | not routed | |
-| Power at SS, sustained workload | none set | 81.0 mW, 56.5 mW of it in the SRAMs | signoff-3 | not routed | |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.06%, VSS 2.08%, bump array moved half a pitch both ways | signoff-3 | not routed | |
-| DRC, LVS, router violations | clean | pass (the deck on 80 of the 400 windows of the die), pass, 0 | signoff-3 | not routed | |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-3 | 99.24% / 99.02% | final bench |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-3 | 30 of 30 / 17 of 20 | final bench |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-4 (bench) | 1.0 pool off; at least 0.99 pool on | final bench |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-4 (bench) | 0.9994 pool off; at least 0.99 pool on | final bench |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-4 (bench) | 6 and 6 pool off; at most 7 pool on | final bench |
+| Setup, core clock 833 ps, routed | no negative slack | SS +11.1 ps, TT +145.3 ps, FF +196.2 ps (shift: +5.54 ns) | signoff-4 | -141.1 ps at SS after repair on the global routes | final-route-1 |
+| Hold, both modes, routed | no negative slack | SS +10.6 ps, TT +5.9 ps, FF +2.1 ps | signoff-4 | not routed in detail | |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 290 ps, 15.6 fF, every port buffered | signoff-4 | not routed in detail | |
+| SLVT share of cells | at most 28% | 5.6% | own-checks of signoff-4 (`make targets`) | not routed in detail | |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% final | cts-4, own-checks of signoff-4 | 58.5% placed (own target 58% from its synthesis) | final-place-2 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 63,903 final) | 55,915 against the plan's 56,000 | signoff-4 | 72,118 before the tree, plan 72,500 | final-route-2 |
+| Hold cells | at most 418 um2 | 2,482 cells, 240.9 um2 (scan links 868, input ports 1,276, register to register 338) | own-checks of signoff-4 (`make targets`) | not routed in detail | |
+| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-4 | not routed in detail | |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways | signoff-4 | not routed in detail | |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-4 | not routed in detail | |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-4 | see the final bench | final bench |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-4 | 30 of 30 / 19 of 20 (101, in the credit counters, survives) | final bench |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
-| Protocol models | no error | all four pass, 11 seeded bugs caught | `make model`, `make model-bugs` | | |
+| Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
-The final revision's bench figures come from `make bench REVISION=final` on commit 37d0889 (lock,
-design, bench, coverage and mutants all pass, 12 runs). With the pool on, the runs `pool_workload`
-and `pool_latency` check the throughput and latency limits rather than print them. The last row is
-the case that the pool improves: one source can hold 76 requests in the block instead of 18, while
-its read throughput stays bound by its 9 reorder entries, which the pool does not lend.
+The final bench is `make bench REVISION=final` on commit 9b1bb1b (lock, design, bench, coverage and
+mutants, 12 runs). With the pool on, the runs `pool_workload` and `pool_latency` check the
+throughput and latency limits rather than print them. The requests-in-block row is the case that
+the pool improves: one source can hold 76 requests in the block instead of 18, while its read
+throughput stays bound by its 9 reorder entries, which the pool does not lend.
 
 What is closed for the base: the specification, the interface and both protocol models, the RTL
 (frozen, see below) with its bench of 12 runs, the constraints of both modes, and the flow from
-synthesis to GDS with a buffer at every input port, scan chains ordered by clock leaf, a clock tree
-with the memories clocked ahead, three repair passes, routing, two ECO rounds and fill. Setup,
-slew, capacitance, IR drop, DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage,
-mutants, power, crossings and the clock checks pass, and so do the project's own checks on the
-same design: the scan shift simulation through all 16 chains of the final netlist, the four-state
-simulations of the RTL and of the synthesized netlist, the floorplan check, `make targets` and
-`make clock-report` (port registers within 21.6 ps of the mean arrival at SS, memory clocks 50.2
-to 99.1 ps ahead of their launching flops at SS and 32.7 to 71.5 ps at FF).
+synthesis to GDS with a buffer at every input port and scan input, scan chains ordered by clock
+leaf, a clock tree with the memories clocked ahead, three repair passes, routing, two ECO rounds
+that route only their changed nets with the other wires kept (run eco-3), and fill. Sign-off run
+signoff-4 passes every check, and the project's own checks pass on the same design: the scan shift
+simulation through all 16 chains of the final netlist, the four-state simulations of the RTL and
+of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
+hand-off views of the base are built by `make views`; `make views-check` fails on their
+clock-to-output arcs (see the integration notes).
 
 What is open, in the order of the next work:
 
-- The base's hold miss: the ECO's rounds repair on their own wires and then route the whole design
-  again in detail, which moves a few paths by up to 16 ps (run eco-2). Routing only the changed
-  nets stopped on a pin without an access point (DRT-1231). An ECO routing that keeps the unchanged
-  wires, or a last round with a margin above that movement, is next.
-- The base's two scan inputs: scan stitching linked each chain's first flop to the `scan_in` port's
-  own net, which had no buffer because the RTL does not read it. The scan stage now gives each
-  `scan_in` a buffer at its pin; this is tested on the placed design but has not been through a
-  full run, so `make` on the current commit rebuilds from the scan stage.
-- The clock tree: 4,249 cells (2,782 buffers, 1,250 balancing loads) in 14 levels, with 318.7 to
-  391.5 ps of insertion at SS (mean 361.4 ps, `make clock-report` on signoff-3's wires). It has not
-  been changed yet.
-- The final revision: 16,468 added cells against the plan's 10,485, and the prepared loan path 88 ps
-  short. Its tree, routing, ECO and sign-off, the hand-off views (`make views` does not exist yet),
-  and release 1.0 follow once both are closed.
+- The clean run: `make signoff RECORD=1` from a fresh clone with an empty build folder, timed. It
+  builds both revisions, so the final revision must be closed first for it to pass.
+- The final revision's routed timing. The dispatcher's link table (3,072 registers, 128 clock
+  gates and a 128-to-1 read port) is the block's most congested region, and global routing detours
+  its read tree and gated clocks: -141.1 ps after repair (run final-route-1), and -390 ps before
+  repair with the two-step read (run final-route-2). Run final-route-3 pads the table's cells for
+  placement. If that does not meet, the table goes into a register file macro. Its tree, detailed
+  routing, ECO, sign-off, frozen comparison with the base and views follow, then release 1.0.
+- The final revision's placement fills 58.5% of the L where the requirements expect about 54%,
+  because the pool added 16.1% of area where they estimate 8%.
+- The clock tree of both revisions: 4,249 cells in 14 levels for the base, with 335.8 to 400.7 ps
+  of insertion at SS (mean 367.9 ps, `make clock-report` in the own checks of signoff-4). It meets
+  every clock check but has not been redesigned.
+- The Liberty views' clock-to-output arcs (earliest equal to latest, and shared output nets), a
+  limit of the model writer.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -105,8 +102,10 @@ You need the installed tools of the chip machine: `signoff` (the project's sign-
 `signoff help`), Yosys, OpenROAD (with its GUI, drawn offscreen for the pictures), Verilator, Icarus
 Verilog, `jq` and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in `$PYTHON_EXE` for
 the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). The base's stages
-from placement to fill took about 3.5 hours on 8 threads on 2026-12-21, of which each of the three
-detailed routings took 43 to 45 minutes. A clean `make signoff` in one go has not been timed.
+from the scan stage to fill took about 3 hours on 8 threads on 2026-12-21 beside other runs: the
+detailed routing 55 minutes, and each ECO round about 10 minutes of passes and 21 to 24 minutes of
+detailed routing of its changed nets. Placement takes about 12 minutes and sign-off 36 minutes on 10
+processes. A clean `make signoff` in one go has not been timed.
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
