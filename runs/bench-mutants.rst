@@ -103,3 +103,22 @@ response slots, and the bench does not check how long credits wait there. The re
 follows the RTL's order between a read and a write that become ready at the same edge, which the
 specification leaves free, and it does not judge such a pair across a core reset. Gate-level
 simulation was not run.
+
+Final revision
+--------------
+
+``make bench REVISION=final`` on the patches of commits ba1c8c1 (RTL) and d9bb8a2 (bench), on
+2026-12-21 with 4 processes: lock, design, bench (12 runs), coverage and mutants pass. Lines are
+covered to 99.26% and branches to 99.03%, and 30 of 30 mutants and 19 of 20 control mutants are
+caught. The bench of d9bb8a2 added a check that a refund into a negative ``owed`` leaves the source
+not credit due, which catches the control mutant of the freed-slot select in that sum (source 13).
+
+The survivor inverts the compare ``left_positive_one`` of source 3 in the credit counters, which
+decides whether the source counts as owed credits in the cycle after a return, a refund and a freed
+slot meet. That flag matters only for whether a reclaim that has just become due puts the source in
+class 1 one cycle early, and a reclaim becomes due in such a cycle only where a cap write or a
+switch-on takes effect in that same cycle. For a switch-on the mutant behaves as a correct block
+whose switch-on lands one cycle later, which the ports cannot tell apart. For a cap write lowered
+below ``lent`` it can be seen, but no bench run lines up the cap write, a release packet two cycles
+earlier that blocks the loan, and packets for source 3 in two successive cycles, and the reference
+model has no check of that window. The mutant stays a listed survivor.

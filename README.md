@@ -41,7 +41,7 @@ dispatcher's link table, and it has not been detailed-routed. No release has bee
 | Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-4 | not routed in detail | |
 | Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways | signoff-4 | not routed in detail | |
 | DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-4 | not routed in detail | |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-4 | see the final bench | final bench |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-4 | 99.26% / 99.03% | final bench |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-4 | 30 of 30 / 19 of 20 (101, in the credit counters, survives) | final bench |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
@@ -123,6 +123,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
 | `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
 | `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
+| `make views`, `make views-check` | the hand-off views of a routed and signed-off revision (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) into `views/` of its build folder, and the comparison of the Liberty port arcs with flat timing at SS and FF; `views-check-fault` shows it refusing the FF view against SS timing |
 | `make paths`, `make pictures` | the worst paths of a database at one corner, and the routed and congestion pictures |
 | `make power-sources` | the bump feed points of the IR drop check, written into `signoff/darbuka_ni.power.toml` from the final DEF |
 | `make ir-offsets` | sign-off's power and ir checks with the bump array at its nominal place and moved by half a pitch in x, y and both |
