@@ -39,9 +39,6 @@ TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),58,50)
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 
-# Placement padding of the final revision's link registers and their clock gates, in sites on each side
-LINK_TABLE_PADDING ?= $(if $(filter final,$(REVISION)),10,0)
-
 # Placed cells of the plan, besides taps, fill and decap
 # The base's figure is run eco-2's count: 44,549 synthesized cells left after repair, 1,218 tie cells, 1,162 port
 # buffers, 4,249 tree cells, 3,278 setup and slew repair buffers and 1,472 hold buffers. The final revision's adds

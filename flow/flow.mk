@@ -14,20 +14,18 @@ SOURCE_DIR := $(BUILD)/final_source
 DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
 RTL_PATCH := eco/final_rtl.patch
 REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
-PLACE_SCRIPT := flow/place_padded.tcl
 else ifeq ($(REVISION),base)
 DESIGN_DIR := $(BUILD)/darbuka_ni
 DESIGN_JSON_FILE := design.json
 RTL_PATCH :=
 REVISION_PATCH :=
-PLACE_SCRIPT := flow/place.tcl
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
 
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
-export TAP_DISTANCE PLACE_DENSITY LINK_TABLE_PADDING PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
 export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER TARGET_UTILIZATION PLANNED_CELLS
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(abspath $(DESIGN_DIR))
@@ -61,7 +59,7 @@ SYNTH_DESIGN := $(shell python3 -c 'import json; d = json.load(open("design.json
 $(eval $(call stage_stamp,synth,$(RTL_FILES) $(RTL_PATCH) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
 $(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/pin_order.txt $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl $(FLOW_SCRIPTS)))
-$(eval $(call stage_stamp,place,$(sort flow/place.tcl $(PLACE_SCRIPT)) $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,place,flow/place.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,scan,flow/scan_stitch.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,cts,flow/cts.tcl $(FLOW_SCRIPTS)))
@@ -109,7 +107,7 @@ $(DESIGN_DIR)/3_pdn.odb: $(DESIGN_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn
 	set -o pipefail; $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(DESIGN_DIR)/logs/3_pdn.log | $(PROGRESS)
 
 $(DESIGN_DIR)/4_1_place.odb: $(DESIGN_DIR)/3_pdn.odb $(STAMP_DIR)/place
-	set -o pipefail; $(OPENROAD) $(PLACE_SCRIPT) 2>&1 | tee $(DESIGN_DIR)/logs/4_1_place.log | $(PROGRESS)
+	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(DESIGN_DIR)/logs/4_1_place.log | $(PROGRESS)
 
 $(DESIGN_DIR)/4_place.odb: $(DESIGN_DIR)/4_1_place.odb $(STAMP_DIR)/scan_swap
 	set -o pipefail; $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(DESIGN_DIR)/logs/4_2_scan_swap.log | $(PROGRESS)

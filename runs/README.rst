@@ -36,6 +36,7 @@ signoff-4      2026-12-21  14       sign-off   +11.1 ps    0 ps       +2.1 ps   
 final-place-2  2026-12-21  14       placement  -16.3 ps    -77 ps     +18.3 ps    none      none   58.5% of the L              final-place-2
 final-route-1  2026-12-21  14       route      -141.1 ps   -12359 ps  +3.1 ps     0         none   58.5% of the L placed       final-route-1
 final-route-2  2026-12-21  14       route      -390.0 ps   -40531 ps  -339.3 ps   0         none   59.3% of the L placed       final-route-2
+final-route-3  2026-12-21  14       route      -508.8 ps   -105.6 ns  -187.2 ps   0         none   59.3% of the L placed       final-route-3
 =============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -60,8 +61,8 @@ scan_in buffers of commit 3d1dbd2 and the ECO flow of commits cac8999 to 2666b67
 equal cts-4 and route-2, eco-3 gives the passes' own figures on its second round's input wires, and
 signoff-4 the worst of all modes and corners (SIGNOFF PASS). final-place-2 and final-route-1 ran
 the final revision's RTL patch of commit fe0e088, and final-route-2 that of ba1c8c1: final-route-1
-gives the slack after repair on the global routes, final-route-2 the slack before that repair, at
-which point it was stopped.
+gives the slack after repair on the global routes, final-route-2 and final-route-3 (with the link
+table padded for legalization) the slack before that repair, at which point they were stopped.
 
 RTL freeze
 ==========

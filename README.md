@@ -69,10 +69,12 @@ What is open, in the order of the next work:
   builds both revisions, so the final revision must be closed first for it to pass.
 - The final revision's routed timing. The dispatcher's link table (3,072 registers, 128 clock
   gates and a 128-to-1 read port) is the block's most congested region, and global routing detours
-  its read tree and gated clocks: -141.1 ps after repair (run final-route-1), and -390 ps before
-  repair with the two-step read (run final-route-2). Run final-route-3 pads the table's cells for
-  placement. If that does not meet, the table goes into a register file macro. Its tree, detailed
-  routing, ECO, sign-off, frozen comparison with the base and views follow, then release 1.0.
+  its read tree and gated clocks. Three attempts failed: -141.1 ps after repair with a one-step
+  read (run final-route-1), and -390.0 ps and -508.8 ps before repair with the two-step read
+  alone and with the table padded for legalization (runs final-route-2 and -3). The next attempt
+  puts the table into a register file macro of its own, a nineteenth against the requirements'
+  18. Its tree, detailed routing, ECO, sign-off, the frozen comparison with the base and its views
+  follow, then release 1.0.
 - The final revision's placement fills 58.5% of the L where the requirements expect about 54%,
   because the pool added 16.1% of area where they estimate 8%.
 - The clock tree of both revisions: 4,249 cells in 14 levels for the base, with 335.8 to 400.7 ps
