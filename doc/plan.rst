@@ -816,11 +816,14 @@ order as a linked list through the slots.
   slot, the value and the write. A link is read no earlier than two cycles after the request behind
   it joins (the read needs a dispatch from a list of three or more whose next head is that tail), so
   the late write is always in time.
-* The first routing of the final revision (run final-route-1) showed why both steps are needed. The
-  3,072 link registers, their 128 clock gates and the read port's tree formed the most congested
-  region of the block, about 50 by 45 um west of the dispatcher, and after global routing the read
-  port missed the clock by up to 194 ps at SS and the clock gate enables of the link registers by up
-  to 233 ps, from the tail decode across the table.
+* The first routing of the final revision (run final-route-1) called for both steps. The 3,072
+  link registers, their 128 clock gates and the read port's tree formed the most congested region
+  of the block, about 50 by 45 um west of the dispatcher, and after global routing the read port
+  missed the clock by up to 194 ps at SS and the clock gate enables of the link registers by up to
+  233 ps, from the tail decode across the table. The two steps did not shorten the wires through
+  the table (runs final-route-2 and -3, -390 ps and -509 ps before repair), so the table is still
+  open. A register file macro of its own, 128 x 64 with a read and a write port that match the
+  two-step read and the late write, is the next step, at the cost of a nineteenth macro.
 * A request joins its list at the tail in the enqueue cycle, as in the base. The list is counted
   after a dispatch at the same edge. A request that joins a list which is then empty becomes the
   head, and one that joins a list which then holds one request becomes the next head. So a request
