@@ -387,7 +387,8 @@ Memories
 
 All 18 memories are ``fakeregfile_128x64``, a two-port register file of 128 words of 64 bits with
 one write and one read port, used behind the wrapper ``ni_sram_2p``. The request bank has eight
-data macros, one header macro and one strobe macro. The reorder bank has eight data macros. The bit
+data macros, one header macro and one strobe macro. The reorder bank has eight data macros. The final
+revision adds a nineteenth, the dispatcher's link table (section "Request lists"). The bit
 masks are tied high, which leaves 80 driven inputs on each macro (7 write address, 64 write data,
 write enable, 7 read address and read enable).
 
@@ -802,28 +803,37 @@ order as a linked list through the slots.
   The sources never hold more credits than there are free slots, so the register holds a free
   slot whenever a header is accepted, even after the second encoder has found none.
 * ``ni_dispatcher`` keeps, for each slot, the next slot of its list (7 bits) and the head fields of
-  the request in it (arrival number, line hash and write flag, 17 bits). For each source it keeps
-  the head slot, the next head slot and the tail slot, the count, and the head fields of the head
-  and the next head in registers. A dispatch moves the next head and its fields into the head
-  registers, so the dispatch reads only registers.
-* The next head behind the new head is read from the slot table through one shared 128-to-1 read
-  port of 24 bits, in two steps. In the cycle after the dispatch each group of 16 slots is merged
-  into a register beside the group, and in the next cycle the eight group registers are merged and
-  the source takes the result directly as its next head. The base already makes a source sit out
-  the cycle after it dispatches, so this costs no cycle, and at most one source needs the port in
-  each cycle.
+  the request in it (arrival number, line hash and write flag, 17 bits), as one 24-bit word of the
+  link table. For each source it keeps the head slot, the next head slot and the tail slot, the
+  count, and the head fields of the head and the next head in registers. A dispatch moves the next
+  head and its fields into the head registers, so the dispatch reads only registers.
+* The link table is a 128 x 64 two-port register file of its own, ``u_link_table``, the same
+  ``fakeregfile_128x64`` as the buffers' behind the same wrapper, with the upper 40 bits of each
+  word written as zero. The dispatch registers the address of the new head's link. The next cycle,
+  in which the source sits out as in the base, reads it, and the cycle after that takes the read
+  data directly as the source's next head. So the read costs no cycle, and at most one source needs
+  the read port in each cycle. A clock gate on each port opens it only in a cycle with a write or a
+  read.
 * A request that joins a list writes the link of the tail one cycle later, from registers of the
   slot, the value and the write. A link is read no earlier than two cycles after the request behind
   it joins (the read needs a dispatch from a list of three or more whose next head is that tail), so
-  the late write is always in time.
-* The first routing of the final revision (run final-route-1) called for both steps. The 3,072
-  link registers, their 128 clock gates and the read port's tree formed the most congested region
-  of the block, about 50 by 45 um west of the dispatcher, and after global routing the read port
-  missed the clock by up to 194 ps at SS and the clock gate enables of the link registers by up to
-  233 ps, from the tail decode across the table. The two steps did not shorten the wires through
-  the table (runs final-route-2 and -3, -390 ps and -509 ps before repair), so the table is still
-  open. A register file macro of its own, 128 x 64 with a read and a write port that match the
-  two-step read and the late write, is the next step, at the cost of a nineteenth macro.
+  the read edge always comes after the write edge of the same word.
+* The first routings of the final revision held the link table in registers: 3,072 link registers,
+  128 clock gates and a 128-to-1 read port of 24 bits, read in one step (run final-route-1) and
+  then in two steps through eight group registers (runs final-route-2 and -3). Those registers
+  formed the most congested region of the block, about 50 by 45 um west of the dispatcher, and
+  after global routing the read port missed the clock by up to 194 ps at SS and the clock gate
+  enables of the link registers by up to 233 ps, from the tail decode across the table; the two
+  steps did not shorten the wires through it (-390 ps and -509 ps before repair). The register
+  file replaces them with a nineteenth macro against the requirements' 18: a deviation that the
+  final revision states, since a list through the whole buffer needs a table that the buffers'
+  own macros cannot hold (their one write port writes the new request's slot in the cycle in which
+  the link of the tail is due). Its read and write cycles are those of the two-step read and the
+  late write, so the pool models and the bench see the same cycles.
+* The link table continues the request bank's second column from the notch downwards, below a
+  gap of 17.28 um, with its pins facing the same channel east towards the dispatcher's issue logic
+  (``flow/floorplan_link_table.tcl``, which only the final revision runs after the base's floorplan
+  script).
 * A request joins its list at the tail in the enqueue cycle, as in the base. The list is counted
   after a dispatch at the same edge. A request that joins a list which is then empty becomes the
   head, and one that joins a list which then holds one request becomes the next head. So a request

@@ -504,7 +504,9 @@ enqueue cycle the request joins its list behind the tail. The slot is freed at t
 The slots are a scalarset, since a free slot holds nothing, so the slot taken stands for any
 allocation order.
 
-The dispatcher's table follows the two timing steps of the final RTL:
+The dispatcher's table follows the two timing steps of the final RTL, whose link table is a
+two-port register file: its write port takes the link register, and its read data output, which
+holds the last word read, is the read register below.
 
 * A request that joins behind tail x in cycle p loads the slot, the value and the write flag into
   the link register, and link[x] is written at the end of cycle p + 1. The table entry of a slot

@@ -108,9 +108,9 @@ foreach inst [$block getInsts] {
     lappend bad_keepout [$inst getName]
   }
 }
-verdict "macro orientation" [expr {$macro_count == 18 && [llength $bad_orientation] == 0}] \
+verdict "macro orientation" [expr {$macro_count == $::env(MACRO_COUNT) && [llength $bad_orientation] == 0}] \
     "$macro_count macros, turned: [expr {[llength $bad_orientation] ? $bad_orientation : {none}}]"
-verdict "macro keep-outs" [expr {$macro_count == 18 && [llength $bad_keepout] == 0}] \
+verdict "macro keep-outs" [expr {$macro_count == $::env(MACRO_COUNT) && [llength $bad_keepout] == 0}] \
     "${keepout} um hard and ${channel} um at ${density}% on every pin face, missing: [expr {[llength $bad_keepout] ? $bad_keepout : {none}}]"
 
 # Check that no cell sits in a hard keep-out

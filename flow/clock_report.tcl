@@ -212,7 +212,7 @@ foreach memory $memories {
 set lead_range [expr {[llength $leads] ? [format "leads %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] : "no leads"}]
 set detail "[llength $memories] memories, $lead_range, late: [expr {[llength $late] ? $late : {none}}]"
-if {[llength $memories] != 18 || [llength $late] > 0} {
+if {[llength $memories] != $::env(MACRO_COUNT) || [llength $late] > 0} {
   puts "check: memory clock lead $corner FAILED, $detail"
   error "memory clocks behind their launching flops at $corner"
 }

@@ -27,15 +27,19 @@ MACRO_KEEPOUT ?= 1.0
 MACRO_CHANNEL ?= 14.0
 CHANNEL_DENSITY ?= 60
 
+# Floorplan: macros
+# The base has the specification's 18 register files. The final revision adds the dispatcher's link table.
+MACRO_COUNT ?= $(if $(filter final,$(REVISION)),19,18)
+
 # Floorplan: pins
 PIN_ORDER ?= flow/pin_order.txt
 PIN_END_CLEARANCE ?= 3.0
 
 # Placement
 # The starting utilization of the L is the specification's 50% for the base. The final revision's is that figure
-# scaled by the synthesized area with the macros, 14,193.1 um2 against the base's 12,223.2, which gives 58% where the
-# requirements expected about 54%. The floorplan check takes 3 points either way.
-TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),58,50)
+# scaled by the synthesized area with the macros, 13,277.3 um2 against the base's 12,223.2, which gives 54%, the
+# requirements' figure. The floorplan check takes 3 points either way.
+TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),54,50)
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 

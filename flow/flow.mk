@@ -14,11 +14,14 @@ SOURCE_DIR := $(BUILD)/final_source
 DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
 RTL_PATCH := eco/final_rtl.patch
 REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
+# The final revision's dispatcher holds its link table in a register file of its own, which a step of its own places.
+FLOORPLAN_EXTRA := flow/floorplan_link_table.tcl
 else ifeq ($(REVISION),base)
 DESIGN_DIR := $(BUILD)/darbuka_ni
 DESIGN_JSON_FILE := design.json
 RTL_PATCH :=
 REVISION_PATCH :=
+FLOORPLAN_EXTRA :=
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -26,7 +29,7 @@ endif
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
 export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
-export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER TARGET_UTILIZATION PLANNED_CELLS
+export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER TARGET_UTILIZATION PLANNED_CELLS MACRO_COUNT
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(abspath $(DESIGN_DIR))
 export DESIGN_JSON := $(abspath $(DESIGN_JSON_FILE))
@@ -57,7 +60,7 @@ FORCE:
 # Synthesis reads only the top and the file list of design.json, so its bench entries don't stamp it.
 SYNTH_DESIGN := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"])')
 $(eval $(call stage_stamp,synth,$(RTL_FILES) $(RTL_PATCH) flow/synth.tcl,SYNTH_DESIGN N_SOURCES DONT_USE_CELLS PLATFORM_DIR))
-$(eval $(call stage_stamp,floorplan,flow/floorplan.tcl flow/pin_order.txt $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,floorplan,flow/floorplan.tcl $(FLOORPLAN_EXTRA) flow/pin_order.txt $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,pdn,flow/pdn.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,place,flow/place.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SCRIPTS)))
@@ -102,6 +105,9 @@ $(DESIGN_DIR)/1_synth.v: $(STAMP_DIR)/synth | $(filter-out design.json,$(DESIGN_
 
 $(DESIGN_DIR)/2_floorplan.odb: $(DESIGN_DIR)/1_synth.v $(STAMP_DIR)/floorplan
 	set -o pipefail; $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(DESIGN_DIR)/logs/2_floorplan.log | $(PROGRESS)
+	set -o pipefail; for script in $(FLOORPLAN_EXTRA); do \
+	  $(OPENROAD) $$script 2>&1 | tee -a $(DESIGN_DIR)/logs/2_floorplan.log | $(PROGRESS) || exit 1; \
+	done
 
 $(DESIGN_DIR)/3_pdn.odb: $(DESIGN_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn
 	set -o pipefail; $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(DESIGN_DIR)/logs/3_pdn.log | $(PROGRESS)
