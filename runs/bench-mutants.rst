@@ -112,13 +112,49 @@ Final revision
 covered to 99.26% and branches to 99.03%, and 30 of 30 mutants and 19 of 20 control mutants are
 caught. The bench of d9bb8a2 added a check that a refund into a negative ``owed`` leaves the source
 not credit due, which catches the control mutant of the freed-slot select in that sum (source 13).
+With the link table in a register file (RTL patch of commit d5bec9f) the same bench gave 99.25% and
+99.02%, 30 of 30 and 19 of 20, with the same survivor, numbered 100 in that run.
 
-The survivor inverts the compare ``left_positive_one`` of source 3 in the credit counters, which
+The survivor inverted the compare ``left_positive_one`` of source 3 in the credit counters, which
 decides whether the source counts as owed credits in the cycle after a return, a refund and a freed
-slot meet. That flag matters only for whether a reclaim that has just become due puts the source in
-class 1 one cycle early, and a reclaim becomes due in such a cycle only where a cap write or a
-switch-on takes effect in that same cycle. For a switch-on the mutant behaves as a correct block
-whose switch-on lands one cycle later, which the ports cannot tell apart. For a cap write lowered
-below ``lent`` it can be seen, but no bench run lines up the cap write, a release packet two cycles
-earlier that blocks the loan, and packets for source 3 in two successive cycles, and the reference
-model has no check of that window. The mutant stays a listed survivor.
+credit meet. It matters only when a reclaim becomes due in that cycle, and that takes a cap write
+lowered below ``lent`` or a switch-on in the same cycle. For a switch-on the mutant behaves as a
+correct block whose switch-on lands one cycle later, which the ports cannot tell apart. For a cap
+write it can be seen, because the next packet for the source then neither asks for the release, as
+it must under the new cap, nor lends, as it must under the old one.
+
+Run ``pool_cap_refund``, which follows ``aging`` and ``pool_cap_busy`` with seed 9, now builds that
+cycle. Source 3 holds a loan of 4 under a cap of 8 at THRESHOLD 2. Its write acknowledgement is
+selected in the cycle after a loan to source 5, so it returns its one owed credit and lends
+nothing. In the same cycle a read of source 3 is dispatched and a write header of source 3 with
+``last`` 1 is refunded, which leaves the source owed 2. A write of 2 to its cap is moved across that
+cycle in 16 rounds one cycle apart, and the run fails unless one round lowers the cap in that very
+cycle. The reference model now takes the cap in force from each packet. A packet that returns
+credits without the release request had no reclaim due (sections "Reclaim" and "Responses" of
+"Darbuka-NI interface"), so where the cap on one side of a write would make a reclaim due, the loan
+must follow the cap on the other side. A return without the request while ``lent`` is above both
+caps fails at once.
+
+``make bench REVISION=final`` with that bench passes lock, design, bench (12 runs), coverage and
+mutants::
+
+    PASS  bench        15 of 15 items passed, 319 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  mutants      2 of 2 items passed, 465 s
+    pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Mutant 100 fails in the round whose cap write lands in the meeting cycle::
+
+    BENCH FAIL cycle 8785: packet for source 3 lends 0, expected 4 to 4 (lent 4, cap 2 to 8, and 8 since it returns 2 without the release request, POOL_LENT 8 to 8, idle state 0, selected in cycles 8780 to 8782)
+
+=====================================  ============  ==============  ==========  =========
+Final bench                            All modules   Control logic   Lines       Branches
+=====================================  ============  ==============  ==========  =========
+without ``pool_cap_refund``            30 of 30      19 of 20        99.247 %    99.022 %
+with ``pool_cap_refund``               30 of 30      20 of 20        99.247 %    99.022 %
+=====================================  ============  ==============  ==========  =========
+
+The run with ``aging`` and ``pool_cap_busy`` grows from 5673 to 12171 cycles. The guard that one
+round lands in the meeting cycle was seen to fail with the sweep cut short. The switch-on case of
+the same flag stays unchecked, and gate-level simulation was not run.
