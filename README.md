@@ -5,8 +5,9 @@ writes from the source tiles on the NoC's request network (512-bit flits), holds
 end-to-end credits in a 128-slot request buffer, issues them to the memory controller over a
 512-bit AXI4 master port, and returns read data and write acknowledgements on the response network
 in request order for each source. It runs at 1.2 GHz in ASAP7 and carries one flit per cycle each
-way (76.8 GB/s). The block has 18 two-port 128 x 64 register-file macros and is laid out on an
-L-shaped outline whose northeast notch holds the memory controller's scheduler.
+way (76.8 GB/s). The base revision has 18 two-port 128 x 64 register-file macros, and the final
+revision a nineteenth for its request lists. Both are laid out on one L-shaped outline whose
+northeast notch holds the memory controller's scheduler.
 
 ![Routed base revision](doc/figures/routed.png)
 
@@ -18,46 +19,49 @@ global-route congestion map of the same database.
 
 ## Status
 
-The base revision is signed off: sign-off run signoff-4 on commit c51fecb (RTL of f7e2b83) ended
-SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and the project's own
-checks pass on the same design. The stages of that design ran in several `make` invocations in one
-build folder (placement in the previous session, the scan stage to fill in this one), and a clean
-`make signoff` from a fresh clone has not been run or timed. The final revision (the shared credit
-pool, which tapes out) is not signed off: its bench passes, but its routed timing is open at the
-dispatcher's link table, and it has not been detailed-routed. No release has been made.
+The base revision is signed off: run signoff-5, one `make signoff-revision REVISION=base RECORD=1`
+in a fresh clone of commit 2815152 with an empty build folder, rebuilt it from the RTL to GDS in
+2 h 14 min and ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and
+every own check passed on the same design. The later commits leave every stage input of the base
+unchanged (`make stamps`). The final revision (the shared credit pool, which tapes out) is not
+signed off yet. Its link table now sits in a register file macro of its own, and with it the final
+revision places at 54.7% of the L and meets setup (+1.0 ps) and hold (+2.0 ps) after repair on the
+global routes (run final-route-4). Its detailed routing, ECO, sign-off, frozen comparison and views
+are the next work. No release has been made.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-4 (bench) | 1.0 pool off; at least 0.99 pool on | final bench |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-4 (bench) | 0.9994 pool off; at least 0.99 pool on | final bench |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-4 (bench) | 6 and 6 pool off; at most 7 pool on | final bench |
-| Setup, core clock 833 ps, routed | no negative slack | SS +11.1 ps, TT +145.3 ps, FF +196.2 ps (shift: +5.54 ns) | signoff-4 | -141.1 ps at SS after repair on the global routes | final-route-1 |
-| Hold, both modes, routed | no negative slack | SS +10.6 ps, TT +5.9 ps, FF +2.1 ps | signoff-4 | not routed in detail | |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 290 ps, 15.6 fF, every port buffered | signoff-4 | not routed in detail | |
-| SLVT share of cells | at most 28% | 5.6% | own-checks of signoff-4 (`make targets`) | not routed in detail | |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% final | cts-4, own-checks of signoff-4 | 58.5% placed (own target 58% from its synthesis) | final-place-2 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 63,903 final) | 55,915 against the plan's 56,000 | signoff-4 | 72,118 before the tree, plan 72,500 | final-route-2 |
-| Hold cells | at most 418 um2 | 2,482 cells, 240.9 um2 (scan links 868, input ports 1,276, register to register 338) | own-checks of signoff-4 (`make targets`) | not routed in detail | |
-| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-4 | not routed in detail | |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways | signoff-4 | not routed in detail | |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-4 | not routed in detail | |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-4 | 99.26% / 99.03% | final bench |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-4 | 30 of 30 / 19 of 20 (101, in the credit counters, survives) | final bench |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-5 (bench) | 1.0 pool off; at least 0.99 pool on | final bench |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-5 (bench) | 0.9994 pool off; at least 0.99 pool on | final bench |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-5 (bench) | 6 and 6 pool off; at most 7 pool on | final bench |
+| Setup, core clock 833 ps, routed | no negative slack | SS +8.2 ps, TT +146.6 ps, FF +195.2 ps (shift: +5.53 ns) | signoff-5 | +1.0 ps at SS after repair on the global routes | final-route-4 |
+| Hold, both modes, routed | no negative slack | SS +9.4 ps, TT +5.2 ps, FF +2.1 ps | signoff-5 | +2.0 ps at SS after repair on the global routes | final-route-4 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 291 ps, 16.1 fF, every port buffered | signoff-5 | not routed in detail | |
+| SLVT share of cells | at most 28% | 5.6% | own checks of signoff-5 (`make targets`) | 6.9% on the global routes | final-route-4 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-5 | 54.7% placed (own target 54% from its synthesis), 60.0% on the global routes | final-place-3, final-route-4 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,898 against the plan's 56,000 | signoff-5 | 66,838 before the tree, 69,499 on the global routes | final-place-3, final-route-4 |
+| Hold cells | at most 418 um2 | 2,465 cells, 239.2 um2 (scan links 872, input ports 1,264, register to register 329) | own checks of signoff-5 (`make targets`) | 3,180 cells, 323.6 um2 on the global routes | final-route-4 |
+| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-5 | not routed in detail | |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways | signoff-5 | not routed in detail | |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-5 | not routed in detail | |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-5 | 99.25% / 99.02% | final bench |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-5 | 30 of 30 / 20 of 20 | final bench |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
-The final bench is `make bench REVISION=final` on commit 9b1bb1b (lock, design, bench, coverage and
-mutants, 12 runs). With the pool on, the runs `pool_workload` and `pool_latency` check the
-throughput and latency limits rather than print them. The requests-in-block row is the case that
-the pool improves: one source can hold 76 requests in the block instead of 18, while its read
-throughput stays bound by its 9 reorder entries, which the pool does not lend.
+The final bench is `make bench REVISION=final` on commit bdd7699 (lock, design, bench, coverage
+and mutants, 12 runs, the last with run `pool_cap_refund`). With the pool on, the runs
+`pool_workload` and `pool_latency` check the throughput and latency limits rather than print them.
+The requests-in-block row is the case that the pool improves: one source can hold 76 requests in
+the block instead of 18, while its read throughput stays bound by its 9 reorder entries, which the
+pool does not lend.
 
 What is closed for the base: the specification, the interface and both protocol models, the RTL
 (frozen, see below) with its bench of 12 runs, the constraints of both modes, and the flow from
 synthesis to GDS with a buffer at every input port and scan input, scan chains ordered by clock
 leaf, a clock tree with the memories clocked ahead, three repair passes, routing, two ECO rounds
-that route only their changed nets with the other wires kept (run eco-3), and fill. Sign-off run
-signoff-4 passes every check, and the project's own checks pass on the same design: the scan shift
+that route only their changed nets with the other wires kept, and fill. The clean run signoff-5
+passes every check, and the project's own checks pass on the same design: the scan shift
 simulation through all 16 chains of the final netlist, the four-state simulations of the RTL and
 of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
 hand-off views of the base are built by `make views`; `make views-check` fails on their
@@ -65,20 +69,16 @@ clock-to-output arcs (see the integration notes).
 
 What is open, in the order of the next work:
 
-- The clean run: `make signoff RECORD=1` from a fresh clone with an empty build folder, timed. It
-  builds both revisions, so the final revision must be closed first for it to pass.
-- The final revision's routed timing. The dispatcher's link table (3,072 registers, 128 clock
-  gates and a 128-to-1 read port) is the block's most congested region, and global routing detours
-  its read tree and gated clocks. Three attempts failed: -141.1 ps after repair with a one-step
-  read (run final-route-1), and -390.0 ps and -508.8 ps before repair with the two-step read
-  alone and with the table padded for legalization (runs final-route-2 and -3). The next attempt
-  puts the table into a register file macro of its own, a nineteenth against the requirements'
-  18. Its tree, detailed routing, ECO, sign-off, the frozen comparison with the base and its views
-  follow, then release 1.0.
-- The final revision's placement fills 58.5% of the L where the requirements expect about 54%,
-  because the pool added 16.1% of area where they estimate 8%.
-- The clock tree of both revisions: 4,249 cells in 14 levels for the base, with 335.8 to 400.7 ps
-  of insertion at SS (mean 367.9 ps, `make clock-report` in the own checks of signoff-4). It meets
+- The final revision's detailed routing, ECO rounds, fill and sign-off, with the frozen comparison
+  with the base's placed database. Three attempts with the link table in registers failed at
+  global route (runs final-route-1 to -3). With the table in a register file macro of its own (a
+  nineteenth against the requirements' 18, see the plan's section "Request lists") the final
+  revision meets timing on the global routes (run final-route-4).
+- The final revision's views, and release 1.0 of both revisions.
+- One `make signoff` of both revisions in a single clean clone. The base's clean run (signoff-5)
+  covers the base alone.
+- The clock tree of both revisions: 4,249 cells in 14 levels for the base, with 336.4 to 399.2 ps
+  of insertion at SS (mean 367.0 ps, `make clock-report` in the own checks of signoff-5). It meets
   every clock check but has not been redesigned.
 - The Liberty views' clock-to-output arcs (earliest equal to latest, and shared output nets), a
   limit of the model writer.
@@ -103,11 +103,11 @@ reason from a report, a review or a failing test, stated in its commit.
 You need the installed tools of the chip machine: `signoff` (the project's sign-off command, read
 `signoff help`), Yosys, OpenROAD (with its GUI, drawn offscreen for the pictures), Verilator, Icarus
 Verilog, `jq` and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in `$PYTHON_EXE` for
-the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). The base's stages
-from the scan stage to fill took about 3 hours on 8 threads on 2026-12-21 beside other runs: the
-detailed routing 55 minutes, and each ECO round about 10 minutes of passes and 21 to 24 minutes of
-detailed routing of its changed nets. Placement takes about 12 minutes and sign-off 36 minutes on 10
-processes. A clean `make signoff` in one go has not been timed.
+the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). `make signoff-revision
+REVISION=base RECORD=1 CORES=8` rebuilt the base from a fresh clone, signed it off and ran every own
+check in 2 h 14 min on 2026-12-21 (run signoff-5), beside runs of the final revision on the same
+15 cores; its peak memory was 12.8 GB. `make signoff` runs that for the base and then for the final
+revision, and has not been timed in one go.
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
