@@ -553,3 +553,32 @@ The first placement of the final revision (run final-place-1) added the row belo
        by R1. The packet two cycles after must lend nothing. The RTL patch before the fix fails that
        run and ``csr_reset,pool_csr_reset`` on the check.
      - passes
+
+The first global routings of the final revision (runs final-route-1 to -3) added the row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-34
+     - The dispatcher's link table held in 3,072 registers with 128 clock gates and a 128-to-1
+       read port of 24 bits. After placement at 58.5% of the L it was the most congested region
+       of the block, and on the global routes its read port and the enables of its clock gates
+       missed the clock by 141 ps after repair with a one-step read, and by 390 ps and 509 ps
+       before repair with a two-step read.
+     - high
+     - Fixed. The links are held in a 128 x 64 two-port register file of their own behind
+       ``ni_sram_2p``, written in the cycle after the request joins and read in the cycle after the
+       dispatch, the cycles of the two-step read, so the protocol models are unchanged. It is a
+       nineteenth macro, placed below the request bank by a floorplan step that only the final
+       revision runs.
+     - ``make bench REVISION=final`` (12 runs, coverage and mutants), the pool pipeline model, and
+       run final-route-4 (+1.0 ps of setup and +2.0 ps of hold after repair on the global routes,
+       no overflow). The final revision's sign-off run is the remaining test.
+     - not yet run
