@@ -40,6 +40,7 @@ final-route-3  2026-12-21  14       route      -508.8 ps   -105.6 ns  -187.2 ps 
 final-place-3  2026-12-21  14       placement  -82.5 ps    -4684 ps   +18.4 ps    none      none   54.7% of the L, 19 macros   final-place-3
 final-route-4  2026-12-21  14       route      +1.0 ps     0 ps       +2.0 ps     0         none   54.7% of the L placed       final-route-4
 signoff-5      2026-12-21  14       sign-off   +8.2 ps     0 ps       +2.1 ps     0         0      55,898 cells, clean clone   signoff-5
+ir-2           2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-5         ir-2
 =============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
