@@ -11,11 +11,12 @@ northeast notch holds the memory controller's scheduler.
 
 ![Routed base revision](doc/figures/routed.png)
 
-The picture is the routed base revision at 14 sources, the design of sign-off run signoff-4 after
-the two ECO rounds of run eco-3, drawn by `flow/pictures.tcl` (`make pictures`): the request bank in
-the west arm and the reorder bank in the south arm, beside the notch, with the NoC link on the west
-edge and the register port and clocks on the south edge. `doc/figures/congestion.png` is the
-global-route congestion map of the same database.
+The picture is the routed base revision at 14 sources, the design of the clean run signoff-5,
+drawn by `flow/pictures.tcl` (`make pictures`): the request bank in the west arm and the reorder
+bank in the south arm, beside the notch, with the NoC link on the west edge and the register port
+and clocks on the south edge. `doc/figures/congestion.png` is the global-route congestion map of the
+same build, and `doc/figures/final_congestion_route4.png` that of the final revision (run
+final-route-4), with the link table below the request bank.
 
 ## Status
 
