@@ -45,10 +45,11 @@ PLACE_DENSITY ?= 0.60
 
 # Placed cells of the plan, besides taps, fill and decap
 # The base's figure is run eco-2's count: 44,549 synthesized cells left after repair, 1,218 tie cells, 1,162 port
-# buffers, 4,249 tree cells, 3,278 setup and slew repair buffers and 1,472 hold buffers. The final revision's adds
-# the base's growth after its scan swap, 2,066 cells, to its own count there, 70,435, and is an estimate until it is
-# routed.
-PLANNED_CELLS ?= $(if $(filter final,$(REVISION)),72500,56000)
+# buffers, 4,249 tree cells, 3,278 setup and slew repair buffers and 1,472 hold buffers. The final revision's is the
+# count of its first routed database (run final-signoff-1), 69,863, rounded: 53,867 synthesized cells left after
+# repair, 1,322 tie cells, 1,151 port buffers, 4,105 tree cells, 6,941 setup and slew repair buffers and 2,113 hold
+# buffers on the global routes, with the ECO's buffers on top.
+PLANNED_CELLS ?= $(if $(filter final,$(REVISION)),69900,56000)
 
 # Port buffers
 # Every input port meets a buffer of its own, which hold repair may swap for a delay cell, shortest first.

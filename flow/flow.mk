@@ -15,13 +15,17 @@ DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
 RTL_PATCH := eco/final_rtl.patch
 REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
 # The final revision's dispatcher holds its link table in a register file of its own, which a step of its own places.
+# Its final database also gets a name check of the nets on its ports. The base's routed database of run signoff-5
+# has no net to rename, and the step joins the base's flow when the base is next rebuilt.
 FLOORPLAN_EXTRA := flow/floorplan_link_table.tcl
+FINAL_EXTRA := flow/port_net_names.tcl
 else ifeq ($(REVISION),base)
 DESIGN_DIR := $(BUILD)/darbuka_ni
 DESIGN_JSON_FILE := design.json
 RTL_PATCH :=
 REVISION_PATCH :=
 FLOORPLAN_EXTRA :=
+FINAL_EXTRA :=
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -72,7 +76,7 @@ $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco,flow/eco.tcl constraints/shift.sdc $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_route,flow/eco_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
-$(eval $(call stage_stamp,fill,flow/fill.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
 stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route fill gds)
@@ -251,6 +255,9 @@ $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
 
 $(DESIGN_DIR)/6_final.odb: $(DESIGN_DIR)/6_2_route_eco.odb $(STAMP_DIR)/fill
 	set -o pipefail; $(OPENROAD) flow/fill.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_fill.log | $(PROGRESS)
+	set -o pipefail; for script in $(FINAL_EXTRA); do \
+	  $(OPENROAD) $$script 2>&1 | tee -a $(DESIGN_DIR)/logs/6_3_fill.log | $(PROGRESS) || exit 1; \
+	done
 
 $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v: $(DESIGN_DIR)/6_final.odb ;
 
