@@ -7,41 +7,42 @@ the wires are estimated, and the sign-off rows give the worst of all modes and c
 wires. Area is the standard cells, taps and macros over the L-shaped core. Overflow is that of the
 global router, DRC the detailed router's markers.
 
-=============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
-Run            Date        Sources  Stage      Setup WNS   Setup TNS  Hold WNS    Overflow  DRC    Area                        Record
-=============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
-place-1        2026-12-20  16       placement  -199.1 ps   not kept   not kept    none      none   10,736 um2 of cells         place-1-dispatcher
-place-2        2026-12-20  16       placement  -11.7 ps    -60.1 ps   -6.7 ps     none      none   not kept                    place-1-dispatcher
-place-3        2026-12-20  16       placement  -19.6 ps    -70.8 ps   -6.7 ps     none      none   not kept                    place-1-dispatcher
-place-4        2026-12-20  16       placement  +17.0 ps    0 ps       -6.6 ps     none      none   13,574 um2, 50.1% of the L  sources
-place-5        2026-12-20  14       placement  -5.5 ps     -5.5 ps    -6.7 ps     none      none   13,326 um2, 49.2% of the L  place-5
-scan-1         2026-12-20  14       scan       -10.7 ps    not kept   not kept    none      none   place-5 and 21 buffers      scan-1
-cts-1          2026-12-20  14       tree       -154.6 ps   -2855 ps   -193.9 ps   none      none   stopped in hold repair      cts
-cts-2          2026-12-20  14       repair     +11.5 ps    0 ps       +14.3 ps    none      none   18,187 hold cells           cts
-cts-3          2026-12-20  14       repair     +10.3 ps    0 ps       +7.7 ps     none      none   56.9% of the L              cts
-route-1        2026-12-21  14       route      +10.2 ps    0 ps       +2.6 ps     0         0      56.9% of the L              route-1
-signoff-1      2026-12-21  14       sign-off   +13.6 ps    0 ps       -53.8 ps    0         0      10,237 um2 of cells         signoff-1
-eco-1          2026-12-21  14       ECO        +12.2 ps    0 ps       +2.0 ps     0         0      57.1% of the L              eco-1
-signoff-2      2026-12-21  14       sign-off   +11.6 ps    0 ps       -8.6 ps     0         0      10,277 um2 of cells         signoff-2
-ir-1           2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-2         ir-1
-cts-4          2026-12-21  14       repair     +14.4 ps    0 ps       +8.4 ps     none      none   50.2% of the L placed       cts-4
-route-2        2026-12-21  14       route      +10.1 ps    0 ps       +4.3 ps     0         0      placement of cts-4          cts-4
-eco-2          2026-12-21  14       ECO        +12.7 ps    0 ps       +2.0 ps     0         0      55.4% of the L              eco-2
-signoff-3      2026-12-21  14       sign-off   +12.8 ps    0 ps       -0.9 ps     0         0      9,803 um2 of cells          signoff-3
-final-place-1  2026-12-21  14       placement  -88.1 ps    -10842 ps  +18.5 ps    none      none   16,091 um2, 59.4% of the L  final-place-1
-cts-5          2026-12-21  14       repair     +14.4 ps    0 ps       +8.4 ps     none      none   50.2% of the L placed       eco-3
-route-3        2026-12-21  14       route      +10.2 ps    0 ps       +3.3 ps     0         0      placement of cts-4          eco-3
-eco-3          2026-12-21  14       ECO        +11.1 ps    0 ps       +2.0 ps     0         0      55,915 cells                eco-3
-signoff-4      2026-12-21  14       sign-off   +11.1 ps    0 ps       +2.1 ps     0         0      9,802 um2 of cells          signoff-4
-final-place-2  2026-12-21  14       placement  -16.3 ps    -77 ps     +18.3 ps    none      none   58.5% of the L              final-place-2
-final-route-1  2026-12-21  14       route      -141.1 ps   -12359 ps  +3.1 ps     0         none   58.5% of the L placed       final-route-1
-final-route-2  2026-12-21  14       route      -390.0 ps   -40531 ps  -339.3 ps   0         none   59.3% of the L placed       final-route-2
-final-route-3  2026-12-21  14       route      -508.8 ps   -105.6 ns  -187.2 ps   0         none   59.3% of the L placed       final-route-3
-final-place-3  2026-12-21  14       placement  -82.5 ps    -4684 ps   +18.4 ps    none      none   54.7% of the L, 19 macros   final-place-3
-final-route-4  2026-12-21  14       route      +1.0 ps     0 ps       +2.0 ps     0         none   54.7% of the L placed       final-route-4
-signoff-5      2026-12-21  14       sign-off   +8.2 ps     0 ps       +2.1 ps     0         0      55,898 cells, clean clone   signoff-5
-ir-2           2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-5         ir-2
-=============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
+===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
+Run              Date        Sources  Stage      Setup WNS   Setup TNS  Hold WNS    Overflow  DRC    Area                        Record
+===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
+place-1          2026-12-20  16       placement  -199.1 ps   not kept   not kept    none      none   10,736 um2 of cells         place-1-dispatcher
+place-2          2026-12-20  16       placement  -11.7 ps    -60.1 ps   -6.7 ps     none      none   not kept                    place-1-dispatcher
+place-3          2026-12-20  16       placement  -19.6 ps    -70.8 ps   -6.7 ps     none      none   not kept                    place-1-dispatcher
+place-4          2026-12-20  16       placement  +17.0 ps    0 ps       -6.6 ps     none      none   13,574 um2, 50.1% of the L  sources
+place-5          2026-12-20  14       placement  -5.5 ps     -5.5 ps    -6.7 ps     none      none   13,326 um2, 49.2% of the L  place-5
+scan-1           2026-12-20  14       scan       -10.7 ps    not kept   not kept    none      none   place-5 and 21 buffers      scan-1
+cts-1            2026-12-20  14       tree       -154.6 ps   -2855 ps   -193.9 ps   none      none   stopped in hold repair      cts
+cts-2            2026-12-20  14       repair     +11.5 ps    0 ps       +14.3 ps    none      none   18,187 hold cells           cts
+cts-3            2026-12-20  14       repair     +10.3 ps    0 ps       +7.7 ps     none      none   56.9% of the L              cts
+route-1          2026-12-21  14       route      +10.2 ps    0 ps       +2.6 ps     0         0      56.9% of the L              route-1
+signoff-1        2026-12-21  14       sign-off   +13.6 ps    0 ps       -53.8 ps    0         0      10,237 um2 of cells         signoff-1
+eco-1            2026-12-21  14       ECO        +12.2 ps    0 ps       +2.0 ps     0         0      57.1% of the L              eco-1
+signoff-2        2026-12-21  14       sign-off   +11.6 ps    0 ps       -8.6 ps     0         0      10,277 um2 of cells         signoff-2
+ir-1             2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-2         ir-1
+cts-4            2026-12-21  14       repair     +14.4 ps    0 ps       +8.4 ps     none      none   50.2% of the L placed       cts-4
+route-2          2026-12-21  14       route      +10.1 ps    0 ps       +4.3 ps     0         0      placement of cts-4          cts-4
+eco-2            2026-12-21  14       ECO        +12.7 ps    0 ps       +2.0 ps     0         0      55.4% of the L              eco-2
+signoff-3        2026-12-21  14       sign-off   +12.8 ps    0 ps       -0.9 ps     0         0      9,803 um2 of cells          signoff-3
+final-place-1    2026-12-21  14       placement  -88.1 ps    -10842 ps  +18.5 ps    none      none   16,091 um2, 59.4% of the L  final-place-1
+cts-5            2026-12-21  14       repair     +14.4 ps    0 ps       +8.4 ps     none      none   50.2% of the L placed       eco-3
+route-3          2026-12-21  14       route      +10.2 ps    0 ps       +3.3 ps     0         0      placement of cts-4          eco-3
+eco-3            2026-12-21  14       ECO        +11.1 ps    0 ps       +2.0 ps     0         0      55,915 cells                eco-3
+signoff-4        2026-12-21  14       sign-off   +11.1 ps    0 ps       +2.1 ps     0         0      9,802 um2 of cells          signoff-4
+final-place-2    2026-12-21  14       placement  -16.3 ps    -77 ps     +18.3 ps    none      none   58.5% of the L              final-place-2
+final-route-1    2026-12-21  14       route      -141.1 ps   -12359 ps  +3.1 ps     0         none   58.5% of the L placed       final-route-1
+final-route-2    2026-12-21  14       route      -390.0 ps   -40531 ps  -339.3 ps   0         none   59.3% of the L placed       final-route-2
+final-route-3    2026-12-21  14       route      -508.8 ps   -105.6 ns  -187.2 ps   0         none   59.3% of the L placed       final-route-3
+final-place-3    2026-12-21  14       placement  -82.5 ps    -4684 ps   +18.4 ps    none      none   54.7% of the L, 19 macros   final-place-3
+final-route-4    2026-12-21  14       route      +1.0 ps     0 ps       +2.0 ps     0         none   54.7% of the L placed       final-route-4
+signoff-5        2026-12-21  14       sign-off   +8.2 ps     0 ps       +2.1 ps     0         0      55,898 cells, clean clone   signoff-5
+ir-2             2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-5         ir-2
+final-signoff-1  2026-12-21  14       sign-off   -60.3 ps    -1106 ps   +1.9 ps     0         0      69,863 cells, clean clone   final-signoff-1
+===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
 working tree between commits 15c492f and 5995c03 while the dispatcher was restructured, so their

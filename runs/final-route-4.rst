@@ -1,5 +1,5 @@
 Fourth clock tree and global routing of the final revision, run final-route-4
-============================================================================
+=============================================================================
 
 ``make route REVISION=final`` on the placement of run final-place-3 (commit d5bec9f, the link table
 in a register file macro of its own), on 2026-12-21 with 8 threads, beside the clean run of the
