@@ -531,9 +531,11 @@ placed design                   55,928  runs cts-4 and eco-2
 ==============================  ======  ==================================================
 
 The hold cells, the hold buffers and the swapped port buffers together, are 2,511 cells of
-243.8 um2, within the 418 um2 that DR-9 set aside. The final revision synthesizes to 62,712 cells and
-places 70,435 before the tree (run final-place-2). The base grew by 2,066 cells from that point to
-its routed count, so the final revision's figure is 72,500, an estimate until it is routed.
+243.8 um2, within the 418 um2 that DR-9 set aside. The final revision, with its link table in a
+register file, synthesizes to 57,622 cells and places 66,838 before the tree (run final-place-3).
+Its first routed database held 69,863 (run final-signoff-1): 53,867 synthesized cells left after
+repair, 1,322 tie cells, 1,151 port buffers, 4,105 tree cells, 6,941 setup and slew repair buffers
+and 2,113 hold buffers on the global routes, and the ECO's buffers. Its planned figure is 69,900.
 
 Area
 ~~~~
@@ -587,8 +589,8 @@ hold buffers, at most                  418 um2       1.5%
 =====================================  ============  ==============
 
 The final revision's logic, recounted in section "Final revision", was estimated at about 54.6%
-of the same L after placement. Its first synthesis replaced the estimate, and the final revision
-is held to 58% (see there).
+of the same L after placement. Its synthesis with the link table in a register file replaced the
+estimate, and the final revision is held to 54% (see there).
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -1003,11 +1005,10 @@ will stand near 62% of the L. The first synthesis of the final revision is to re
 estimates.
 
 The requirements expect about 54% at placement for the final drop. The first synthesis of the
-final revision came to 14,193.1 um2 with the macros (run final-place-2, after DR-33), 16.1% above
-the base's 12,223.2 um2, against the 8% that the requirements estimate for the pool. At the base's
-density that is 50% x 1.161 = 58% of the L, and the placed design stood at 58.5%. The final
-revision is therefore held to 58%, with the same margin of 3 points that the base has around its
-50%, so its placed design must lie between 55% and 61% of the L. The 4 points above the
-requirements' figure are an open deviation. It cannot be held to the base's window either, because
-the outline is that of the base and all of the added cells go into it. The floorplan check applies
-the window of the revision that it checks.
+final revision, with the link table in 3,072 registers, came to 14,193.1 um2 with the macros (run
+final-place-2), 16.1% above the base's 12,223.2 um2, and placed at 58.5%. With the link table in
+a register file (section "Request lists") it came to 13,277.3 um2, 8.6% above the base, which at
+the base's density is 50% x 1.086 = 54% of the L, the requirements' figure. The placed design
+stood at 54.7% (run final-place-3). The final revision is held to 54% with the same margin of 3
+points that the base has around its 50%, so its placed design must lie between 51% and 57% of the
+L. The floorplan check applies the window of the revision that it checks.
