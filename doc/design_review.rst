@@ -578,7 +578,9 @@ The first global routings of the final revision (runs final-route-1 to -3) added
        dispatch, the cycles of the two-step read, so the protocol models are unchanged. It is a
        nineteenth macro, placed below the request bank by a floorplan step that only the final
        revision runs.
-     - ``make bench REVISION=final`` (12 runs, coverage and mutants), the pool pipeline model, and
-       run final-route-4 (+1.0 ps of setup and +2.0 ps of hold after repair on the global routes,
-       no overflow). The final revision's sign-off run is the remaining test.
-     - not yet run
+     - ``make bench REVISION=final`` (12 runs, coverage and mutants), the pool pipeline model, run
+       final-route-4 (+1.0 ps of setup and +2.0 ps of hold after repair on the global routes, no
+       overflow) and sign-off run final-signoff-1, in which no endpoint of the dispatcher misses.
+       That run fails elsewhere: 49 link output registers and 3 register port answers miss setup
+       at SS, which stays open under the final revision's timing.
+     - passes
