@@ -42,6 +42,7 @@ final-route-4    2026-12-21  14       route      +1.0 ps     0 ps       +2.0 ps 
 signoff-5        2026-12-21  14       sign-off   +8.2 ps     0 ps       +2.1 ps     0         0      55,898 cells, clean clone   signoff-5
 ir-2             2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-5         ir-2
 final-signoff-1  2026-12-21  14       sign-off   -60.3 ps    -1106 ps   +1.9 ps     0         0      69,863 cells, clean clone   final-signoff-1
+final-signoff-2  2026-12-21  14       sign-off   -60.3 ps    -1106 ps   +1.9 ps     0         0      69,863 cells, names fixed   final-signoff-2
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
