@@ -23,35 +23,45 @@ final-route-4), with the link table below the request bank.
 The base revision is signed off: run signoff-5, one `make signoff-revision REVISION=base RECORD=1`
 in a fresh clone of commit 2815152 with an empty build folder, rebuilt it from the RTL to GDS in
 2 h 14 min and ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and
-every own check passed on the same design. The later commits leave every stage input of the base
-unchanged (`make stamps`). The final revision (the shared credit pool, which tapes out) is not
-signed off yet. Its link table now sits in a register file macro of its own, and with it the final
-revision places at 54.7% of the L and meets setup (+1.0 ps) and hold (+2.0 ps) after repair on the
-global routes (run final-route-4). Its detailed routing, ECO, sign-off, frozen comparison and views
-are the next work. No release has been made.
+every own check passed on the same design. `signoff run --release` on that build at commit f827a00
+also ended SIGNOFF PASS. The later commits leave every stage input of the base unchanged (`make
+stamps`).
+
+The final revision (the shared credit pool, which tapes out) is not signed off. Its link table now
+sits in a register file macro of its own, and a clean build from its RTL patch in 3 h 1 min (run
+final-signoff-1), with the port net names fixed afterwards (run final-signoff-2), passes every
+check but three: setup at SS misses by 60.3 ps at 49 link output registers and 3 register port
+answers, 550 port registers lie more than 41.7 ps from the mean clock arrival at SS (port skew
+66.3 ps), and 13 pins exceed the 320 ps slew limit at SS (worst 353 ps). Its frozen comparison
+with the base passes, so it keeps the base's outline, pins and pin order, and every own check
+passes. The cause of the first two is its clock tree, which spreads 121.6 ps at SS against the
+base's 62.8 ps. Release 1.0 waits for the final revision: no release has been made, and the views
+of the final revision come from its routed database of run final-signoff-2.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-5 (bench) | 1.0 pool off; at least 0.99 pool on | final bench |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-5 (bench) | 0.9994 pool off; at least 0.99 pool on | final bench |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-5 (bench) | 6 and 6 pool off; at most 7 pool on | final bench |
-| Setup, core clock 833 ps, routed | no negative slack | SS +8.2 ps, TT +146.6 ps, FF +195.2 ps (shift: +5.53 ns) | signoff-5 | +1.0 ps at SS after repair on the global routes | final-route-4 |
-| Hold, both modes, routed | no negative slack | SS +9.4 ps, TT +5.2 ps, FF +2.1 ps | signoff-5 | +2.0 ps at SS after repair on the global routes | final-route-4 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 291 ps, 16.1 fF, every port buffered | signoff-5 | not routed in detail | |
-| SLVT share of cells | at most 28% | 5.6% | own checks of signoff-5 (`make targets`) | 6.9% on the global routes | final-route-4 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-5 | 54.7% placed (own target 54% from its synthesis), 60.0% on the global routes | final-place-3, final-route-4 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,898 against the plan's 56,000 | signoff-5 | 66,838 before the tree, 69,499 on the global routes | final-place-3, final-route-4 |
-| Hold cells | at most 418 um2 | 2,465 cells, 239.2 um2 (scan links 872, input ports 1,264, register to register 329) | own checks of signoff-5 (`make targets`) | 3,180 cells, 323.6 um2 on the global routes | final-route-4 |
-| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-5 | not routed in detail | |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways | signoff-5 | not routed in detail | |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-5 | not routed in detail | |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-5 | 99.25% / 99.02% | final bench |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-5 | 30 of 30 / 20 of 20 | final bench |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-5 (bench) | 1.0 pool off; at least 0.99 pool on | final-signoff-2 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-5 (bench) | 0.9994 pool off; at least 0.99 pool on | final-signoff-2 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-5 (bench) | 6 and 6 pool off; at most 7 pool on | final-signoff-2 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +8.2 ps, TT +146.6 ps, FF +195.2 ps (shift: +5.53 ns) | signoff-5 | **SS -60.3 ps** (52 endpoints, TNS -1.106 ns), TT +124.9 ps, FF +208.1 ps (shift: +5.48 ns) | final-signoff-2 |
+| Hold, both modes, routed | no negative slack | SS +9.4 ps, TT +5.2 ps, FF +2.1 ps | signoff-5 | SS +7.0 ps, TT +5.5 ps, FF +1.9 ps | final-signoff-2 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 24.3 ps at SS | signoff-5 | **66.3 ps at SS**, 550 of 2,279 port registers over | final-signoff-2 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 291 ps, 16.1 fF, every port buffered | signoff-5 | **353 ps at SS, 13 pins over**; 13.0 fF; every port buffered | final-signoff-2 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | final-signoff-2 |
+| SLVT share of cells | at most 28% | 5.6% | own checks of signoff-5 (`make targets`) | 7.1% | own checks of final-signoff-2 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-5 | 54.7% placed, 60.2% routed | own checks of final-signoff-2 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,898 against the plan's 56,000 | signoff-5 | 69,863 against the plan's 69,900 | final-signoff-2 |
+| Hold cells | at most 418 um2 | 2,465 cells, 239.2 um2 (scan links 872, input ports 1,264, register to register 329) | own checks of signoff-5 (`make targets`) | 3,502 cells, 356.3 um2 (scan links 928, input ports 1,954, register to register 620) | own checks of final-signoff-2 |
+| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-5 | 87.8 mW, 59.6 mW of it in the SRAMs | final-signoff-2 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array | final-signoff-2 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-5 | pass, pass, 0 | final-signoff-2 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-5 | 99.25% / 99.02% | final-signoff-2 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-5 | 30 of 30 / 20 of 20 | final-signoff-2 |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
-The final bench is `make bench REVISION=final` on commit bdd7699 (lock, design, bench, coverage
-and mutants, 12 runs, the last with run `pool_cap_refund`). With the pool on, the runs
+The final revision's bench figures come from the bench of commit bdd7699 (12 runs, the last with
+run `pool_cap_refund`), which sign-off run final-signoff-2 ran. With the pool on, the runs
 `pool_workload` and `pool_latency` check the throughput and latency limits rather than print them.
 The requests-in-block row is the case that the pool improves: one source can hold 76 requests in
 the block instead of 18, while its read throughput stays bound by its 9 reorder entries, which the
@@ -65,22 +75,25 @@ that route only their changed nets with the other wires kept, and fill. The clea
 passes every check, and the project's own checks pass on the same design: the scan shift
 simulation through all 16 chains of the final netlist, the four-state simulations of the RTL and
 of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
-hand-off views of the base are built by `make views`; `make views-check` fails on their
+hand-off views of both revisions are built by `make views`; `make views-check` fails on their
 clock-to-output arcs (see the integration notes).
 
-What is open, in the order of the next work:
+What is open, in the order of the next work (each open sign-off item of the final revision stands
+in `signoff/pending` with its figure):
 
-- The final revision's detailed routing, ECO rounds, fill and sign-off, with the frozen comparison
-  with the base's placed database. Three attempts with the link table in registers failed at
-  global route (runs final-route-1 to -3). With the table in a register file macro of its own (a
-  nineteenth against the requirements' 18, see the plan's section "Request lists") the final
-  revision meets timing on the global routes (run final-route-4).
-- The final revision's views, and release 1.0 of both revisions.
-- One `make signoff` of both revisions in a single clean clone. The base's clean run (signoff-5)
-  covers the base alone.
-- The clock tree of both revisions: 4,249 cells in 14 levels for the base, with 336.4 to 399.2 ps
-  of insertion at SS (mean 367.0 ps, `make clock-report` in the own checks of signoff-5). It meets
-  every clock check but has not been redesigned.
+- The final revision's clock tree. It spreads 121.6 ps at SS (mean 406.0 ps), against the base's
+  62.8 ps, so the link output registers are clocked 117 ps before the link transmitter that feeds
+  them (setup -60.3 ps) and the reorder buffer's read data registers up to 66.3 ps after the mean
+  (port skew). The ECO rounds repair setup on their own extraction and lose it again in the
+  detailed routing of their changed nets, so they do not close it. The flow has no step that
+  balances the port registers, which the base meets without one.
+- The final revision's slew at 13 pins: the x1 inverters that drive `axi_wdata` from 15 to 21 um
+  inside the notch edge, which the ECO's slew repair does not see on its extraction.
+- Release 1.0 of both revisions, and one `make signoff` of both in a single clean clone. The clean
+  runs so far are signoff-5 for the base and final-signoff-1 for the final revision, each one
+  `make signoff-revision` in a fresh clone.
+- The base's flow takes `flow/port_net_names.tcl` after fill at its next rebuild. Its routed
+  database of signoff-5 has no net to rename.
 - The Liberty views' clock-to-output arcs (earliest equal to latest, and shared output nets), a
   limit of the model writer.
 
@@ -107,8 +120,9 @@ Verilog, `jq` and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in
 the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). `make signoff-revision
 REVISION=base RECORD=1 CORES=8` rebuilt the base from a fresh clone, signed it off and ran every own
 check in 2 h 14 min on 2026-12-21 (run signoff-5), beside runs of the final revision on the same
-15 cores; its peak memory was 12.8 GB. `make signoff` runs that for the base and then for the final
-revision, and has not been timed in one go.
+15 cores; its peak memory was 12.8 GB. The same target for the final revision took 3 h 1 min from a
+fresh clone (run final-signoff-1, peak memory 13.9 GB). `make signoff` runs the two in turn, and
+has not been timed in one go.
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
