@@ -70,6 +70,13 @@ the final revision's RTL patch of commit fe0e088, and final-route-2 that of ba1c
 gives the slack after repair on the global routes, final-route-2 and final-route-3 (with the link
 table padded for legalization) the slack before that repair, at which point they were stopped.
 
+final-place-3 and final-route-4 ran the final revision's RTL patch of commit d5bec9f, with the link
+table in a register file, in the working checkout. signoff-5 is the base rebuilt by one ``make
+signoff-revision`` in a fresh clone of commit 2815152, and final-signoff-1 the final revision rebuilt
+the same way in a fresh clone of commit 4fba468: their rows give the worst of all modes and corners
+at sign-off, and ir-2 ran the bump array's four offsets on the design of signoff-5.
+final-signoff-2 is the design of final-signoff-1 with its port net names fixed (commit a58281c).
+
 RTL freeze
 ==========
 
