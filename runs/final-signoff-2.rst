@@ -50,6 +50,16 @@ memory clock lead                  SS 51.0 to 108.2 ps, FF 24.4 to 80.2 ps
 =================================  ===============================================
 
 The clock tree spreads 121.6 ps at SS where the base's spreads 62.8 ps, which is behind both the
-setup miss and the port skew (see run final-signoff-1). The views of this database were built with
+setup miss and the port skew (see run final-signoff-1). ``make clock-report`` shows the spread
+opening high in the tree, at level 5 (outputs from 190.2 to 339.1 ps at SS, against 177.6 to
+289.2 ps in the base), and a serial string of single cells from level 15 to level 30 that the
+base's tree does not have::
+
+    clock: SS tree level 5, 55 cells, mean fanout 1.1, input wire 644 um, output arrival 190.2 to 339.1 ps
+    clock: SS tree level 9, 693 cells, mean fanout 6.7, input wire 4130 um, output arrival 303.6 to 469.3 ps
+    clock: SS tree level 16, 1 cells, mean fanout 1.0, input wire 5 um, output arrival 445.9 to 445.9 ps
+    clock: SS tree level 30, 1 cells, mean fanout 0.0, input wire 1 um, no driven outputs
+
+Which cells form that string, and why the upper levels spread, was not looked into in this run. The views of this database were built with
 ``make views REVISION=final`` and compared by ``make views-check REVISION=final``: the input arcs
 equal the flat timing and the clock-to-output arcs fail, as for the base.
