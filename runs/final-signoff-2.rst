@@ -60,6 +60,8 @@ base's tree does not have::
     clock: SS tree level 16, 1 cells, mean fanout 1.0, input wire 5 um, output arrival 445.9 to 445.9 ps
     clock: SS tree level 30, 1 cells, mean fanout 0.0, input wire 1 um, no driven outputs
 
-Which cells form that string, and why the upper levels spread, was not looked into in this run. The views of this database were built with
+The string is the tree builder's balancing chain ``delaybuf_5_clk``, ``delaybuf_6_clk`` and on, 16
+buffers of 19 ps each on ``delaynet_4_clk``, whose last buffer drives nothing. Why the builder
+balanced a branch that late, and why the upper levels spread, was not looked into in this run. The views of this database were built with
 ``make views REVISION=final`` and compared by ``make views-check REVISION=final``: the input arcs
 equal the flat timing and the clock-to-output arcs fail, as for the base.
