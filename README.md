@@ -148,10 +148,11 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit 72c3f63 on an otherwise idle
-machine it passed in 18.5 minutes on 2026-12-21: synthesis, placement, the scan swap and
-`signoff --early` run in a row, with the bench, coverage and mutants (6 minutes) beside them. A clean
-clone of commit 7ed2629 took 23.9 minutes while a detailed routing ran on the same machine.
+mutants run beside synthesis and placement. In a clean clone of commit 287d981 on an otherwise idle
+machine it passed in 7.9 minutes (475 s) on 2026-12-21: synthesis, placement (211 s), the scan swap
+and `signoff --early` run in a row, with the bench, coverage and mutants (104 s) beside them.
+Earlier clean clones took 18.5 minutes (commit 72c3f63, idle machine) and 23.9 minutes (commit
+7ed2629, beside a detailed routing).
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
