@@ -66,7 +66,8 @@ power-sources: $(DESIGN_DIR)/6_final.def flow/power_sources.py
 # Static IR drop with the bump array at its nominal place and moved by half a pitch each way
 # Each case runs the sign-off command's power and ir checks on a copy of the configuration that reads that case's
 # feed points. The committed feed points are those of the worst case.
-IR_DIR := $(BUILD)/ir
+IR_DIR := $(BUILD)/ir$(if $(filter final,$(REVISION)),_final)
+IR_CONFIG := $(basename $(notdir $(SIGNOFF_CONFIG)))
 IR_SHIFTS := 0:0 0.5:0 0:0.5 0.5:0.5
 
 ir-offsets: $(DESIGN_DIR)/6_final.def flow/power_sources.py $(MACRO_LIB)
@@ -75,8 +76,8 @@ ir-offsets: $(DESIGN_DIR)/6_final.def flow/power_sources.py $(MACRO_LIB)
 	  name=$${shift/:/_}; \
 	  python3 flow/power_sources.py --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --shift-x $${shift%:*} --shift-y $${shift#*:} \
 	      $< > $(IR_DIR)/power_$$name.toml || failed=1; \
-	  sed 's#$(POWER_SOURCES)#$(IR_DIR)/power_'$$name'.toml#' signoff/darbuka_ni.toml > $(IR_DIR)/darbuka_ni_ir_$$name.toml; \
-	  signoff run $(IR_DIR)/darbuka_ni_ir_$$name.toml --only power,ir -v $(SIGNOFF_OPTIONS) --out $(IR_DIR)/out_$$name \
+	  sed 's#$(POWER_SOURCES)#$(IR_DIR)/power_'$$name'.toml#' $(SIGNOFF_CONFIG) > $(IR_DIR)/$(IR_CONFIG)_ir_$$name.toml; \
+	  signoff run $(IR_DIR)/$(IR_CONFIG)_ir_$$name.toml --only power,ir -v $(SIGNOFF_OPTIONS) --out $(IR_DIR)/out_$$name \
 	      | tee $(IR_DIR)/run_$$name.log || failed=1; \
 	done; \
 	for shift in $(IR_SHIFTS); do name=$${shift/:/_}; echo "ir-offsets: shift $$shift"; grep -E "drop/|^(PASS|FAIL) +ir" $(IR_DIR)/run_$$name.log; done; \
