@@ -65,3 +65,10 @@ buffers of 19 ps each on ``delaynet_4_clk``, whose last buffer drives nothing. W
 balanced a branch that late, and why the upper levels spread, was not looked into in this run. The views of this database were built with
 ``make views REVISION=final`` and compared by ``make views-check REVISION=final``: the input arcs
 equal the flat timing and the clock-to-output arcs fail, as for the base.
+
+``make ir-offsets REVISION=final CORES=8`` on this database (commit a366058) ran the bump array's
+four offsets. All pass, and the array moved half a pitch both ways is the worst case on both rails
+(VDD 2.08%, VSS 2.13%), as sign-off read it. The feed points that it generated from the final
+revision's DEF equal the committed ones, since both revisions have the same grid. The other offsets
+read 1.88% and 1.51% (nominal), 2.07% and 1.64% (half a pitch in x) and 1.88% and 1.71% (half a
+pitch in y).

@@ -53,7 +53,7 @@ of the final revision come from its routed database of run final-signoff-2.
 | Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,898 against the plan's 56,000 | signoff-5 | 69,863 against the plan's 69,900 | final-signoff-2 |
 | Hold cells | at most 418 um2 | 2,465 cells, 239.2 um2 (scan links 872, input ports 1,264, register to register 329) | own checks of signoff-5 (`make targets`) | 3,502 cells, 356.3 um2 (scan links 928, input ports 1,954, register to register 620) | own checks of final-signoff-2 |
 | Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-5 | 87.8 mW, 59.6 mW of it in the SRAMs | final-signoff-2 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array | final-signoff-2 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array (worst of four offsets) | final-signoff-2, `make ir-offsets REVISION=final` |
 | DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-5 | pass, pass, 0 | final-signoff-2 |
 | Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-5 | 99.25% / 99.02% | final-signoff-2 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-5 | 30 of 30 / 20 of 20 | final-signoff-2 |
