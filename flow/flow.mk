@@ -19,6 +19,9 @@ REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
 # has no net to rename, and the step joins the base's flow when the base is next rebuilt.
 FLOORPLAN_EXTRA := flow/floorplan_link_table.tcl
 FINAL_EXTRA := flow/port_net_names.tcl
+# Its clock tree spread by 121.6 ps once routed (run final-signoff-1), so the routed tree's branches are hung again
+# before the timing ECO (flow/eco_clock.tcl), and the ECO's hold passes at FF and TT repair slew too.
+CLOCK_ECO := 1
 else ifeq ($(REVISION),base)
 DESIGN_DIR := $(BUILD)/darbuka_ni
 DESIGN_JSON_FILE := design.json
@@ -26,6 +29,7 @@ RTL_PATCH :=
 REVISION_PATCH :=
 FLOORPLAN_EXTRA :=
 FINAL_EXTRA :=
+CLOCK_ECO :=
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -75,11 +79,13 @@ $(eval $(call stage_stamp,route,flow/route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco,flow/eco.tcl constraints/shift.sdc $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_route,flow/eco_route.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,eco_clock,flow/eco_clock.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
-stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route fill gds)
+stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route fill gds \
+    $(if $(CLOCK_ECO),eco_clock))
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
 PROGRESS := grep --line-buffered -E '^(synth|floorplan|pdn|place|scan|cts|route|eco|check):|ERROR|Error'
@@ -219,7 +225,8 @@ $(DESIGN_DIR)/6_2_route.odb: $(DESIGN_DIR)/6_1_grt.odb $(STAMP_DIR)/detail_route
 ECO_ROUTE_ATTEMPTS := 1 2 3 4 5
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:hold func:TT:hold func:SS:design_setup_hold
+ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:$(if $(CLOCK_ECO),design_)hold \
+    func:TT:$(if $(CLOCK_ECO),design_)hold func:SS:design_setup_hold
 ECO_ROUNDS := 1 2
 
 define eco_pass
@@ -234,11 +241,14 @@ $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
 	    | tee $(DESIGN_DIR)/logs/6_3_extract_$(1).log | $(PROGRESS)
 $(foreach index,1 2 3 4 5 6,$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_PASSES)))))
-$(DESIGN_DIR)/6_eco_$(1)_route.odb: $(DESIGN_DIR)/6_eco_$(1)_6.odb $(STAMP_DIR)/eco_route
+$(call eco_detail_route,$(1),6_eco_$(1)_6)
+endef
+define eco_detail_route
+$(DESIGN_DIR)/6_eco_$(1)_route.odb: $(DESIGN_DIR)/$(2).odb $(STAMP_DIR)/eco_route
 	set -o pipefail; rm -f $(DESIGN_DIR)/eco_$(1)_failed.txt; \
 	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 	  log=$(DESIGN_DIR)/logs/6_4_eco_$(1)_route_$$$$attempt.log; \
-	  ECO_INPUT=6_eco_$(1)_6 ECO_OUTPUT=6_eco_$(1)_route ECO_FAILED_NETS=$(DESIGN_DIR)/eco_$(1)_failed.txt \
+	  ECO_INPUT=$(2) ECO_OUTPUT=6_eco_$(1)_route ECO_FAILED_NETS=$(DESIGN_DIR)/eco_$(1)_failed.txt \
 	      $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$$$log | $(PROGRESS) && exit 0; \
 	  sed -n -e 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$$$/\1/p' \
 	      -e 's/^Error: checkConnectivity break, net \(.*\)$$$$/\1/p' $$$$log > $(DESIGN_DIR)/eco_$(1)_new.txt; \
@@ -246,7 +256,23 @@ $(DESIGN_DIR)/6_eco_$(1)_route.odb: $(DESIGN_DIR)/6_eco_$(1)_6.odb $(STAMP_DIR)/
 	  cat $(DESIGN_DIR)/eco_$(1)_new.txt >> $(DESIGN_DIR)/eco_$(1)_failed.txt; \
 	done; exit 1
 endef
-$(eval $(call eco_round,1,$(DESIGN_DIR)/6_2_route.odb))
+
+# Clock ECO round of the final revision
+# The routed design is extracted, its tree's branches are hung again (flow/eco_clock.tcl), and the changed nets are
+# routed in detail as in a timing ECO round. The timing ECO's first round then starts from that design.
+ifneq ($(CLOCK_ECO),)
+$(DESIGN_DIR)/eco_0.spef: $(DESIGN_DIR)/6_2_route.odb $(STAMP_DIR)/extract
+	set -o pipefail; EXTRACT_INPUT=6_2_route EXTRACT_OUTPUT=eco_0 $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_extract_0.log | $(PROGRESS)
+$(DESIGN_DIR)/6_eco_0_clock.odb: $(DESIGN_DIR)/6_2_route.odb $(DESIGN_DIR)/eco_0.spef $(STAMP_DIR)/eco_clock
+	set -o pipefail; FLOW_CORNERS=SS ECO_INPUT=6_2_route ECO_OUTPUT=6_eco_0_clock ECO_SPEF=eco_0.spef \
+	    $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_0_clock.log | $(PROGRESS)
+$(eval $(call eco_detail_route,0,6_eco_0_clock))
+ECO_START := $(DESIGN_DIR)/6_eco_0_route.odb
+else
+ECO_START := $(DESIGN_DIR)/6_2_route.odb
+endif
+$(eval $(call eco_round,1,$(ECO_START)))
 $(eval $(call eco_round,2,$(DESIGN_DIR)/6_eco_1_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_$(lastword $(ECO_ROUNDS))_route.odb
 
