@@ -9,8 +9,11 @@
 #
 # A branch is a register clock gate, or a leaf buffer that drives registers alone (and the tree builder's dummy
 # loads). A branch whose registers' mean arrival lies further than the threshold from the mean of all core clock
-# registers is moved to the net whose arrival brings its registers nearest that mean: the arrival at the net's pin
-# nearest the branch, from the extracted wires, plus a wire delay for the new stub. A leaf buffer stays behind its own
+# registers is moved toward that mean, to the net whose arrival brings its registers nearest it: the arrival at the
+# net's pin nearest the branch, from the extracted wires, plus a wire delay for the new stub. A branch moves earlier
+# only as far as the setup slack into its registers allows, and later only as far as the setup slack out of them
+# allows, each less a margin, because the clock moved only by the mean, without regard to slack, at first: on the
+# routed design of run final-signoff-1 that took the register port's counters from positive setup slack to -78 ps. A leaf buffer stays behind its own
 # gate: it moves only among the nets that the same source (the clk port or one gate) drives through buffers. The
 # memory clock gates and the register clock gate keep their places, and so does every branch below them.
 #
@@ -33,19 +36,23 @@ report_timing_summary eco "clock, before"
 
 # Settings
 # A branch moves when its registers' mean is further than the threshold from the mean, to a net within the radius
-# that improves it by at least the gain. A stub of new wire is counted at the wire delay per um. A net takes no more
-# than the fanout limit. An output port's driver is resized above the slew threshold.
+# that improves it by at least the gain, and by no more than the setup slack less the margin allows. A stub of new
+# wire is counted at the wire delay per um: at first 0.8 ps, which on the final revision's routed design put the
+# gates moved 30 to 40 um 18.4 ps (mean) earlier than expected once routed and extracted, and the leaf buffers moved 10
+# to 20 um 11.7 ps earlier; 0.2 ps fits both. A net takes no more than the fanout limit. An output port's driver is
+# resized above the slew threshold.
 set threshold 20.0
 set gain 8.0
 set leaf_radius 20.0
 set gate_radius 40.0
-set wire_delay 0.8
+set wire_delay 0.2
 set fanout_limit 14
 set port_slew 250.0
+set slack_margin 15.0
 
 # Sta pins of the clock network's cell pins, by their database terminals
 set sta_pin [dict create]
-foreach pattern {*/CLK */A */Y */GCLK} {
+foreach pattern {*/CLK */A */Y */GCLK */D */QN} {
   foreach pin [get_pins -hierarchical $pattern] {
     dict set sta_pin [sta::sta_to_db_pin $pin] $pin
   }
@@ -138,6 +145,24 @@ proc registers_below {net} {
   }
   return $found
 }
+# The worst setup slack into and out of a branch's registers, at their D and QN pins
+proc slack_of {iterms} {
+  set into 1e9
+  set out 1e9
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    foreach {name side} {D into QN out} {
+      set pin [$inst findITerm $name]
+      if {$pin eq "NULL" || ![dict exists $::sta_pin $pin]} continue
+      set slack [get_property [dict get $::sta_pin $pin] slack_max]
+      if {$slack ne "" && $slack < [set $side]} {
+        set $side $slack
+      }
+    }
+  }
+  return [list $into $out]
+}
+
 proc mean_of {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -216,7 +241,8 @@ foreach inst [$block getInsts] {
 
 # Choose each branch's net from the arrivals of the routed design
 # The gates go first, furthest off first. A leaf buffer behind a moved gate counts the shift that its gate is
-# expected to take, which also moves every net that it may go to.
+# expected to take, which also moves every net that it may go to, and the slack that the shift takes or gives. The
+# shift toward the mean is bounded by the slack into the branch (earlier) and out of it (later), less the margin.
 set moves {}
 set taken [dict create]
 set shift [dict create]
@@ -244,7 +270,16 @@ foreach kind {gate leaf} {
     set present [$input getNet]
     set domain [dict get $net_domain $present]
     set branch_delay [expr {[mean_of $branch_registers] - [arrival $input]}]
-    set target [expr {$mean - $moved - $branch_delay}]
+    lassign [slack_of $branch_registers] into out
+    set earliest [expr {min(0.0, $slack_margin - ($into + $moved))}]
+    set latest [expr {max(0.0, ($out - $moved) - $slack_margin)}]
+    set wanted [expr {min($latest, max($earliest, -$offset))}]
+    if {abs($wanted) < $gain} {
+      puts [format "eco: clock: %s stays, %+.1f ps off the mean, slack %.1f ps in and %.1f ps out" [$inst getName] \
+          $offset [expr {$into + $moved}] [expr {$out - $moved}]]
+      continue
+    }
+    set target [expr {[arrival $input] + $wanted}]
     lassign [$input getAvgXY] found x y
     set best ""
     set best_error 1e9
@@ -255,6 +290,8 @@ foreach kind {gate leaf} {
         set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $units}]
         if {$distance > $radius} continue
         set error [expr {$pin_arrival + $wire_delay * $distance - $target}]
+        set change [expr {$wanted + $error}]
+        if {$change < $earliest || $change > $latest} continue
         if {abs($error) < abs($best_error)} {
           set best $net
           set best_error $error
@@ -262,17 +299,17 @@ foreach kind {gate leaf} {
         }
       }
     }
-    if {$best eq "" || abs($best_error) > abs($offset) - $gain} {
+    if {$best eq "" || abs($offset + $wanted + $best_error) > abs($offset) - $gain} {
       puts [format "eco: clock: %s stays, %+.1f ps off the mean" [$inst getName] $offset]
       continue
     }
     dict incr taken $best
     lappend moves [list $inst $input $best]
     if {$kind eq "gate"} {
-      dict set shift [$inst getName] [expr {$best_error - $offset}]
+      dict set shift [$inst getName] [expr {$wanted + $best_error}]
     }
     puts [format "eco: clock: %s from %s to %s (%.1f um), %+.1f ps off the mean, %+.1f ps expected" [$inst getName] \
-        [$present getName] [$best getName] $best_distance $offset $best_error]
+        [$present getName] [$best getName] $best_distance $offset [expr {$offset + $wanted + $best_error}]]
   }
 }
 progress eco "clock: $off_count branches off the mean by more than $threshold ps, [llength $moves] moved"
