@@ -179,8 +179,10 @@ puts [format "eco: clock: %d core clock registers from %.1f to %.1f ps, mean %.1
 
 # The nets that a branch may move to
 # Each candidate net keeps the places and arrivals of its input pins, and of its driver. Only nets that a tree buffer
-# drives are taken: a net above the fanout limit, a gate's own output (an x1 cell), and a net that drives registers
-# alone (a leaf, on which two leaf buffers could hang on each other) are left out.
+# drives are taken: a net above the fanout limit and a gate's own output (an x1 cell) are left out. A net that drives
+# registers alone (a leaf) takes gates only, since two leaf buffers could hang on each other. Leaves were first left
+# out for gates too, which left the register port answer registers' gate 30 ps early with no later net in reach, and
+# their path from the register port's address at -18.5 ps after the second ECO round (final-eco-2).
 set candidates [dict create]
 dict for {domain nets} $domain_nets {
   set entries {}
@@ -203,8 +205,7 @@ dict for {domain nets} $domain_nets {
     }
     lassign [$driver getAvgXY] found x y
     lappend points $x $y [arrival $driver]
-    if {$leaf} continue
-    lappend entries [list $net $points]
+    lappend entries [list $net $points $leaf]
   }
   dict set candidates $domain $entries
 }
@@ -284,7 +285,8 @@ foreach kind {gate leaf} {
     set best ""
     set best_error 1e9
     foreach entry [dict get $candidates $domain] {
-      lassign $entry net points
+      lassign $entry net points leaf_net
+      if {$leaf_net && $kind eq "leaf"} continue
       if {$net eq $present || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} continue
       foreach {pin_x pin_y pin_arrival} $points {
         set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $units}]
