@@ -13,18 +13,24 @@
 # net's pin nearest the branch, from the extracted wires, plus a wire delay for the new stub. A branch moves earlier
 # only as far as the setup slack into its registers allows, and later only as far as the setup slack out of them
 # allows, each less a margin, because the clock moved only by the mean, without regard to slack, at first: on the
-# routed design of run final-signoff-1 that took the register port's counters from positive setup slack to -78 ps. A leaf buffer stays behind its own
-# gate: it moves only among the nets that the same source (the clk port or one gate) drives through buffers. The
-# memory clock gates and the register clock gate keep their places, and so does every branch below them.
+# routed design of run final-signoff-1 that took the register port's counters from positive setup slack to -78 ps.
+# A leaf buffer stays behind its own gate: it moves only among the nets that the same source (the clk port or one
+# gate) drives through buffers. The memory clock gates and the register clock gate keep their places, and so does
+# every branch below them.
 #
-# The step also resizes the cells that drive an output port at a slew near the limit, since sign-off found x1
-# inverters on axi_wdata, 15 to 21 um from their pins, above it. The nets that changed are routed again globally
-# here, and in detail by the ECO routing script.
+# Where no net brings an early branch nearer the mean, a tree buffer is put in front of it instead.
+#
+# The step also repairs slew and capacitance with a margin, and resizes the cells that drive an output port at a slew
+# near the limit: sign-off found x1 inverters on axi_wdata, 15 to 21 um from their pins, above the limit, and, after
+# the first clock ECO rounds, a buffer driving 60 loads at 324 ps and a 84 um net into a link output register at 337
+# ps, which the ECO's own repair, without a margin, left. The nets that changed are routed again globally here, and
+# in detail by the ECO routing script.
 
 source $::env(FLOW_DIR)/load.tcl
 read_db $build/$::env(ECO_INPUT).odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
 read_spef $build/$::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -49,6 +55,9 @@ set wire_delay 0.2
 set fanout_limit 14
 set port_slew 250.0
 set slack_margin 15.0
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 20.0
+set slew_margin 10
 
 # Sta pins of the clock network's cell pins, by their database terminals
 set sta_pin [dict create]
@@ -245,6 +254,7 @@ foreach inst [$block getInsts] {
 # expected to take, which also moves every net that it may go to, and the slack that the shift takes or gives. The
 # shift toward the mean is bounded by the slack into the branch (earlier) and out of it (later), less the margin.
 set moves {}
+set delays {}
 set taken [dict create]
 set shift [dict create]
 set off_count 0
@@ -302,7 +312,16 @@ foreach kind {gate leaf} {
       }
     }
     if {$best eq "" || abs($offset + $wanted + $best_error) > abs($offset) - $gain} {
-      puts [format "eco: clock: %s stays, %+.1f ps off the mean" [$inst getName] $offset]
+      if {$wanted > 0 && $latest >= $delay_step} {
+        lappend delays [list $inst $input]
+        if {$kind eq "gate"} {
+          dict set shift [$inst getName] $delay_step
+        }
+        puts [format "eco: clock: %s gets a delay buffer, %+.1f ps off the mean, %+.1f ps expected" [$inst getName] \
+            $offset [expr {$offset + $delay_step}]]
+      } else {
+        puts [format "eco: clock: %s stays, %+.1f ps off the mean" [$inst getName] $offset]
+      }
       continue
     }
     dict incr taken $best
@@ -314,7 +333,8 @@ foreach kind {gate leaf} {
         [$present getName] [$best getName] $best_distance $offset [expr {$offset + $wanted + $best_error}]]
   }
 }
-progress eco "clock: $off_count branches off the mean by more than $threshold ps, [llength $moves] moved"
+progress eco "clock: $off_count branches off the mean by more than $threshold ps, [llength $moves] moved, \
+    [llength $delays] delayed"
 
 # Record each net's pins and their places, and each cell's master
 proc net_signatures {} {
@@ -340,10 +360,22 @@ set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 set_macro_extension 2
 global_route -start_incremental
 
+# Repair slew and capacitance with a margin, on the extracted wires
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+report_timing_summary eco "clock: slew and capacitance repaired"
+
 foreach move $moves {
   lassign $move inst input net
   $input disconnect
   $input connect $net
+}
+set index 0
+foreach delay $delays {
+  lassign $delay inst input
+  lassign [$input getAvgXY] found x y
+  insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] -load_pins [dict get $sta_pin $input] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_delay_$index -net_name clock_delay_$index
+  incr index
 }
 
 # Resize the drivers of output ports whose slew is near the limit
@@ -377,7 +409,8 @@ progress eco "clock: $resized output port drivers resized"
 # Legalize the resized cells only, with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
+      && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
