@@ -192,6 +192,9 @@ puts [format "eco: clock: %d core clock registers from %.1f to %.1f ps, mean %.1
 # registers alone (a leaf) takes gates only, since two leaf buffers could hang on each other. Leaves were first left
 # out for gates too, which left the register port answer registers' gate 30 ps early with no later net in reach, and
 # their path from the register port's address at -18.5 ps after the second ECO round (final-eco-2).
+# A net that feeds gates takes no leaf buffer either: twice a leaf of the register port's counters hung on such a net
+# came 50 to 80 ps before the mean instead of near it, and took their carry path to -38 ps and -78 ps (runs final-eco-1
+# and final-signoff-4).
 set candidates [dict create]
 dict for {domain nets} $domain_nets {
   set entries {}
@@ -202,8 +205,12 @@ dict for {domain nets} $domain_nets {
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
     set points {}
     set leaf 1
+    set feeds_gate 0
     foreach iterm $iterms {
       set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [is_gate $inst]} {
+        set feeds_gate 1
+      }
       if {[$iterm getIoType] eq "INPUT" && ![is_register $inst] && ![is_dummy $inst]} {
         set leaf 0
       }
@@ -214,7 +221,7 @@ dict for {domain nets} $domain_nets {
     }
     lassign [$driver getAvgXY] found x y
     lappend points $x $y [arrival $driver]
-    lappend entries [list $net $points $leaf]
+    lappend entries [list $net $points $leaf $feeds_gate]
   }
   dict set candidates $domain $entries
 }
@@ -295,8 +302,8 @@ foreach kind {gate leaf} {
     set best ""
     set best_error 1e9
     foreach entry [dict get $candidates $domain] {
-      lassign $entry net points leaf_net
-      if {$leaf_net && $kind eq "leaf"} continue
+      lassign $entry net points leaf_net gate_net
+      if {($leaf_net || $gate_net) && $kind eq "leaf"} continue
       if {$net eq $present || ([dict exists $taken $net] && [dict get $taken $net] >= 2)} continue
       foreach {pin_x pin_y pin_arrival} $points {
         set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / $units}]

@@ -227,7 +227,9 @@ export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:$(if $(CLOCK_ECO),design_)hold \
     func:TT:$(if $(CLOCK_ECO),design_)hold func:SS:design_setup_hold
-ECO_ROUNDS := 1 2
+# The final revision takes a third round: each round's detailed routing took 18 to 24 ps of the setup slack that its
+# repair had left there (runs final-eco-2 and final-signoff-3), and a round that changes fewer nets loses less.
+ECO_ROUNDS := 1 2 $(if $(CLOCK_ECO),3)
 
 define eco_pass
 $(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(DESIGN_DIR)/eco_$(1).spef $(STAMP_DIR)/eco
@@ -274,6 +276,7 @@ ECO_START := $(DESIGN_DIR)/6_2_route.odb
 endif
 $(eval $(call eco_round,1,$(ECO_START)))
 $(eval $(call eco_round,2,$(DESIGN_DIR)/6_eco_1_route.odb))
+$(eval $(call eco_round,3,$(DESIGN_DIR)/6_eco_2_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_$(lastword $(ECO_ROUNDS))_route.odb
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
