@@ -20,23 +20,22 @@ final-route-4), with the link table below the request bank.
 
 ## Status
 
-The base revision is signed off: run signoff-5, one `make signoff-revision REVISION=base RECORD=1`
-in a fresh clone of commit 2815152 with an empty build folder, rebuilt it from the RTL to GDS in
-2 h 14 min and ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and
-every own check passed on the same design. `signoff run --release` on that build at commit f827a00
-also ended SIGNOFF PASS. The later commits leave every stage input of the base unchanged (`make
-stamps`).
+The base revision is signed off: run signoff-6, `make signoff-revision REVISION=base RECORD=1` in a
+fresh clone with an empty build folder (commit a6d141d, whose base stage inputs equal those of every
+later commit), rebuilt it from the RTL to GDS and ended SIGNOFF PASS with every check, both modes
+and the corners SS, TT and FF; every own check passed on the same design. The earlier clean run
+signoff-5 (commit 2815152, same stage inputs) also passed, and `signoff run --release` on its build
+ended SIGNOFF PASS.
 
-The final revision (the shared credit pool, which tapes out) is not signed off. Its link table now
-sits in a register file macro of its own, and a clean build from its RTL patch in 3 h 1 min (run
-final-signoff-1), with the port net names fixed afterwards (run final-signoff-2), passes every
-check but three: setup at SS misses by 60.3 ps at 49 link output registers and 3 register port
-answers, 550 port registers lie more than 41.7 ps from the mean clock arrival at SS (port skew
-66.3 ps), and 13 pins exceed the 320 ps slew limit at SS (worst 353 ps). Its frozen comparison
-with the base passes, so it keeps the base's outline, pins and pin order, and every own check
-passes. The cause of the first two is its clock tree, which spreads 121.6 ps at SS against the
-base's 62.8 ps. Release 1.0 waits for the final revision: no release has been made, and the views
-of the final revision come from its routed database of run final-signoff-2.
+The final revision (the shared credit pool, which tapes out) is not signed off yet. Its clock tree
+spread 121.6 ps at SS in the clean run final-signoff-1 and gave setup -60.3 ps and port skew 66.3
+ps. A clock ECO on the routed design (`flow/eco_clock.tcl`, runs final-eco-1 and final-eco-2) now
+hangs the tree's branches again from the extracted arrivals: in run final-signoff-3 (working
+checkout, commit a6d141d) port skew passes at 34.7 ps, and two items stay open, setup at SS (-18.5
+ps at 3 register port answer registers) and slew (9 pins at SS, worst 337 ps). The build of the
+next fixes (commit 3f2a830) is running. Its frozen comparison with the base passes, so it keeps the
+base's outline, pins and pin order. No release has been made, and the views of the final revision
+come from its routed database of run final-signoff-2.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
