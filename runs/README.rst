@@ -43,6 +43,10 @@ signoff-5        2026-12-21  14       sign-off   +8.2 ps     0 ps       +2.1 ps 
 ir-2             2026-12-21  14       IR drop    not run     not run    not run     none      none   design of signoff-5         ir-2
 final-signoff-1  2026-12-21  14       sign-off   -60.3 ps    -1106 ps   +1.9 ps     0         0      69,863 cells, clean clone   final-signoff-1
 final-signoff-2  2026-12-21  14       sign-off   -60.3 ps    -1106 ps   +1.9 ps     0         0      69,863 cells, names fixed   final-signoff-2
+final-eco-1      2026-12-21  14       clock ECO  -77.8 ps    not kept   not kept    not kept  n.k.   192 branches moved          final-eco-1
+final-eco-2      2026-12-21  14       clock ECO  -29.1 ps    not kept   not kept    not kept  n.k.   168 branches moved          final-eco-1
+signoff-6        2026-12-21  14       sign-off   +10.1 ps    0 ps       +1.1 ps     0         0      55,917 cells, clean clone   signoff-6
+final-signoff-3  2026-12-22  14       sign-off   -18.5 ps    -29 ps     +1.6 ps     0         0      69,931 cells                final-signoff-3
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -76,6 +80,12 @@ signoff-revision`` in a fresh clone of commit 2815152, and final-signoff-1 the f
 the same way in a fresh clone of commit 4fba468: their rows give the worst of all modes and corners
 at sign-off, and ir-2 ran the bump array's four offsets on the design of signoff-5.
 final-signoff-2 is the design of final-signoff-1 with its port net names fixed (commit a58281c).
+final-eco-1 and final-eco-2 hang the clock tree's branches again on the detailed routing of
+final-signoff-1 (commits c394e0d and a6d141d); their rows give the worst setup at SS on the
+extraction of that routing before the timing ECO rounds (n.k.: the router's markers of the clock ECO's
+routing were not kept). final-signoff-3 is sign-off of the design
+of final-eco-2 after its ECO rounds and fill, in the working checkout. signoff-6 is the base rebuilt
+by one ``make signoff-revision`` in the fresh clone of commit a6d141d.
 
 RTL freeze
 ==========
