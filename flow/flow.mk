@@ -80,12 +80,13 @@ $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco,flow/eco.tcl constraints/shift.sdc $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_route,flow/eco_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_clock,flow/eco_clock.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,eco_slew,flow/eco_slew.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
 stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route fill gds \
-    $(if $(CLOCK_ECO),eco_clock))
+    $(if $(CLOCK_ECO),eco_clock eco_slew))
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
 PROGRESS := grep --line-buffered -E '^(synth|floorplan|pdn|place|scan|cts|route|eco|check):|ERROR|Error'
@@ -278,6 +279,20 @@ $(eval $(call eco_round,1,$(ECO_START)))
 $(eval $(call eco_round,2,$(DESIGN_DIR)/6_eco_1_route.odb))
 $(eval $(call eco_round,3,$(DESIGN_DIR)/6_eco_2_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_$(lastword $(ECO_ROUNDS))_route.odb
+
+# Slew ECO of the final revision
+# The last round's routed design is extracted, the nets with a load above the slew threshold on the extracted wires
+# at SS and FF are split (flow/eco_slew.tcl), and the changed nets are routed in detail.
+ifneq ($(CLOCK_ECO),)
+$(DESIGN_DIR)/eco_4.spef: $(ECO_LAST) $(STAMP_DIR)/extract
+	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $<)) EXTRACT_OUTPUT=eco_4 $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_extract_4.log | $(PROGRESS)
+$(DESIGN_DIR)/6_eco_4_slew.odb: $(ECO_LAST) $(DESIGN_DIR)/eco_4.spef $(STAMP_DIR)/eco_slew
+	set -o pipefail; FLOW_CORNERS="SS FF" ECO_INPUT=$(basename $(notdir $<)) ECO_OUTPUT=6_eco_4_slew \
+	    ECO_SPEF=eco_4.spef $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_4_slew.log | $(PROGRESS)
+$(eval $(call eco_detail_route,4,6_eco_4_slew))
+ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
+endif
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
 	cp $< $@
