@@ -47,6 +47,8 @@ final-eco-1      2026-12-21  14       clock ECO  -77.8 ps    not kept   not kept
 final-eco-2      2026-12-21  14       clock ECO  -29.1 ps    not kept   not kept    not kept  n.k.   168 branches moved          final-eco-1
 signoff-6        2026-12-21  14       sign-off   +10.1 ps    0 ps       +1.1 ps     0         0      55,917 cells, clean clone   signoff-6
 final-signoff-3  2026-12-22  14       sign-off   -18.5 ps    -29 ps     +1.6 ps     0         0      69,931 cells                final-signoff-3
+final-signoff-4  2026-12-21  14       ECO        -27.5 ps    -365 ps    +2.7 ps     not kept  n.k.   stopped in ECO round 2      final-signoff-5
+final-signoff-5  2026-12-22  14       sign-off   +11.5 ps    0 ps       +2.1 ps     0         0      70,052 cells                final-signoff-5
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -86,6 +88,9 @@ extraction of that routing before the timing ECO rounds (n.k.: the router's mark
 routing were not kept). final-signoff-3 is sign-off of the design
 of final-eco-2 after its ECO rounds and fill, in the working checkout. signoff-6 is the base rebuilt
 by one ``make signoff-revision`` in the fresh clone of commit a6d141d.
+final-signoff-4 is the final revision's build in that clone, stopped in its second ECO round; its
+row gives that round's own figures before repair. final-signoff-5 is sign-off of the build of
+commit 3f2a830 in the working checkout, from the detailed routing of final-signoff-1.
 
 RTL freeze
 ==========
