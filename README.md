@@ -27,37 +27,37 @@ and the corners SS, TT and FF; every own check passed on the same design. The ea
 signoff-5 (commit 2815152, same stage inputs) also passed, and `signoff run --release` on its build
 ended SIGNOFF PASS.
 
-The final revision (the shared credit pool, which tapes out) is not signed off yet, by one item:
-slew. Its clock tree spread 121.6 ps at SS in the clean run final-signoff-1 and gave setup -60.3 ps
-and port skew 66.3 ps. A clock ECO on the routed design (`flow/eco_clock.tcl`, runs final-eco-1 and
-final-eco-2) now hangs the tree's branches again from the extracted arrivals, bounded by the setup
-slack on each side, and delays early branches; with a third ECO round, sign-off run
-final-signoff-5 (working checkout, commit 3f2a830, from the detailed routing of final-signoff-1)
-passes setup (+11.5 ps at SS), hold (+2.1 ps at FF), port skew (33.8 ps) and every other check but
-slew: 9 pins at SS (worst 338.8 ps), 8 at TT and 16 at FF, on two nets. A slew ECO that splits them
-(`flow/eco_slew.tcl`, commit 0a58ee6) is being built and signed off. Its frozen comparison with the
-base passes, so it keeps the base's outline, pins and pin order. No release has been made, and the
-views of the final revision come from its routed database of run final-signoff-2.
+The final revision (the shared credit pool, which tapes out) is signed off: run final-signoff-6
+ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF. Its clock tree had
+spread 121.6 ps at SS in the clean run final-signoff-1 and given setup -60.3 ps and port skew 66.3
+ps. A clock ECO on the routed design (`flow/eco_clock.tcl`, runs final-eco-1 and final-eco-2) now
+hangs the tree's branches again from the extracted arrivals, bounded by the setup slack on each
+side, and delays early branches; a third ECO round and a slew ECO (`flow/eco_slew.tcl`) follow. The
+run was built in the working checkout from the detailed routing of the clean run final-signoff-1
+(same stage stamps) at commit 0a58ee6, not from a clean checkout: the clean run final-signoff-4 of
+the clock ECO was stopped before sign-off. Its frozen comparison with the base passes, so it keeps
+the base's outline, pins and pin order. No release has been made, and the views of the final
+revision come from its routed database of run final-signoff-2.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-6 (bench) | 1.0 pool off; at least 0.99 pool on | final-signoff-5 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-6 (bench) | 0.9994 pool off; at least 0.99 pool on | final-signoff-5 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-6 (bench) | 6 and 6 pool off; at most 7 pool on | final-signoff-5 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +10.1 ps, TT +145.3 ps, FF +194.5 ps (shift: +5.53 ns) | signoff-6 | SS +11.5 ps, TT +150.2 ps, FF +211.8 ps (shift: +5.47 ns) | final-signoff-5 |
-| Hold, both modes, routed | no negative slack | SS +12.3 ps, TT +5.4 ps, FF +1.1 ps | signoff-6 | SS +4.7 ps, TT +3.8 ps, FF +2.1 ps | final-signoff-5 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 23.5 ps at SS | signoff-6 | 33.8 ps at SS, 0 of 2,279 port registers over | final-signoff-5 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 290 ps, 14.5 fF, every port buffered | signoff-6 | **338.8 ps at SS, 9 pins over (16 at FF)**; 11.1 fF; every port buffered | final-signoff-5 |
-| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | final-signoff-5 |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-6 (bench) | 1.0 pool off; at least 0.99 pool on | final-signoff-6 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-6 (bench) | 0.9994 pool off; at least 0.99 pool on | final-signoff-6 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-6 (bench) | 6 and 6 pool off; at most 7 pool on | final-signoff-6 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +10.1 ps, TT +145.3 ps, FF +194.5 ps (shift: +5.53 ns) | signoff-6 | SS +11.5 ps, TT +150.2 ps, FF +211.7 ps (shift: +5.47 ns) | final-signoff-6 |
+| Hold, both modes, routed | no negative slack | SS +12.3 ps, TT +5.4 ps, FF +1.1 ps | signoff-6 | SS +2.9 ps, TT +3.8 ps, FF +2.1 ps | final-signoff-6 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 23.5 ps at SS | signoff-6 | 33.8 ps at SS, 0 of 2,279 port registers over | final-signoff-6 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 290 ps, 14.5 fF, every port buffered | signoff-6 | 311.4 ps at SS, 294.9 ps at FF; 11.1 fF; every port buffered | final-signoff-6 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | final-signoff-6 |
 | SLVT share of cells | at most 28% | 5.6% | own checks of signoff-6 (`make targets`) | 7.1% | own checks of final-signoff-2 |
 | Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-6 | 54.7% placed, 60.2% routed | own checks of final-signoff-2 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,917 against the plan's 56,000 | signoff-6 | 70,052 against the plan's 69,900 (+0.2%) | final-signoff-5 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,917 against the plan's 56,000 | signoff-6 | 70,054 against the plan's 69,900 (+0.2%) | final-signoff-6 |
 | Hold cells | at most 418 um2 | 2,484 cells, 241.1 um2 (scan links 869, input ports 1,284, register to register 331) | own checks of signoff-6 (`make targets`) | 3,502 cells, 356.3 um2 (scan links 928, input ports 1,954, register to register 620) | own checks of final-signoff-2 |
-| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-6 | 87.9 mW, 59.6 mW of it in the SRAMs | final-signoff-5 |
+| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-6 | 87.9 mW, 59.6 mW of it in the SRAMs | final-signoff-6 |
 | Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array (worst of four offsets) | final-signoff-2, `make ir-offsets REVISION=final` |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-6 | pass, pass, 0 | final-signoff-5 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-6 | 99.25% / 99.02% | final-signoff-5 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-6 | 30 of 30 / 20 of 20 | final-signoff-5 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-6 | pass, pass, 0 | final-signoff-6 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-6 | 99.25% / 99.02% | final-signoff-6 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-6 | 30 of 30 / 20 of 20 | final-signoff-6 |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
@@ -79,22 +79,22 @@ of the synthesized netlist, the floorplan check, `make targets` and `make clock-
 hand-off views of both revisions are built by `make views`; `make views-check` fails on their
 clock-to-output arcs (see the integration notes).
 
-What is open, in the order of the next work (each open sign-off item of the final revision stands
-in `signoff/pending` with its figure):
+What is open, in the order of the next work (`signoff/pending` is empty: every sign-off check
+passes for both revisions):
 
-- The final revision's slew (run final-signoff-5): a BUFx10 with 60 loads and a 84 um net into
-  `link_out_data[261]`, 9 pins over at SS and 16 at FF. The slew ECO of commit 0a58ee6 splits both
-  nets; its build and sign-off were not finished at the time of writing.
 - The final revision's own checks (scan shift, four-state, floorplan, targets, clock report) on the
-  clock ECO's design: they last ran on run final-signoff-2. The SLVT, utilization and hold-cell
-  rows of the final revision below are from that run.
-- The final revision's sign-off from one clean checkout with the clock ECO: run final-signoff-4 in a
-  fresh clone was stopped in its second ECO round (see runs/final-signoff-5.rst), and
-  final-signoff-5 built only the stages from the clock ECO on in the working checkout.
+  design of run final-signoff-6 were running at the time of writing; the SLVT, utilization and
+  hold-cell rows of the final revision are those of run final-signoff-2 until they are recorded.
+- The final revision's sign-off from one clean checkout with the clock ECO and the slew ECO: run
+  final-signoff-4 in a fresh clone was stopped in its second ECO round (see
+  runs/final-signoff-5.rst), and final-signoff-6 built only the stages from the clock ECO on, in the
+  working checkout.
 - Release 1.0 of both revisions, and one `make signoff` of both in a single clean clone. The base
-  part ran as run signoff-6 in the clone of final-signoff-4.
+  part ran as run signoff-6 in the clone of final-signoff-4, and `signoff run --release` on that
+  build at commit 9f34af3 ended SIGNOFF PASS (29 checks); the final revision's `--release` run has
+  not been made.
 - The final revision's views and IR drop on its new routed design (the figures below are those of
-  run final-signoff-2; sign-off's own IR check on final-signoff-5 read 2.13%).
+  run final-signoff-2; sign-off's own IR check on final-signoff-6 read 2.13%).
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's repair sizes new nets without their wires (a gate clone lost 48 ps in
   run final-signoff-5's second round); both are known weaknesses of the flow.
