@@ -39,3 +39,32 @@ over), clock skew 95.4 ps, mean clock arrival at the registers 420.9 ps at SS, p
 70,054 placed cells. The frozen comparison with the base's placed design passes (ports, pins, pin
 order and outline), as do DRC, LVS, routing, equivalence, the bench (15 items), coverage and
 mutants. ``runs/signoff.csv`` now holds this run's figures for the final revision.
+
+Own checks
+----------
+
+``make own-checks`` ran after sign-off in the same target, on the same build, and every check
+passed:
+
+=================================  ===============================================
+Own check                          Figure
+=================================  ===============================================
+scan shift simulation              16 chains of 819 and 820 flops, 104,952 flop
+                                   probes, 0 mismatches
+four-state simulations             RTL and synthesized netlist pass
+floorplan check                    54.7% of the L at placement against 54%, 19
+                                   macros, 2,442 pins on their sides
+placed cells                       70,054, +0.2% from the plan's 69,900: 53,975
+                                   synthesized, 1,322 tie cells, 1,191 port buffers,
+                                   4,105 tree cells, 6,957 setup and slew repair,
+                                   2,504 hold buffers
+hold cells                         3,567, 363.2 um2 against 418 um2: input ports
+                                   1,943, scan links 984, register to register 640
+SLVT share                         7.2%
+utilization after routing          60.2% of the L
+clk insertion at SS                346.0 to 441.4 ps, mean 409.2 ps, spread 95.4 ps
+                                   (link port registers within 16.2 ps of the mean,
+                                   AXI port registers within 33.8 ps)
+clk insertion at FF                200.7 to 267.9 ps, mean 240.5 ps
+memory clock lead                  SS 63.3 to 120.1 ps, FF 35.2 to 80.1 ps
+=================================  ===============================================

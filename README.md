@@ -28,7 +28,8 @@ signoff-5 (commit 2815152, same stage inputs) also passed, and `signoff run --re
 ended SIGNOFF PASS.
 
 The final revision (the shared credit pool, which tapes out) is signed off: run final-signoff-6
-ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF. Its clock tree had
+ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and every own check
+passed on the same design. Its clock tree had
 spread 121.6 ps at SS in the clean run final-signoff-1 and given setup -60.3 ps and port skew 66.3
 ps. A clock ECO on the routed design (`flow/eco_clock.tcl`, runs final-eco-1 and final-eco-2) now
 hangs the tree's branches again from the extracted arrivals, bounded by the setup slack on each
@@ -49,10 +50,10 @@ revision come from its routed database of run final-signoff-2.
 | Clock port skew, port registers | at most 41.7 ps from the mean arrival | 23.5 ps at SS | signoff-6 | 33.8 ps at SS, 0 of 2,279 port registers over | final-signoff-6 |
 | Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 290 ps, 14.5 fF, every port buffered | signoff-6 | 311.4 ps at SS, 294.9 ps at FF; 11.1 fF; every port buffered | final-signoff-6 |
 | Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | final-signoff-6 |
-| SLVT share of cells | at most 28% | 5.6% | own checks of signoff-6 (`make targets`) | 7.1% | own checks of final-signoff-2 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-6 | 54.7% placed, 60.2% routed | own checks of final-signoff-2 |
+| SLVT share of cells | at most 28% | 5.6% | own checks of signoff-6 (`make targets`) | 7.2% | own checks of final-signoff-6 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-6 | 54.7% placed, 60.2% routed | own checks of final-signoff-6 |
 | Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,917 against the plan's 56,000 | signoff-6 | 70,054 against the plan's 69,900 (+0.2%) | final-signoff-6 |
-| Hold cells | at most 418 um2 | 2,484 cells, 241.1 um2 (scan links 869, input ports 1,284, register to register 331) | own checks of signoff-6 (`make targets`) | 3,502 cells, 356.3 um2 (scan links 928, input ports 1,954, register to register 620) | own checks of final-signoff-2 |
+| Hold cells | at most 418 um2 | 2,484 cells, 241.1 um2 (scan links 869, input ports 1,284, register to register 331) | own checks of signoff-6 (`make targets`) | 3,567 cells, 363.2 um2 (scan links 984, input ports 1,943, register to register 640) | own checks of final-signoff-6 |
 | Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-6 | 87.9 mW, 59.6 mW of it in the SRAMs | final-signoff-6 |
 | Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array (worst of four offsets) | final-signoff-2, `make ir-offsets REVISION=final` |
 | DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-6 | pass, pass, 0 | final-signoff-6 |
@@ -82,9 +83,6 @@ clock-to-output arcs (see the integration notes).
 What is open, in the order of the next work (`signoff/pending` is empty: every sign-off check
 passes for both revisions):
 
-- The final revision's own checks (scan shift, four-state, floorplan, targets, clock report) on the
-  design of run final-signoff-6 were running at the time of writing; the SLVT, utilization and
-  hold-cell rows of the final revision are those of run final-signoff-2 until they are recorded.
 - The final revision's sign-off from one clean checkout with the clock ECO and the slew ECO: run
   final-signoff-4 in a fresh clone was stopped in its second ECO round (see
   runs/final-signoff-5.rst), and final-signoff-6 built only the stages from the clock ECO on, in the
