@@ -68,3 +68,16 @@ clk insertion at SS                346.0 to 441.4 ps, mean 409.2 ps, spread 95.4
 clk insertion at FF                200.7 to 267.9 ps, mean 240.5 ps
 memory clock lead                  SS 63.3 to 120.1 ps, FF 35.2 to 80.1 ps
 =================================  ===============================================
+
+Release bars, views and IR offsets on the same build
+----------------------------------------------------
+
+``signoff run signoff/darbuka_ni_final.toml --release -j 6 --out build/signoff/final_release`` at
+commit b6143d9, after this run's figures were committed, ended SIGNOFF PASS (30 checks; antenna,
+rebuilt, levels and faults not applicable). ``make views REVISION=final`` wrote the hand-off views,
+and ``make views-check REVISION=final`` compared them: the input arcs equal the flat timing at SS and
+FF, and the clock-to-output arcs fail as for every earlier build (see the integration notes).
+``make ir-offsets REVISION=final CORES=4`` read, per rail: nominal VDD 1.88% and VSS 1.51%, half a
+pitch in x 2.09% and 1.64%, half a pitch in y 1.90% and 1.80%, half a pitch both ways 2.08% and
+2.13%; the feed points it generated equal the committed ones. Release 1.0 was not made, since the
+final revision was not built from a clean checkout in this run.

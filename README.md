@@ -37,8 +37,10 @@ side, and delays early branches; a third ECO round and a slew ECO (`flow/eco_sle
 run was built in the working checkout from the detailed routing of the clean run final-signoff-1
 (same stage stamps) at commit 0a58ee6, not from a clean checkout: the clean run final-signoff-4 of
 the clock ECO was stopped before sign-off. Its frozen comparison with the base passes, so it keeps
-the base's outline, pins and pin order. No release has been made, and the views of the final
-revision come from its routed database of run final-signoff-2.
+the base's outline, pins and pin order. `signoff run --release` on that build (commit b6143d9)
+ended SIGNOFF PASS with 30 checks, as it did for the base's build of run signoff-6 (29 checks, commit
+9f34af3), and `make views` and `make ir-offsets` ran on it. Release 1.0 has not been made, because
+the final revision's sign-off is not yet from one clean `make signoff`.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
@@ -55,7 +57,7 @@ revision come from its routed database of run final-signoff-2.
 | Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,917 against the plan's 56,000 | signoff-6 | 70,054 against the plan's 69,900 (+0.2%) | final-signoff-6 |
 | Hold cells | at most 418 um2 | 2,484 cells, 241.1 um2 (scan links 869, input ports 1,284, register to register 331) | own checks of signoff-6 (`make targets`) | 3,567 cells, 363.2 um2 (scan links 984, input ports 1,943, register to register 640) | own checks of final-signoff-6 |
 | Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-6 | 87.9 mW, 59.6 mW of it in the SRAMs | final-signoff-6 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array (worst of four offsets) | final-signoff-2, `make ir-offsets REVISION=final` |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array (worst of four offsets) | final-signoff-6, `make ir-offsets REVISION=final` |
 | DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-6 | pass, pass, 0 | final-signoff-6 |
 | Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-6 | 99.25% / 99.02% | final-signoff-6 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-6 | 30 of 30 / 20 of 20 | final-signoff-6 |
@@ -63,7 +65,7 @@ revision come from its routed database of run final-signoff-2.
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
 The final revision's bench figures come from the bench of commit bdd7699 (12 runs, the last with
-run `pool_cap_refund`), which sign-off run final-signoff-2 ran. With the pool on, the runs
+run `pool_cap_refund`), which sign-off runs final-signoff-2 and final-signoff-6 ran. With the pool on, the runs
 `pool_workload` and `pool_latency` check the throughput and latency limits rather than print them.
 The requests-in-block row is the case that the pool improves: one source can hold 76 requests in
 the block instead of 18, while its read throughput stays bound by its 9 reorder entries, which the
@@ -88,11 +90,8 @@ passes for both revisions):
   runs/final-signoff-5.rst), and final-signoff-6 built only the stages from the clock ECO on, in the
   working checkout.
 - Release 1.0 of both revisions, and one `make signoff` of both in a single clean clone. The base
-  part ran as run signoff-6 in the clone of final-signoff-4, and `signoff run --release` on that
-  build at commit 9f34af3 ended SIGNOFF PASS (29 checks); the final revision's `--release` run has
-  not been made.
-- The final revision's views and IR drop on its new routed design (the figures below are those of
-  run final-signoff-2; sign-off's own IR check on final-signoff-6 read 2.13%).
+  part ran as run signoff-6 in the clone of final-signoff-4; `signoff run --release` ended SIGNOFF
+  PASS on the builds of signoff-6 (commit 9f34af3) and final-signoff-6 (commit b6143d9).
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's repair sizes new nets without their wires (a gate clone lost 48 ps in
   run final-signoff-5's second round); both are known weaknesses of the flow.
@@ -123,8 +122,8 @@ the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur
 REVISION=base RECORD=1 CORES=8` rebuilt the base from a fresh clone, signed it off and ran every own
 check in 2 h 14 min on 2026-12-21 (run signoff-5), beside runs of the final revision on the same
 15 cores; its peak memory was 12.8 GB. The same target for the final revision took 3 h 1 min from a
-fresh clone (run final-signoff-1, peak memory 13.9 GB). `make signoff` runs the two in turn, and
-has not been timed in one go.
+fresh clone (run final-signoff-1, peak memory 13.9 GB). Run signoff-6 rebuilt the base to the end of
+sign-off in 1 h 35 min. `make signoff` runs the two in turn, and has not been timed in one go.
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
@@ -150,7 +149,8 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit 287d981 on an otherwise idle
+mutants run beside synthesis and placement. In a clean clone of commit b6143d9 it passed in 8.4 minutes (503 s) on 2026-12-22, beside a
+sign-off run and an IR run; in a clean clone of commit 287d981 on an otherwise idle
 machine it passed in 7.9 minutes (475 s) on 2026-12-21: synthesis, placement (211 s), the scan swap
 and `signoff --early` run in a row, with the bench, coverage and mutants (104 s) beside them.
 Earlier clean clones took 18.5 minutes (commit 72c3f63, idle machine) and 23.9 minutes (commit
