@@ -16,7 +16,8 @@ drawn by `flow/pictures.tcl` (`make pictures`): the request bank in the west arm
 bank in the south arm, beside the notch, with the NoC link on the west edge and the register port
 and clocks on the south edge. `doc/figures/congestion.png` is the global-route congestion map of the
 same build, and `doc/figures/final_congestion_route4.png` that of the final revision (run
-final-route-4), with the link table below the request bank.
+final-route-4), with the link table below the request bank. `doc/figures/final_routed.png` is the routed final revision of run
+final-signoff-6, drawn by `flow/pictures.tcl` (PICTURE=routed) on that build.
 
 ## Status
 
