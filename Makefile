@@ -39,12 +39,17 @@ early: $(MACRO_LIB)
 
 # Full sign-off of both revisions from the RTL to GDS, each followed by the project's own target scripts
 # RECORD=1 writes each run's figures into its sign-off record. The final revision's frozen check reads the base's
-# placed database, so the base is built first.
+# placed database, so its sign-off waits for the base. Its layout, which takes longest, builds beside the base's from
+# the start (CORES threads each), with its output in $(BUILD)/final_layout.log; the two share no build file.
 SIGNOFF_OPTIONS ?= -j $(CORES)
 
 signoff:
+	mkdir -p $(BUILD)
 	status=0; \
+	  $(MAKE) --no-print-directory REVISION=final gds >$(BUILD)/final_layout.log 2>&1 & layout=$$!; \
 	  $(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	  if ! wait $$layout; then status=1; echo "final revision layout failed: tail of $(BUILD)/final_layout.log"; \
+	    tail -n 40 $(BUILD)/final_layout.log; fi; \
 	  $(MAKE) --no-print-directory signoff-revision REVISION=final || status=1; \
 	  exit $$status
 
