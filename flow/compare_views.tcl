@@ -52,6 +52,14 @@ proc write_figures {channel pass periods} {
       }
       if {[llength $late]} { puts $channel [format "%s\tmax\t%s\t%.2f" $pass $name [tcl::mathfunc::max {*}$late]] }
       if {[llength $early]} { puts $channel [format "%s\tmin\t%s\t%.2f" $pass $name [tcl::mathfunc::min {*}$early]] }
+      # Each edge apart, for the early views (flow/early_liberty.py); a missing edge is written as INF
+      foreach edge {rise fall} {
+        foreach bound {max min} {
+          set arrival [get_property $pin arrival_${bound}_$edge]
+          if {$arrival eq "INF" || abs($arrival) >= 1e6} { set arrival INF } else { set arrival [format %.2f $arrival] }
+          puts $channel [format "%s\t%s_%s\t%s\t%s" $pass $bound $edge $name $arrival]
+        }
+      }
     }
   }
 }
@@ -107,7 +115,17 @@ foreach input [list $library $abstract $table $::env(COMPARE_NETLIST)] {
   }
 }
 read_lef $abstract
-read_liberty $library
+# The early view, when given, serves the min analysis and the late view the max analysis, as at the top
+if {[info exists ::env(COMPARE_EARLY_LIBRARY)]} {
+  set early_library $::env(COMPARE_EARLY_LIBRARY)
+  if {![file exists $early_library]} {
+    error "missing input $early_library"
+  }
+  read_liberty -max $library
+  read_liberty -min $early_library
+} else {
+  read_liberty $library
+}
 set file [open $::env(COMPARE_NETLIST)]
 set declarations [lmap {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\S+);} [read $file]] {
   list $direction $range $name

@@ -17,7 +17,9 @@ VIEWS_TOLERANCE ?= 5
 
 .PHONY: views views-check views-check-fault
 
-# GDS, LEF abstract, netlist, Liberty at each corner, SPEF of each corner and SDC of each mode
+# GDS, LEF abstract, netlist, late and early Liberty at each corner, SPEF of each corner and SDC of each mode
+# The early Liberty (flow/early_liberty.py) moves the late view's clock-to-output tables by the flat design's earliest
+# less latest arrival, so the flat figures of each corner are written here, into the check folder.
 # The routed database and sign-off's parasitics are tested here rather than named as prerequisites, because their own
 # rules would run the flow again. Each corner's model is written in a session of its own, because with several
 # corners loaded the fast model takes the slow clock-to-output.
@@ -38,37 +40,44 @@ views:
 	  FLOW_CORNERS=$$corner VIEWS_SPEF=$(abspath $(VIEWS_SPEF_DIR))/$$corner.spef $(VIEWS_OPENROAD) flow/timing_model.tcl 2>&1 \
 	      | tee $(DESIGN_DIR)/logs/7_views_model_$$corner.log | $(VIEWS_PROGRESS) || exit 1; \
 	done
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	set -o pipefail; for corner in $(VIEWS_CORNERS); do \
+	  $(call COMPARE_FLAT,$$corner) 2>&1 | tee $(VIEWS_CHECK_DIR)/flat_$$corner.log | $(VIEWS_PROGRESS) || exit 1; \
+	  python3 flow/early_liberty.py $(VIEWS_DIR)/darbuka_ni_$$corner.lib $(VIEWS_CHECK_DIR)/flat_$$corner.tsv \
+	      $(VIEWS_DIR)/darbuka_ni_$${corner}_early.lib || exit 1; \
+	done
 	@echo "views: written to $(VIEWS_DIR)"
 
 # Port arcs of the SS and FF views against the flat routed design at the same corner
 COMPARE_FLAT = FLOW_CORNERS=$(1) COMPARE_SIDE=flat COMPARE_TABLE=$(abspath $(VIEWS_CHECK_DIR))/flat_$(1).tsv \
     VIEWS_SPEF=$(abspath $(VIEWS_SPEF_DIR))/$(1).spef $(VIEWS_OPENROAD) flow/compare_views.tcl
 COMPARE_VIEW = FLOW_CORNERS=$(1) COMPARE_SIDE=view COMPARE_TABLE=$(abspath $(3))/flat_$(1).tsv \
-    COMPARE_LIBRARY=$(abspath $(2)) COMPARE_NETLIST=$(abspath $(VIEWS_DIR))/darbuka_ni.v COMPARE_TOLERANCE=$(VIEWS_TOLERANCE) \
+    COMPARE_LIBRARY=$(abspath $(2)) COMPARE_EARLY_LIBRARY=$(abspath $(4)) COMPARE_NETLIST=$(abspath $(VIEWS_DIR))/darbuka_ni.v COMPARE_TOLERANCE=$(VIEWS_TOLERANCE) \
     $(VIEWS_OPENROAD) flow/compare_views.tcl
 
 views-check:
-	@for input in $(VIEWS_INPUTS) $(VIEWS_SDC) $(VIEWS_DIR)/darbuka_ni.v $(VIEWS_DIR)/darbuka_ni_SS.lib $(VIEWS_DIR)/darbuka_ni_FF.lib; do \
-	  test -f $$input || { echo "check: missing $$input"; exit 1; }; \
+	@for input in $(VIEWS_INPUTS) $(VIEWS_SDC) $(VIEWS_DIR)/darbuka_ni.v $(foreach corner,SS FF,$(VIEWS_DIR)/darbuka_ni_$(corner).lib \
+	    $(VIEWS_DIR)/darbuka_ni_$(corner)_early.lib $(VIEWS_CHECK_DIR)/flat_$(corner).tsv); do \
+	  test -f $$input || { echo "check: missing $$input, run make views first"; exit 1; }; \
 	done
-	mkdir -p $(VIEWS_CHECK_DIR)
 	set -o pipefail; failed=0; for corner in SS FF; do \
-	  $(call COMPARE_FLAT,$$corner) 2>&1 | tee $(VIEWS_CHECK_DIR)/flat_$$corner.log | $(VIEWS_PROGRESS) || { failed=1; continue; }; \
-	  $(call COMPARE_VIEW,$$corner,$(VIEWS_DIR)/darbuka_ni_$$corner.lib,$(VIEWS_CHECK_DIR)) 2>&1 | tee $(VIEWS_CHECK_DIR)/view_$$corner.log \
+	  $(call COMPARE_VIEW,$$corner,$(VIEWS_DIR)/darbuka_ni_$$corner.lib,$(VIEWS_CHECK_DIR),$(VIEWS_DIR)/darbuka_ni_$${corner}_early.lib) 2>&1 | tee $(VIEWS_CHECK_DIR)/view_$$corner.log \
 	      | $(VIEWS_PROGRESS) || failed=1; \
 	done; exit $$failed
 
-# The FF view against the SS flat timing, whose input arcs the check must refuse
+# The FF views against the SS flat timing, whose arcs the check must refuse
 views-check-fault:
-	@for input in $(VIEWS_CHECK_DIR)/flat_SS.tsv $(VIEWS_DIR)/darbuka_ni_FF.lib; do \
+	@for input in $(VIEWS_CHECK_DIR)/flat_SS.tsv $(VIEWS_DIR)/darbuka_ni_FF.lib $(VIEWS_DIR)/darbuka_ni_FF_early.lib; do \
 	  test -f $$input || { echo "check: missing $$input, run make views-check first"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_CHECK_DIR)/fault
 	cp $(VIEWS_CHECK_DIR)/flat_SS.tsv $(VIEWS_CHECK_DIR)/fault/flat_SS.tsv
-	set -o pipefail; if $(call COMPARE_VIEW,SS,$(VIEWS_DIR)/darbuka_ni_FF.lib,$(VIEWS_CHECK_DIR)/fault) 2>&1 \
+	set -o pipefail; if $(call COMPARE_VIEW,SS,$(VIEWS_DIR)/darbuka_ni_FF.lib,$(VIEWS_CHECK_DIR)/fault,$(VIEWS_DIR)/darbuka_ni_FF_early.lib) 2>&1 \
 	     | tee $(VIEWS_CHECK_DIR)/fault/check.log | $(VIEWS_PROGRESS); then \
 	  echo "check: the FF view was not told from the SS timing"; exit 1; \
 	fi
 	grep -q "^check: SS setup FAILED" $(VIEWS_CHECK_DIR)/fault/check.log
 	grep -q "^check: SS hold FAILED" $(VIEWS_CHECK_DIR)/fault/check.log
+	grep -q "^check: SS min FAILED" $(VIEWS_CHECK_DIR)/fault/check.log
 	@echo "check: the FF view was told from the SS timing"
