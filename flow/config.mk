@@ -29,7 +29,8 @@ CHANNEL_DENSITY ?= 60
 
 # Floorplan: macros
 # The base has the specification's 18 register files. The final revision adds the dispatcher's link table.
-MACRO_COUNT ?= $(if $(filter final,$(REVISION)),19,18)
+MACRO_COUNT_base := 18
+MACRO_COUNT_final := 19
 
 # Floorplan: pins
 PIN_ORDER ?= flow/pin_order.txt
@@ -39,7 +40,8 @@ PIN_END_CLEARANCE ?= 3.0
 # The starting utilization of the L is the specification's 50% for the base. The final revision's is that figure
 # scaled by the synthesized area with the macros, 13,277.3 um2 against the base's 12,223.2, which gives 54%, the
 # requirements' figure. The floorplan check takes 3 points either way.
-TARGET_UTILIZATION ?= $(if $(filter final,$(REVISION)),54,50)
+TARGET_UTILIZATION_base := 50
+TARGET_UTILIZATION_final := 54
 TAP_DISTANCE ?= 25
 PLACE_DENSITY ?= 0.60
 
@@ -49,7 +51,8 @@ PLACE_DENSITY ?= 0.60
 # count of its first routed database (run final-signoff-1), 69,863, rounded: 53,867 synthesized cells left after
 # repair, 1,322 tie cells, 1,151 port buffers, 4,105 tree cells, 6,941 setup and slew repair buffers and 2,113 hold
 # buffers on the global routes, with the ECO's buffers on top.
-PLANNED_CELLS ?= $(if $(filter final,$(REVISION)),69900,56000)
+PLANNED_CELLS_base := 56000
+PLANNED_CELLS_final := 69900
 
 # Port buffers
 # Every input port meets a buffer of its own, which hold repair may swap for a delay cell, shortest first.
@@ -102,5 +105,13 @@ BUMP_SHIFT_Y ?= 0.5
 # figure and sign-off's agree. The hold margin covers the nets that each round routes again. In the final revision
 # each round's detailed routing took 18.3 ps and 23.9 ps of the setup slack that its repair had left (+5.2 ps and
 # +5.4 ps, run final-eco-2), so its setup margin covers that.
-ECO_SETUP_MARGIN ?= $(if $(filter final,$(REVISION)),20,5)
+ECO_SETUP_MARGIN_base := 5
+ECO_SETUP_MARGIN_final := 20
 ECO_HOLD_MARGIN ?= 2
+
+# Settings that differ by revision
+# Each takes the value of the revision being built. A value in the environment doesn't count, since make signoff
+# builds both revisions and the make of one exports its values to the sub-makes of the other; a value given on the
+# command line still wins.
+REVISION_SETTINGS := MACRO_COUNT TARGET_UTILIZATION PLANNED_CELLS ECO_SETUP_MARGIN
+$(foreach setting,$(REVISION_SETTINGS),$(if $(filter command line,$(origin $(setting))),,$(eval $(setting) = $$($(setting)_$$(REVISION)))))
