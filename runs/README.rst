@@ -50,6 +50,8 @@ final-signoff-3  2026-12-22  14       sign-off   -18.5 ps    -29 ps     +1.6 ps 
 final-signoff-4  2026-12-21  14       ECO        -27.5 ps    -365 ps    +2.7 ps     not kept  n.k.   stopped in ECO round 2      final-signoff-5
 final-signoff-5  2026-12-22  14       sign-off   +11.5 ps    0 ps       +2.1 ps     0         0      70,052 cells                final-signoff-5
 final-signoff-6  2026-12-22  14       sign-off   +11.5 ps    0 ps       +2.1 ps     0         0      70,054 cells, slew ECO      final-signoff-6
+release-1        2026-12-22  14       sign-off   +10.7 ps    0 ps       +2.0 ps     0         0      base, 55,874 cells          release-1.0
+release-1        2026-12-22  14       sign-off   +9.0 ps     0 ps       +1.2 ps     0         0      final, 70,084 cells         release-1.0
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -93,6 +95,8 @@ final-signoff-4 is the final revision's build in that clone, stopped in its seco
 row gives that round's own figures before repair. final-signoff-5 is sign-off of the build of
 commit 3f2a830 in the working checkout, from the detailed routing of final-signoff-1.
 final-signoff-6 adds the slew ECO of commit 0a58ee6 to the build of final-signoff-5 (SIGNOFF PASS).
+release-1 is one ``make signoff RECORD=1`` of both revisions in a fresh clone of commit 93b2287,
+release 1.0 (SIGNOFF PASS for both; its first row is the base, its second the final revision).
 
 RTL freeze
 ==========

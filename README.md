@@ -9,95 +9,83 @@ way (76.8 GB/s). The base revision has 18 two-port 128 x 64 register-file macros
 revision a nineteenth for its request lists. Both are laid out on one L-shaped outline whose
 northeast notch holds the memory controller's scheduler.
 
-![Routed base revision](doc/figures/routed.png)
+![Routed final revision](doc/figures/final_routed.png)
 
-The picture is the routed base revision at 14 sources, the design of the clean run signoff-5,
-drawn by `flow/pictures.tcl` (`make pictures`): the request bank in the west arm and the reorder
-bank in the south arm, beside the notch, with the NoC link on the west edge and the register port
-and clocks on the south edge. `doc/figures/congestion.png` is the global-route congestion map of the
-same build, and `doc/figures/final_congestion_route4.png` that of the final revision (run
-final-route-4), with the link table below the request bank. `doc/figures/final_routed.png` is the routed final revision of run
-final-signoff-6, drawn by `flow/pictures.tcl` (PICTURE=routed) on that build.
+The picture is the routed final revision at 14 sources, the design of the clean run release-1
+(release 1.0), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the request bank in the
+west arm with the link table below it, and the reorder bank in the south arm, beside the notch, with
+the NoC link on the west edge and the register port and clocks on the south edge.
+`doc/figures/routed.png` is the routed base revision of the same run. `doc/figures/congestion.png`
+is the global-route congestion map of the base of the clean run signoff-5, and
+`doc/figures/final_congestion_route4.png` that of the final revision (run final-route-4).
 
 ## Status
 
-The base revision is signed off: run signoff-6, `make signoff-revision REVISION=base RECORD=1` in a
-fresh clone with an empty build folder (commit a6d141d, whose base stage inputs equal those of every
-later commit), rebuilt it from the RTL to GDS and ended SIGNOFF PASS with every check, both modes
-and the corners SS, TT and FF; every own check passed on the same design. The earlier clean run
-signoff-5 (commit 2815152, same stage inputs) also passed, and `signoff run --release` on its build
-ended SIGNOFF PASS.
+Release 1.0 is commit 93b2287 of both revisions (`runs/release-1.0.rst`). Run release-1, one
+`make signoff RECORD=1` in a fresh clone of that commit with an empty build folder, rebuilt the base
+and the final revision from the RTL to GDS in 2 h 35 min, and both ended SIGNOFF PASS with every
+check, in both modes at the corners SS, TT and FF; every own check of both passed on the same
+designs. The final revision's frozen comparison with the base's placed design passed, so it keeps
+the base's outline, pins and pin order. `signoff run --release` on each build then ended
+SIGNOFF PASS (29 checks for the base, 30 for the final revision). Both revisions are signed off; the final revision, with the shared credit pool, is
+the one that tapes out.
 
-The final revision (the shared credit pool, which tapes out) is signed off: run final-signoff-6
-ended SIGNOFF PASS with every check, both modes and the corners SS, TT and FF, and every own check
-passed on the same design. Its clock tree had
-spread 121.6 ps at SS in the clean run final-signoff-1 and given setup -60.3 ps and port skew 66.3
-ps. A clock ECO on the routed design (`flow/eco_clock.tcl`, runs final-eco-1 and final-eco-2) now
-hangs the tree's branches again from the extracted arrivals, bounded by the setup slack on each
-side, and delays early branches; a third ECO round and a slew ECO (`flow/eco_slew.tcl`) follow. The
-run was built in the working checkout from the detailed routing of the clean run final-signoff-1
-(same stage stamps) at commit 0a58ee6, not from a clean checkout: the clean run final-signoff-4 of
-the clock ECO was stopped before sign-off. Its frozen comparison with the base passes, so it keeps
-the base's outline, pins and pin order. `signoff run --release` on that build (commit b6143d9)
-ended SIGNOFF PASS with 30 checks, as it did for the base's build of run signoff-6 (29 checks, commit
-9f34af3), and `make views` and `make ir-offsets` ran on it. Release 1.0 has not been made, because
-the final revision's sign-off is not yet from one clean `make signoff`.
+The table gives the figures of run release-1 (commit 93b2287) unless a row names another run.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | signoff-6 (bench) | 1.0 pool off; at least 0.99 pool on | final-signoff-6 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | signoff-6 (bench) | 0.9994 pool off; at least 0.99 pool on | final-signoff-6 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | signoff-6 (bench) | 6 and 6 pool off; at most 7 pool on | final-signoff-6 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +10.1 ps, TT +145.3 ps, FF +194.5 ps (shift: +5.53 ns) | signoff-6 | SS +11.5 ps, TT +150.2 ps, FF +211.7 ps (shift: +5.47 ns) | final-signoff-6 |
-| Hold, both modes, routed | no negative slack | SS +12.3 ps, TT +5.4 ps, FF +1.1 ps | signoff-6 | SS +2.9 ps, TT +3.8 ps, FF +2.1 ps | final-signoff-6 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 23.5 ps at SS | signoff-6 | 33.8 ps at SS, 0 of 2,279 port registers over | final-signoff-6 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 290 ps, 14.5 fF, every port buffered | signoff-6 | 311.4 ps at SS, 294.9 ps at FF; 11.1 fF; every port buffered | final-signoff-6 |
-| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | final-signoff-6 |
-| SLVT share of cells | at most 28% | 5.6% | own checks of signoff-6 (`make targets`) | 7.2% | own checks of final-signoff-6 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.4% routed | own checks of signoff-6 | 54.7% placed, 60.2% routed | own checks of final-signoff-6 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,917 against the plan's 56,000 | signoff-6 | 70,054 against the plan's 69,900 (+0.2%) | final-signoff-6 |
-| Hold cells | at most 418 um2 | 2,484 cells, 241.1 um2 (scan links 869, input ports 1,284, register to register 331) | own checks of signoff-6 (`make targets`) | 3,567 cells, 363.2 um2 (scan links 984, input ports 1,943, register to register 640) | own checks of final-signoff-6 |
-| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | signoff-6 | 87.9 mW, 59.6 mW of it in the SRAMs | final-signoff-6 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, bump array moved half a pitch both ways (worst of four offsets, run ir-2) | signoff-5 | VDD 2.08%, VSS 2.13%, the same array (worst of four offsets) | final-signoff-6, `make ir-offsets REVISION=final` |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | signoff-6 | pass, pass, 0 | final-signoff-6 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | signoff-6 | 99.25% / 99.02% | final-signoff-6 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff-6 | 30 of 30 / 20 of 20 | final-signoff-6 |
-| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off | 76 | final bench, pool on |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-1 (bench) | 1.0 pool off; at least 0.99 pool on | release-1 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-1 (bench) | 0.9994 pool off; at least 0.99 pool on | release-1 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-1 (bench) | 6 and 6 pool off; at most 7 pool on | release-1 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +10.7 ps, TT +145.3 ps, FF +194.1 ps (shift: +5.54 ns) | release-1 | SS +9.0 ps, TT +144.6 ps, FF +207.6 ps (shift: +5.48 ns) | release-1 |
+| Hold, both modes, routed | no negative slack | SS +11.2 ps, TT +6.6 ps, FF +2.0 ps | release-1 | SS +3.9 ps, TT +5.9 ps, FF +1.2 ps | release-1 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 24.3 ps at SS, 0 of 2,275 port registers over | release-1 | 33.9 ps at SS, 0 of 2,279 port registers over | release-1 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 289.1 ps, 15.9 fF, every port buffered | release-1 | 310.6 ps at SS, 294.7 ps at FF; 12.0 fF; every port buffered | release-1 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-1 |
+| SLVT share of cells | at most 28% | 5.6% | own checks of release-1 (`make targets`) | 7.2% | own checks of release-1 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.3% routed | own checks of release-1 | 54.7% placed, 60.3% routed | own checks of release-1 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,874 against the plan's 56,000 (-0.2%) | release-1 | 70,084 against the plan's 69,900 (+0.3%) | release-1 |
+| Hold cells | at most 418 um2 | 2,441 cells, 236.8 um2 (scan links 869, input ports 1,235, register to register 337) | own checks of release-1 (`make targets`) | 3,586 cells, 365.1 um2 (scan links 981, input ports 1,944, register to register 661) | own checks of release-1 |
+| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | release-1 | 88.0 mW, 59.6 mW of it in the SRAMs | release-1 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, with the bump array moved half a pitch both ways (the worst of four offsets in run ir-2) | release-1 | VDD 2.08%, VSS 2.13%, the same array | release-1 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-1 | pass, pass, 0 | release-1 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-1 | 99.25% / 99.02% | release-1 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-1 | 30 of 30 / 20 of 20 | release-1 |
+| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-1) | 76 | final bench, pool on (release-1) |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
-The final revision's bench figures come from the bench of commit bdd7699 (12 runs, the last with
-run `pool_cap_refund`), which sign-off runs final-signoff-2 and final-signoff-6 ran. With the pool on, the runs
+The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
 `pool_workload` and `pool_latency` check the throughput and latency limits rather than print them.
 The requests-in-block row is the case that the pool improves: one source can hold 76 requests in
 the block instead of 18, while its read throughput stays bound by its 9 reorder entries, which the
 pool does not lend.
 
-What is closed for the base: the specification, the interface and both protocol models, the RTL
-(frozen, see below) with its bench of 12 runs, the constraints of both modes, and the flow from
-synthesis to GDS with a buffer at every input port and scan input, scan chains ordered by clock
-leaf, a clock tree with the memories clocked ahead, three repair passes, routing, two ECO rounds
-that route only their changed nets with the other wires kept, and fill. The clean run signoff-5
-passes every check, and the project's own checks pass on the same design: the scan shift
-simulation through all 16 chains of the final netlist, the four-state simulations of the RTL and
-of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
-hand-off views of both revisions are built by `make views`; `make views-check` fails on their
-clock-to-output arcs (see the integration notes).
+What is closed for both revisions: the specification, the interface and the protocol models of
+both, the RTL (the base's frozen, see below; the final revision's as patches in `eco/`) with their
+benches of 12 runs, the constraints of both modes, and the flow from synthesis to GDS: a buffer at
+every input port and scan input, scan chains ordered by clock leaf, a clock tree with the memories
+clocked ahead, three repair passes, routing, ECO rounds that route only their changed nets with the
+other wires kept, and fill; for the final revision also the clock ECO, a third ECO round and the
+slew ECO. Run release-1 signed both off from one clean checkout, and the project's own checks pass
+on the same designs: the scan shift simulation through all 16 chains of the final netlist, the
+four-state simulations of the RTL and of the synthesized netlist, the floorplan check, `make
+targets` and `make clock-report`. The hand-off views of both revisions are built by `make views`.
 
-What is open, in the order of the next work (`signoff/pending` is empty: every sign-off check
-passes for both revisions):
+What is open (`signoff/pending` is empty: every sign-off check passes for both revisions):
 
-- The final revision's sign-off from one clean checkout with the clock ECO and the slew ECO: run
-  final-signoff-4 in a fresh clone was stopped in its second ECO round (see
-  runs/final-signoff-5.rst), and final-signoff-6 built only the stages from the clock ECO on, in the
-  working checkout.
-- Release 1.0 of both revisions, and one `make signoff` of both in a single clean clone. The base
-  part ran as run signoff-6 in the clone of final-signoff-4; `signoff run --release` ended SIGNOFF
-  PASS on the builds of signoff-6 (commit 9f34af3) and final-signoff-6 (commit b6143d9).
+- `make views-check` fails on the Liberty views' clock-to-output arcs, a limit of the model writer:
+  the late view gives one arc per output, and a few outputs share one net inside the block (see the
+  integration notes, "Checking the views", for the figures of run release-1's build). The early
+  view is the late view moved by the flat earliest arrival, so its comparison tests the generator
+  and is not an independent check.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's repair sizes new nets without their wires (a gate clone lost 48 ps in
   run final-signoff-5's second round); both are known weaknesses of the flow.
-- The Liberty views' clock-to-output arcs (earliest equal to latest, and shared output nets), a
-  limit of the model writer.
+- The base's figures in run release-1 differ from those of run signoff-6 by up to 1.2 ps of slack,
+  with the same stage inputs: the routing did not repeat exactly, and the cause was not looked into.
+- CI (`.ci/run`) was not run at commit 93b2287 or later; its last pass is at commit b6143d9.
+- `make ir-offsets` was not run on run release-1's builds; its four offsets come from runs ir-2
+  (base) and final-signoff-6 (final).
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -119,12 +107,13 @@ reason from a report, a review or a failing test, stated in its commit.
 You need the installed tools of the chip machine: `signoff` (the project's sign-off command, read
 `signoff help`), Yosys, OpenROAD (with its GUI, drawn offscreen for the pictures), Verilator, Icarus
 Verilog, `jq` and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in `$PYTHON_EXE` for
-the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). `make signoff-revision
-REVISION=base RECORD=1 CORES=8` rebuilt the base from a fresh clone, signed it off and ran every own
-check in 2 h 14 min on 2026-12-21 (run signoff-5), beside runs of the final revision on the same
-15 cores; its peak memory was 12.8 GB. The same target for the final revision took 3 h 1 min from a
-fresh clone (run final-signoff-1, peak memory 13.9 GB). Run signoff-6 rebuilt the base to the end of
-sign-off in 1 h 35 min. `make signoff` runs the two in turn, and has not been timed in one go.
+the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). `make signoff RECORD=1` built and
+signed off both revisions from a fresh clone in 2 h 35 min on 2026-12-22 (run release-1) on the
+machine's 15 cores with nothing else running: 7.4 cores busy on average, peak resident memory 13.2
+GiB. It lays the final revision out in the background beside the base's layout and sign-off, and
+signs the final revision off last. `make signoff-revision REVISION=base RECORD=1 CORES=8` alone took
+2 h 14 min (run signoff-5) and the same for the final revision 3 h 1 min (run final-signoff-1, before
+the clock ECO), each beside other runs.
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
