@@ -137,4 +137,5 @@ outputs; the input arcs equal the flat timing. ``make views-check-fault`` passed
 comparison failed, as it must). The integration notes, section "Checking the views", give the
 figures.
 
-Not run on this build: ``make ir-offsets``, and CI (``.ci/run``) at commit 93b2287.
+Not run on this build: ``make ir-offsets``. CI (``.ci/run``) passed in a clean clone of commit b12e494,
+which adds this record to 93b2287, in 403 s.

@@ -83,7 +83,6 @@ What is open (`signoff/pending` is empty: every sign-off check passes for both r
   run final-signoff-5's second round); both are known weaknesses of the flow.
 - The base's figures in run release-1 differ from those of run signoff-6 by up to 1.2 ps of slack,
   with the same stage inputs: the routing did not repeat exactly, and the cause was not looked into.
-- CI (`.ci/run`) was not run at commit 93b2287 or later; its last pass is at commit b6143d9.
 - `make ir-offsets` was not run on run release-1's builds; its four offsets come from runs ir-2
   (base) and final-signoff-6 (final).
 
@@ -139,7 +138,8 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit b6143d9 it passed in 8.4 minutes (503 s) on 2026-12-22, beside a
+mutants run beside synthesis and placement. In a clean clone of commit b12e494 (release 1.0) it passed
+in 6.7 minutes (403 s) on 2026-12-22 on an otherwise idle machine. In a clean clone of commit b6143d9 it passed in 8.4 minutes (503 s) on 2026-12-22, beside a
 sign-off run and an IR run; in a clean clone of commit 287d981 on an otherwise idle
 machine it passed in 7.9 minutes (475 s) on 2026-12-21: synthesis, placement (211 s), the scan swap
 and `signoff --early` run in a row, with the bench, coverage and mutants (104 s) beside them.
