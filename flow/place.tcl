@@ -43,6 +43,39 @@ foreach bterm [$block getBTerms] {
   incr inserted
 }
 progress place "input ports buffered, $inserted of them by insert_buffer"
+
+# Give each output port a driver of its own
+# Synthesis leaves some outputs on a net with other ports (link_out_lane_en[1] to [15], axi_bready and axi_rready)
+# or with loads inside the block (the valid outputs, csr_rdata). A timing model gives each output one driver and
+# one load, so such a port's clock-to-output in the Liberty views missed the flat timing by up to 78 ps. Each of
+# these ports gets a buffer beside its pin that drives the port alone. After the placement's repair, the buffer is kept
+# from removal and sizing, so that no later repair merges the port back onto the shared net. Timing-driven placement
+# cannot buffer a net whose loads are kept (RSZ-3006), so they are kept only from then on.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} continue
+  set name [string map {[ _ ] _} [$bterm getName]]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -load_pins [get_ports [$bterm getName]] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name port_out_buffer_$name \
+      -net_name port_driver_net_$name
+  incr output_buffers
+}
+set shared 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    incr shared
+    puts "place: output [$bterm getName] still shares its net"
+  }
+}
+if {$shared > 0} {
+  error "$shared output ports share their net after buffering"
+}
+progress place "output ports buffered where they shared a net, $output_buffers of them"
 read_constraints
 
 # Place globally, timing driven
@@ -53,6 +86,27 @@ progress place "global placement done"
 estimate_parasitics -placement
 repair_design
 progress place "design repaired"
+
+# Keep the output port buffers
+# global_connect passes over kept cells, so their supplies are joined first.
+global_connect
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    error "output [$bterm getName] shares its net after the placement's repair"
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[string match port_out_buffer_* [$driver getName]]} {
+    $driver setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != $output_buffers} {
+  error "$kept of $output_buffers output port buffers left after the placement's repair"
+}
+progress place "$kept output port buffers kept"
 
 # Legalize
 # The detailed placer takes every placement blockage as hard, even a partial one, and then spends hours on the
