@@ -15,10 +15,7 @@ DESIGN_JSON_FILE := $(SOURCE_DIR)/design.json
 RTL_PATCH := eco/final_rtl.patch
 REVISION_PATCH := $(RTL_PATCH) eco/final_bench.patch
 # The final revision's dispatcher holds its link table in a register file of its own, which a step of its own places.
-# Its final database also gets a name check of the nets on its ports. The base's routed database of run signoff-5
-# has no net to rename, and the step joins the base's flow when the base is next rebuilt.
 FLOORPLAN_EXTRA := flow/floorplan_link_table.tcl
-FINAL_EXTRA := flow/port_net_names.tcl
 # Its clock tree spread by 121.6 ps once routed (run final-signoff-1), so the routed tree's branches are hung again
 # before the timing ECO (flow/eco_clock.tcl), and the ECO's hold passes at FF and TT repair slew too.
 CLOCK_ECO := 1
@@ -28,11 +25,15 @@ DESIGN_JSON_FILE := design.json
 RTL_PATCH :=
 REVISION_PATCH :=
 FLOORPLAN_EXTRA :=
-FINAL_EXTRA :=
 CLOCK_ECO :=
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
+# The final database of each revision gets a name check of the nets on its ports (flow/port_net_names.tcl). The base
+# joined it once its output ports got buffers of their own: on that build, the ECO's hold buffer at scan_out[7] and
+# scan_out[9] left the nets named after those ports on the driver side, whose QN also feeds logic inside the block,
+# and the netlist joined each such net to its port by name, with two drivers.
+FINAL_EXTRA := flow/port_net_names.tcl
 
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
