@@ -110,8 +110,17 @@ if {"design" in $steps} {
   repair_design
   report_timing_summary eco "slew and capacitance repaired"
 }
+# Rebuffering reads each net's global route, and on some short nets the incremental router's route misses a pin, so
+# that repair_timing stops with RSZ-0074 (on the final revision's build of run outbuf-1, round 3 at SS, net _23680_
+# of three pins within 0.5 um). The pass then repairs setup again without buffering, and any other error stops it.
 if {"setup" in $steps} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    progress eco "setup repair stopped by RSZ-0074, repaired again without buffering"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+  }
   report_timing_summary eco "setup repaired"
 }
 if {"hold" in $steps} {
