@@ -110,16 +110,19 @@ if {"design" in $steps} {
   repair_design
   report_timing_summary eco "slew and capacitance repaired"
 }
-# Rebuffering reads each net's global route, and on some short nets the incremental router's route misses a pin, so
-# that repair_timing stops with RSZ-0074 (on the final revision's build of run outbuf-1, round 3 at SS, net _23680_
-# of three pins within 0.5 um). The pass then repairs setup again without buffering, and any other error stops it.
+# With the incremental router running, the resizer builds its buffer trees from each changed net's global route, and
+# on some short nets that route misses a pin, so that repair_timing stops with RSZ-0074 (the final revision's third
+# round at SS: net _23680_, three pins within 0.5 um, on the build of run outbuf-1; _17638_ on that of run release-2).
+# The pass then repairs setup again with the resizer's trees taken from placement, as before the routing; repairing
+# without buffering met RSZ-0074 on another net of release-2's build. Any other error stops the pass.
 if {"setup" in $steps} {
   if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
-    progress eco "setup repair stopped by RSZ-0074, repaired again without buffering"
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+    progress eco "setup repair stopped by RSZ-0074, repaired again on placement estimates"
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   }
   report_timing_summary eco "setup repaired"
 }

@@ -21,37 +21,53 @@ is the global-route congestion map of the base of the clean run signoff-5, and
 
 ## Status
 
-Release 1.0 is commit 93b2287 of both revisions (`runs/release-1.0.rst`). Run release-1, one
-`make signoff RECORD=1` in a fresh clone of that commit with an empty build folder, rebuilt the base
-and the final revision from the RTL to GDS in 2 h 35 min, and both ended SIGNOFF PASS with every
-check, in both modes at the corners SS, TT and FF; every own check of both passed on the same
-designs. The final revision's frozen comparison with the base's placed design passed, so it keeps
-the base's outline, pins and pin order. `signoff run --release` on each build then ended
-SIGNOFF PASS (29 checks for the base, 30 for the final revision). Both revisions are signed off; the final revision, with the shared credit pool, is
-the one that tapes out.
+Release 1.0 (commit 93b2287, run release-1, record in `runs/`) is the signed-off hand-off of both
+revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both from the RTL to GDS, both ended
+SIGNOFF PASS in both modes at SS, TT and FF, every own check passed, and `signoff run --release`
+passed on each build. The final revision, with the shared credit pool, is the one that tapes out.
 
-The table gives the figures of run release-1 (commit 93b2287) unless a row names another run.
+Release 1.1 is under way at commit 475213b, with the ECO fallback of commit 1fc30e9 (the Darbuka-NI
+release 1.1 record in `runs/`). It changes the layout of both revisions, not their RTL: each output
+port that shared its net with another port or with logic inside the block gets a buffer of its own,
+because release 1.0's Liberty views gave `link_out_lane_en[1]` to `[15]`, `axi_bready` and
+`axi_rready` a clock-to-output up to 78 ps earlier than the flat timing.
+
+- Base revision: signed off. Run release-2, one `make signoff RECORD=1` in a fresh clone of commit
+  475213b, ended SIGNOFF PASS for the base (27 checks; the clone has no lock to compare) and every
+  own check passed; `make views` then built its views and `make ir-offsets` ran its four bump
+  offsets. @@BASE_RELEASE@@
+- Final revision: not signed off at release 1.1. In run release-2 its layout stopped in the third
+  ECO round with the resizer's error RSZ-0074 (see the open list). Its build was resumed from that
+  pass with the fallback of commit 1fc30e9 and had not finished when this README was written; on
+  the trial build of run outbuf-1 the same fallback let the layout finish, and sign-off then failed
+  on one item only: setup at SS, -2.5 ps on one clock gate enable (`_97273_/ENA`), every other
+  check passing. Until its release 1.1 build passes, the final revision's signed-off design is
+  release 1.0's.
+
+The table gives the base's figures from run release-2 (commit 475213b) and the final revision's from
+run release-1 (commit 93b2287, release 1.0), unless a row names another run.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-1 (bench) | 1.0 pool off; at least 0.99 pool on | release-1 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-1 (bench) | 0.9994 pool off; at least 0.99 pool on | release-1 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-1 (bench) | 6 and 6 pool off; at most 7 pool on | release-1 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +10.7 ps, TT +145.3 ps, FF +194.1 ps (shift: +5.54 ns) | release-1 | SS +9.0 ps, TT +144.6 ps, FF +207.6 ps (shift: +5.48 ns) | release-1 |
-| Hold, both modes, routed | no negative slack | SS +11.2 ps, TT +6.6 ps, FF +2.0 ps | release-1 | SS +3.9 ps, TT +5.9 ps, FF +1.2 ps | release-1 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 24.3 ps at SS, 0 of 2,275 port registers over | release-1 | 33.9 ps at SS, 0 of 2,279 port registers over | release-1 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 289.1 ps, 15.9 fF, every port buffered | release-1 | 310.6 ps at SS, 294.7 ps at FF; 12.0 fF; every port buffered | release-1 |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-2 (bench) | 1.0 pool off; at least 0.99 pool on | release-1 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-2 (bench) | 0.9994 pool off; at least 0.99 pool on | release-1 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-2 (bench) | 6 and 6 pool off; at most 7 pool on | release-1 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +9.0 ps, TT +120.4 ps, FF +180.5 ps (shift: +5.51 ns) | release-2 | SS +9.0 ps, TT +144.6 ps, FF +207.6 ps (shift: +5.48 ns) | release-1 |
+| Hold, both modes, routed | no negative slack | SS +6.5 ps, TT +4.0 ps, FF +2.0 ps | release-2 | SS +3.9 ps, TT +5.9 ps, FF +1.2 ps | release-1 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 30.4 ps at SS, 0 of 2,275 port registers over | release-2 | 33.9 ps at SS, 0 of 2,279 port registers over | release-1 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 317.3 ps at SS, 285.7 ps at FF; 17.4 fF; every port buffered, and each output on a driver of its own | release-2 | 310.6 ps at SS, 294.7 ps at FF; 12.0 fF; every port buffered | release-1 |
 | Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-1 |
-| SLVT share of cells | at most 28% | 5.6% | own checks of release-1 (`make targets`) | 7.2% | own checks of release-1 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.2% placed, 55.3% routed | own checks of release-1 | 54.7% placed, 60.3% routed | own checks of release-1 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 55,874 against the plan's 56,000 (-0.2%) | release-1 | 70,084 against the plan's 69,900 (+0.3%) | release-1 |
-| Hold cells | at most 418 um2 | 2,441 cells, 236.8 um2 (scan links 869, input ports 1,235, register to register 337) | own checks of release-1 (`make targets`) | 3,586 cells, 365.1 um2 (scan links 981, input ports 1,944, register to register 661) | own checks of release-1 |
-| Power at SS, sustained workload | none set | 81.1 mW, 56.5 mW of it in the SRAMs | release-1 | 88.0 mW, 59.6 mW of it in the SRAMs | release-1 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.08%, with the bump array moved half a pitch both ways (the worst of four offsets in run ir-2) | release-1 | VDD 2.08%, VSS 2.13%, the same array | release-1 |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-1 | pass, pass, 0 | release-1 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-1 | 99.25% / 99.02% | release-1 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-1 | 30 of 30 / 20 of 20 | release-1 |
+| SLVT share of cells | at most 28% | 5.6% | own checks of release-2 (`make targets`) | 7.2% | own checks of release-1 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.5% routed | own checks of release-2 | 54.7% placed, 60.3% routed | own checks of release-1 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 56,138 against the plan's 56,000 (+0.2%) | release-2 | 70,084 against the plan's 69,900 (+0.3%) | release-1 |
+| Hold cells | at most 418 um2 | 2,704 cells, 265.5 um2 (scan links 865, input ports 1,321, register to register 518) | own checks of release-2 (`make targets`) | 3,586 cells, 365.1 um2 (scan links 981, input ports 1,944, register to register 661) | own checks of release-1 |
+| Power at SS, sustained workload | none set | 81.4 mW, 56.5 mW of it in the SRAMs | release-2 | 88.0 mW, 59.6 mW of it in the SRAMs | release-1 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.07%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-2 | VDD 2.08%, VSS 2.13%, the same array | release-1 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-2 | pass, pass, 0 | release-1 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-2 | 99.25% / 99.02% | release-1 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-2 | 30 of 30 / 20 of 20 | release-1 |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-1) | 76 | final bench, pool on (release-1) |
+| Liberty views against flat timing | none set; `make views-check` allows 5 ps | inputs exact; outputs: 6 over 5 ps at SS (worst -5.6 ps), 1 and 2 at FF (worst -6.5 ps) | views of release-2 | outputs: 22 and 19 over 5 ps at SS, 30 and 29 at FF (worst -80.3 ps, the shared nets) | views of release-1 |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
 The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
@@ -63,28 +79,40 @@ pool does not lend.
 What is closed for both revisions: the specification, the interface and the protocol models of
 both, the RTL (the base's frozen, see below; the final revision's as patches in `eco/`) with their
 benches of 12 runs, the constraints of both modes, and the flow from synthesis to GDS: a buffer at
-every input port and scan input, scan chains ordered by clock leaf, a clock tree with the memories
-clocked ahead, three repair passes, routing, ECO rounds that route only their changed nets with the
-other wires kept, and fill; for the final revision also the clock ECO, a third ECO round and the
-slew ECO. Run release-1 signed both off from one clean checkout, and the project's own checks pass
-on the same designs: the scan shift simulation through all 16 chains of the final netlist, the
-four-state simulations of the RTL and of the synthesized netlist, the floorplan check, `make
-targets` and `make clock-report`. The hand-off views of both revisions are built by `make views`.
+every input port and scan input, a buffer of its own for each output port that shared its net,
+scan chains ordered by clock leaf, a clock tree with the memories clocked ahead, three repair
+passes, routing, ECO rounds that route only their changed nets with the other wires kept, and fill;
+for the final revision also the clock ECO, a third ECO round and the slew ECO. Run release-1 signed
+both revisions off from one clean checkout (release 1.0), and run release-2 the base of release
+1.1; the project's own checks pass on each of those designs: the scan shift simulation through all
+16 chains of the final netlist, the four-state simulations of the RTL and of the synthesized
+netlist, the floorplan check, `make targets` and `make clock-report`. The hand-off views of both
+revisions are built by `make views`.
 
-What is open (`signoff/pending` is empty: every sign-off check passes for both revisions):
+What is open (`signoff/pending` is empty; every open item below is the project's own):
 
-- `make views-check` fails on the Liberty views' clock-to-output arcs, a limit of the model writer:
-  the late view gives one arc per output, and a few outputs share one net inside the block (see the
-  integration notes, "Checking the views", for the figures of run release-1's build). The early
-  view is the late view moved by the flat earliest arrival, so its comparison tests the generator
-  and is not an independent check.
+- The final revision of release 1.1 is not signed off (see Status). The resizer's RSZ-0074 stops
+  `repair_timing` when the incremental global route of a short net misses a pin (net `_23680_` on
+  outbuf-1's build, `_17638_` on release-2's, each in the third ECO round at SS); commit 1fc30e9
+  then repairs setup again without buffering. The run of that fallback on outbuf-1's build left
+  -2.5 ps of setup at SS on one clock gate enable, whose gate is clocked 190 ps before its
+  launching flop.
+- `make views-check` still fails on release-2's base, by at most 6.5 ps: 6 outputs at SS in max, 1
+  and 2 at FF in max and min, the worst `link_out_data[117]` at SS and `axi_wdata[175]` at FF. The
+  worst, `link_out_data[117]`, is driven by an INVx1 across 6.7 fF of wire to its pin (265 ps of
+  slew, 19.3 ps of wire delay at SS), which the view's single load table does not follow; the other
+  ports were not looked at. A buffer at the pin of every output would take such wires inside the
+  block, and has not been tried. The early view is the late view moved by the flat earliest
+  arrival, so its comparison tests the generator and is not an independent check.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's repair sizes new nets without their wires (a gate clone lost 48 ps in
   run final-signoff-5's second round); both are known weaknesses of the flow.
-- The base's figures in run release-1 differ from those of run signoff-6 by up to 1.2 ps of slack,
-  with the same stage inputs: the routing did not repeat exactly, and the cause was not looked into.
-- `make ir-offsets` was not run on run release-1's builds; its four offsets come from runs ir-2
-  (base) and final-signoff-6 (final).
+- Runs with the same inputs do not repeat exactly: the scan swap step's mirroring pass
+  (`optimize_mirroring`) mirrors two cells in some runs and not in others, and every later stage
+  then starts from a different database (the release 1.1 record, "Repeatability"). The base of run
+  repeat-1, the design of release 1.0 rebuilt, read +11.3 ps of setup at SS against release-1's
+  +10.7 ps. The cause is known and not removed.
+- `make ir-offsets` was not run on the final revision's builds since run final-signoff-6.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -110,7 +138,9 @@ the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur
 signed off both revisions from a fresh clone in 2 h 35 min on 2026-12-22 (run release-1) on the
 machine's 15 cores with nothing else running: 7.4 cores busy on average, peak resident memory 13.2
 GiB. It lays the final revision out in the background beside the base's layout and sign-off, and
-signs the final revision off last. `make signoff-revision REVISION=base RECORD=1 CORES=8` alone took
+signs the final revision off last. In run release-2 (commit 475213b, beside other runs) the base's
+layout took 1 h 12 min and its sign-off and own checks 40 min more; the final revision's layout
+stopped after 1 h 59 min (see Status), 8.1 cores busy on average, peak resident memory 13.6 GiB. `make signoff-revision REVISION=base RECORD=1 CORES=8` alone took
 2 h 14 min (run signoff-5) and the same for the final revision 3 h 1 min (run final-signoff-1, before
 the clock ECO), each beside other runs.
 
