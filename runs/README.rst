@@ -52,6 +52,10 @@ final-signoff-5  2026-12-22  14       sign-off   +11.5 ps    0 ps       +2.1 ps 
 final-signoff-6  2026-12-22  14       sign-off   +11.5 ps    0 ps       +2.1 ps     0         0      70,054 cells, slew ECO      final-signoff-6
 release-1        2026-12-22  14       sign-off   +10.7 ps    0 ps       +2.0 ps     0         0      base, 55,874 cells          release-1.0
 release-1        2026-12-22  14       sign-off   +9.0 ps     0 ps       +1.2 ps     0         0      final, 70,084 cells         release-1.0
+repeat-1         2026-12-22  14       sign-off   +11.3 ps    0 ps       +2.0 ps     0         0      base, 55,894 cells          release-1.1
+outbuf-1         2026-12-22  14       sign-off   +6.7 ps     0 ps       +2.0 ps     0         0      base, 56,158 cells          release-1.1
+outbuf-1         2026-12-22  14       sign-off   -2.5 ps     -2.5 ps    not read    0         0      final, stopped after slack  release-1.1
+release-2        2026-12-23  14       sign-off   +9.0 ps     0 ps       +2.0 ps     0         0      base, 56,138 cells          release-1.1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -97,6 +101,14 @@ commit 3f2a830 in the working checkout, from the detailed routing of final-signo
 final-signoff-6 adds the slew ECO of commit 0a58ee6 to the build of final-signoff-5 (SIGNOFF PASS).
 release-1 is one ``make signoff RECORD=1`` of both revisions in a fresh clone of commit 93b2287,
 release 1.0 (SIGNOFF PASS for both; its first row is the base, its second the final revision).
+repeat-1 is the base of commit 578ea08 (release 1.0's design and flow) rebuilt in the working
+checkout, to see whether a run repeats (it did not; the release 1.1 record gives the cause).
+outbuf-1 is one ``make signoff RECORD=1`` in a fresh clone of commit b390273, the first form of the
+output port buffers: its base row is the sign-off after the name fix of commit 475213b, its final
+row the sign-off of the final revision with the first ECO fallback (commit 1fc30e9), which was
+stopped after the slack check had failed. release-2 is one ``make signoff
+RECORD=1`` in a fresh clone of commit 475213b (release 1.1): its base passed, and its final
+revision's layout stopped in the third ECO round (see the release 1.1 record).
 
 RTL freeze
 ==========

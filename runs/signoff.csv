@@ -4,18 +4,18 @@ darbuka_ni,bench_request_flits_per_cycle,1
 darbuka_ni,bench_request_latency_cycles,6
 darbuka_ni,bench_response_flits_per_cycle,0.9994
 darbuka_ni,bench_response_latency_cycles,6
-darbuka_ni,cell_area_um2,9797.82
+darbuka_ni,cell_area_um2,9829.7
 darbuka_ni,core_area_um2,36130.4
 darbuka_ni,die_area_um2,37791.4
 darbuka_ni,excepted_endpoints,0
 darbuka_ni,exceptions,4
-darbuka_ni,hold_slack_ns,0.001971
+darbuka_ni,hold_slack_ns,0.002005
 darbuka_ni,period_ns,0.8333
-darbuka_ni,power_mw,81.1089
-darbuka_ni,setup_slack_ns,0.010719
+darbuka_ni,power_mw,81.3564
+darbuka_ni,setup_slack_ns,0.008997
 darbuka_ni,synth_cells,47336
 darbuka_ni,timed_endpoints,62640
-darbuka_ni,wire_length_um,485591
+darbuka_ni,wire_length_um,492037
 darbuka_ni_final,bench_cycles,5375
 darbuka_ni_final,bench_request_flits_per_cycle,1
 darbuka_ni_final,bench_request_latency_cycles,6

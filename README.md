@@ -26,7 +26,7 @@ revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both from the RT
 SIGNOFF PASS in both modes at SS, TT and FF, every own check passed, and `signoff run --release`
 passed on each build. The final revision, with the shared credit pool, is the one that tapes out.
 
-Release 1.1 is under way at commit 475213b, with the ECO fallback of commit 1fc30e9 (the Darbuka-NI
+Release 1.1 is under way at commit 475213b, with the ECO fallback of commit 91f5d40 (the Darbuka-NI
 release 1.1 record in `runs/`). It changes the layout of both revisions, not their RTL: each output
 port that shared its net with another port or with logic inside the block gets a buffer of its own,
 because release 1.0's Liberty views gave `link_out_lane_en[1]` to `[15]`, `axi_bready` and
@@ -35,14 +35,16 @@ because release 1.0's Liberty views gave `link_out_lane_en[1]` to `[15]`, `axi_b
 - Base revision: signed off. Run release-2, one `make signoff RECORD=1` in a fresh clone of commit
   475213b, ended SIGNOFF PASS for the base (27 checks; the clone has no lock to compare) and every
   own check passed; `make views` then built its views and `make ir-offsets` ran its four bump
-  offsets. @@BASE_RELEASE@@
+  offsets, and `signoff run --release` on its build ended SIGNOFF PASS (28 checks; the record
+  check found all 19 figures within their bounds, the goals check 5 of 5).
 - Final revision: not signed off at release 1.1. In run release-2 its layout stopped in the third
   ECO round with the resizer's error RSZ-0074 (see the open list). Its build was resumed from that
-  pass with the fallback of commit 1fc30e9 and had not finished when this README was written; on
-  the trial build of run outbuf-1 the same fallback let the layout finish, and sign-off then failed
-  on one item only: setup at SS, -2.5 ps on one clock gate enable (`_97273_/ENA`), every other
-  check passing. Until its release 1.1 build passes, the final revision's signed-off design is
-  release 1.0's.
+  pass with the fallback of commit 91f5d40 and had not finished when this README was written. On
+  the trial build of run outbuf-1 an earlier fallback (commit 1fc30e9, setup repaired without
+  buffering) let the layout finish, and sign-off then failed on one item, setup at SS: -2.5 ps on
+  one clock gate enable (`_97273_/ENA`); the checks that ran after it passed or were not run (the
+  run was stopped after the slack, power, IR, routing, equivalence and LVS checks). Until a release
+  1.1 build passes, the final revision's signed-off design is release 1.0's.
 
 The table gives the base's figures from run release-2 (commit 475213b) and the final revision's from
 run release-1 (commit 93b2287, release 1.0), unless a row names another run.
@@ -93,10 +95,11 @@ What is open (`signoff/pending` is empty; every open item below is the project's
 
 - The final revision of release 1.1 is not signed off (see Status). The resizer's RSZ-0074 stops
   `repair_timing` when the incremental global route of a short net misses a pin (net `_23680_` on
-  outbuf-1's build, `_17638_` on release-2's, each in the third ECO round at SS); commit 1fc30e9
-  then repairs setup again without buffering. The run of that fallback on outbuf-1's build left
-  -2.5 ps of setup at SS on one clock gate enable, whose gate is clocked 190 ps before its
-  launching flop.
+  outbuf-1's build, `_17638_` on release-2's, each in the third ECO round at SS). Commit 1fc30e9
+  repaired setup again without buffering, which on release-2's build met RSZ-0074 on a second net;
+  commit 91f5d40 repairs it again with the resizer's trees taken from placement, which ended that
+  pass at +20.1 ps at SS. On outbuf-1's build the first fallback left -2.5 ps of setup at SS on one
+  clock gate enable, whose gate is clocked 190 ps before its launching flop.
 - `make views-check` still fails on release-2's base, by at most 6.5 ps: 6 outputs at SS in max, 1
   and 2 at FF in max and min, the worst `link_out_data[117]` at SS and `axi_wdata[175]` at FF. The
   worst, `link_out_data[117]`, is driven by an INVx1 across 6.7 fF of wire to its pin (265 ps of
