@@ -79,7 +79,15 @@ script of commit 91f5d40 (whose only change to the pass is the fallback on RSZ-0
 pass had ended without the error, so its output stands; to keep make from running them again under
 the ECO script's new stamp, the stage stamps were dated back and the stage outputs dated in their
 order, by hand. The resumed pass met RSZ-0074 on ``_17638_``, repaired setup again on placement
-estimates and ended at +20.1 ps at SS. The rest of the resumed build had not finished when this record was written.
+estimates and ended at +20.1 ps at SS. The resumed build went on through the third round's routing, the slew
+ECO, fill and GDS, and its sign-off (``make signoff-revision REVISION=final RECORD=1``, from about
+02:05 UTC) failed on slack: setup at SS -22.8 ps on 6 endpoints (TNS -80.1 ps), all clock gate
+enables fed from ``u_dispatcher.g_queue[13].kind`` (worst ``_97273_/ENA``, a gate clocked about
+190 ps before that flop on outbuf-1's build), and hold at FF -5.0 ps in func and -5.2 ps in shift on
+``rst_n`` to ``core_reset_n``. The other checks that had ended when this record was written passed
+(placement, size, structure, grid, frozen, design, macros, LVS, parasitics, electrical, corners,
+equivalence, crossings, power, IR, routing, RTL, bench). The final revision's column of the tables
+below is therefore left pending: it is not signed off at release 1.1.
 
 Sign-off figures
 ----------------

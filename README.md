@@ -39,7 +39,11 @@ because release 1.0's Liberty views gave `link_out_lane_en[1]` to `[15]`, `axi_b
   check found all 19 figures within their bounds, the goals check 5 of 5).
 - Final revision: not signed off at release 1.1. In run release-2 its layout stopped in the third
   ECO round with the resizer's error RSZ-0074 (see the open list). Its build was resumed from that
-  pass with the fallback of commit 91f5d40 and had not finished when this README was written. On
+  pass with the fallback of commit 91f5d40 (the pass then ended at +20.1 ps at SS), went through
+  the rest of the layout, and its sign-off failed on slack: setup at SS -22.8 ps (6 endpoints, TNS
+  -80.1 ps), all on the clock gate enables behind `u_dispatcher.g_queue[13].kind` (`_97273_/ENA`),
+  and hold at FF -5.0 ps in both modes on `rst_n` to `core_reset_n`; every other check that had
+  ended by the time of writing passed. These are its best figures at release 1.1. On
   the trial build of run outbuf-1 an earlier fallback (commit 1fc30e9, setup repaired without
   buffering) let the layout finish, and sign-off then failed on one item, setup at SS: -2.5 ps on
   one clock gate enable (`_97273_/ENA`); the checks that ran after it passed or were not run (the
@@ -171,7 +175,8 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit b12e494 (release 1.0) it passed
+mutants run beside synthesis and placement. In a clean clone of commit 859a1a4 it passed in 7.2 minutes (431 s) on 2026-12-23, beside
+the final revision's sign-off. In a clean clone of commit b12e494 (release 1.0) it passed
 in 6.7 minutes (403 s) on 2026-12-22 on an otherwise idle machine. In a clean clone of commit b6143d9 it passed in 8.4 minutes (503 s) on 2026-12-22, beside a
 sign-off run and an IR run; in a clean clone of commit 287d981 on an otherwise idle
 machine it passed in 7.9 minutes (475 s) on 2026-12-21: synthesis, placement (211 s), the scan swap
