@@ -56,6 +56,7 @@ repeat-1         2026-12-22  14       sign-off   +11.3 ps    0 ps       +2.0 ps 
 outbuf-1         2026-12-22  14       sign-off   +6.7 ps     0 ps       +2.0 ps     0         0      base, 56,158 cells          release-1.1
 outbuf-1         2026-12-22  14       sign-off   -2.5 ps     -2.5 ps    not read    0         0      final, stopped after slack  release-1.1
 release-2        2026-12-23  14       sign-off   +9.0 ps     0 ps       +2.0 ps     0         0      base, 56,138 cells          release-1.1
+release-2        2026-12-23  14       sign-off   -22.8 ps    -80.1 ps   -5.2 ps     0         0      final, resumed at ECO 3     release-1.1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -108,7 +109,9 @@ output port buffers: its base row is the sign-off after the name fix of commit 4
 row the sign-off of the final revision with the first ECO fallback (commit 1fc30e9), which was
 stopped after the slack check had failed. release-2 is one ``make signoff
 RECORD=1`` in a fresh clone of commit 475213b (release 1.1): its base passed, and its final
-revision's layout stopped in the third ECO round (see the release 1.1 record).
+revision's layout stopped in the third ECO round; its second row is that build resumed from the
+stopped pass with the fallback of commit 91f5d40, which failed sign-off on slack (see the release
+1.1 record).
 
 RTL freeze
 ==========
