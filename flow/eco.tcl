@@ -105,30 +105,64 @@ if {"ports" in $steps} {
   progress eco "$count ports buffered"
 }
 
+# Keep the port nets
+# The closing round repairs hold at FF alone, where setup has room to spare, and its hold buffer on rst_n went between
+# the port and its input buffer, where it also delayed rst_n's paths into the link output registers: setup at SS fell
+# to -49.3 ps there (sign-off of the closing round's first trial on the build of run release-2). With the port nets
+# kept, a hold buffer goes behind the input buffer, on the branch toward the register that misses hold.
+set kept {}
+if {"keepports" in $steps} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  progress eco "[llength $kept] port nets kept"
+}
+
 # Repair slew, setup and hold at this pass's corners
 if {"design" in $steps} {
   repair_design
   report_timing_summary eco "slew and capacitance repaired"
 }
-# With the incremental router running, the resizer builds its buffer trees from each changed net's global route, and
-# on some short nets that route misses a pin, so that repair_timing stops with RSZ-0074 (the final revision's third
-# round at SS: net _23680_, three pins within 0.5 um, on the build of run outbuf-1; _17638_ on that of run release-2).
-# The pass then repairs setup again with the resizer's trees taken from placement, as before the routing; repairing
-# without buffering met RSZ-0074 on another net of release-2's build. Any other error stops the pass.
-if {"setup" in $steps} {
-  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100} message]} {
+# With the incremental router running, the resizer estimates each changed net from its global route, and on some
+# short nets that route misses a pin, so that repair_timing stops with RSZ-0074 (the final revision's third round at
+# SS: net _23680_, three pins within 0.5 um, on the build of run outbuf-1; _17638_ on that of run release-2; and, in
+# the closing round's sizing on release-2's build, _30619_). The repair then runs again with the changed nets
+# estimated from placement, as before the routing; repairing without buffering met RSZ-0074 on another net of
+# release-2's build. Any other error stops the pass.
+proc repair_setup {args} {
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$args} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
     progress eco "setup repair stopped by RSZ-0074, repaired again on placement estimates"
     est::set_parasitics_src placement
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$args
   }
+}
+if {"setup" in $steps} {
+  repair_setup
   report_timing_summary eco "setup repaired"
+}
+
+# The closing round repairs setup by sizing, threshold voltage and pin swaps alone, which keep every net's wires, so
+# that the extracted parasitics still hold once it is routed. Its rounds' buffering lost 28 to 43 ps between the
+# estimate and the routed design (the final revision's second and third rounds on the build of run release-2), and on
+# that build's routed design three pin swaps alone took the worst clock gate enable from -22.8 ps to +10.5 ps at SS.
+if {"sizing" in $steps} {
+  repair_setup -skip_buffering -skip_gate_cloning -skip_size_down
+  report_timing_summary eco "setup repaired by sizing and pin swaps"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   report_timing_summary eco "hold repaired"
+}
+
+foreach net $kept {
+  $net setDoNotTouch 0
 }
 
 # Legalize the new and resized cells only

@@ -64,7 +64,8 @@ foreach bterm [$block getBTerms] {
 progress route "$ports input port nets unrouted as well"
 
 # Route the unrouted nets in detail with every other wire kept
-if {$unrouted > 0} {
+# The input port nets are unrouted in every round, so a round that changed nothing routes them again too.
+if {$unrouted + $ports + [llength $failed] > 0} {
   detailed_route -output_drc $build/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
   progress route "changed nets routed in detail"
 
