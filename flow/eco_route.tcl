@@ -23,6 +23,13 @@ if {$missing > 0} {
   error "$missing nets have no global route"
 }
 
+# A round that changed nothing keeps its wiring as it is
+if {$unrouted == 0 && ![file exists $::env(ECO_FAILED_NETS)]} {
+  progress route "nothing to route"
+  write_db $build/$::env(ECO_OUTPUT).odb
+  exit
+}
+
 # Unroute the kept nets on which an earlier attempt stopped
 # The detailed router can stop on a pin of a kept net that has no access point left once the round's cells stand
 # beside it (DRT-1231), or on a kept net that its repairs left open (DRT-0206). Such a net is routed again with the
@@ -64,7 +71,6 @@ foreach bterm [$block getBTerms] {
 progress route "$ports input port nets unrouted as well"
 
 # Route the unrouted nets in detail with every other wire kept
-# The input port nets are unrouted in every round, so a round that changed nothing routes them again too.
 if {$unrouted + $ports + [llength $failed] > 0} {
   detailed_route -output_drc $build/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
   progress route "changed nets routed in detail"

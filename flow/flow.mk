@@ -294,20 +294,27 @@ $(DESIGN_DIR)/6_eco_4_slew.odb: $(ECO_LAST) $(DESIGN_DIR)/eco_4.spef $(STAMP_DIR
 $(eval $(call eco_detail_route,4,6_eco_4_slew))
 ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
-# Closing ECO round of the final revision
+# Closing ECO rounds of the final revision
 # The slew ECO's routed design is extracted, and three passes repair it as sign-off times it: hold in shift and
 # functional mode at FF with the port nets kept, then setup at SS by sizing, threshold voltage and pin swaps alone (no
-# new nets), last, so that it sees what the hold buffers took. The changed nets are routed in detail. On the build of
-# run release-2, the third round's setup repair met RSZ-0074 and ended on the resizer's estimates at +20.1 ps, and
-# sign-off then found -22.8 ps at SS on clock gate enables and -5.0 ps of hold at FF on rst_n; the buffering repairs
-# of each round had lost 28 to 43 ps once routed.
+# new nets), last, so that it sees what the hold buffers took. The changed nets are routed in detail. A second round
+# does the same on the first one's routed and extracted design; a pass that finds nothing to repair changes nothing,
+# and a round that changed nothing is not routed again. On the build of run release-2, the third round's setup repair
+# met RSZ-0074 and ended on the resizer's estimates at +20.1 ps, and sign-off then found -22.8 ps at SS on clock gate
+# enables and -5.0 ps of hold at FF on rst_n; the buffering repairs of each round had lost 28 to 43 ps once routed.
+# On that build, one closing round took them to -9.4 ps and +2.0 ps: the resizer estimates each net of a swapped or
+# resized cell again from its global route, below its extracted load (the sizing pass ended at +20.1 ps).
 ECO_CLOSE_PASSES := shift:FF:keepports_hold func:FF:keepports_hold func:SS:sizing
-$(DESIGN_DIR)/eco_5.spef: $(ECO_LAST) $(STAMP_DIR)/extract
-	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $<)) EXTRACT_OUTPUT=eco_5 $(OPENROAD) flow/extract.tcl 2>&1 \
-	    | tee $(DESIGN_DIR)/logs/6_3_extract_5.log | $(PROGRESS)
-$(foreach index,1 2 3,$(eval $(call eco_pass,5,$(index),$(if $(filter 1,$(index)),$(ECO_LAST),$(DESIGN_DIR)/6_eco_5_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_CLOSE_PASSES)))))
-$(eval $(call eco_detail_route,5,6_eco_5_3))
-ECO_LAST := $(DESIGN_DIR)/6_eco_5_route.odb
+define eco_close_round
+$(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
+	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_extract_$(1).log | $(PROGRESS)
+$(foreach index,1 2 3,$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_CLOSE_PASSES)))))
+$(call eco_detail_route,$(1),6_eco_$(1)_3)
+endef
+$(eval $(call eco_close_round,5,$(ECO_LAST)))
+$(eval $(call eco_close_round,6,$(DESIGN_DIR)/6_eco_5_route.odb))
+ECO_LAST := $(DESIGN_DIR)/6_eco_6_route.odb
 endif
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
