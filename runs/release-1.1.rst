@@ -35,8 +35,10 @@ faults of the change's first form:
 * The final revision's layout stopped in the third ECO round, in the setup repair at SS, with
   RSZ-0074 (the resizer found the global route of net ``_23680_``, three pins within 0.5 um, reaching
   one pin of two). The error repeated when the pass ran again. The ECO script now catches that one
-  error and repairs setup again without buffering (commit XXXXXXX); on that build the pass then
-  ended at +20.3 ps at SS, XXXX.
+  error and repairs setup again without buffering (commit 1fc30e9); on that build the pass then
+  ended at +20.3 ps at SS, and the build's sign-off failed on one item, setup at SS: -2.5 ps on one
+  clock gate enable (``_97273_/ENA``); the power, IR, routing, equivalence and LVS checks, which had
+  ended by then, passed, and the run was stopped.
 
 The views of outbuf-1's base, built by ``make views`` and compared by ``make views-check`` in that
 clone, no longer miss on the shared nets: at SS 5 outputs are off by more than 5 ps in max (worst
