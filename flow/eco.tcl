@@ -148,13 +148,16 @@ if {"setup" in $steps} {
   report_timing_summary eco "setup repaired"
 }
 
-# The closing round repairs setup by sizing, threshold voltage and pin swaps alone, which keep every net's wires, so
-# that the extracted parasitics still hold once it is routed. Its rounds' buffering lost 28 to 43 ps between the
-# estimate and the routed design (the final revision's second and third rounds on the build of run release-2), and on
-# that build's routed design three pin swaps alone took the worst clock gate enable from -22.8 ps to +10.5 ps at SS.
+# The closing rounds repair setup by swapping cells' threshold voltages and sizes alone, on the extracted wires
+# (flow/eco_sizing.tcl), so that every net keeps its wires and its parasitics hold once it is routed. Their rounds'
+# buffering lost 28 to 43 ps between the estimate and the routed design (the final revision's second and third rounds
+# on the build of run release-2), and the resizer's own sizing and pin swaps 30 to 42 ps (the closing rounds' first
+# trials on that build).
+set ::sizing_nets {}
 if {"sizing" in $steps} {
-  repair_setup -skip_buffering -skip_gate_cloning -skip_size_down
-  report_timing_summary eco "setup repaired by sizing and pin swaps"
+  source $::env(FLOW_DIR)/eco_sizing.tcl
+  repair_setup_by_swaps $::env(ECO_SETUP_MARGIN) 1.0 100
+  report_timing_summary eco "setup repaired by cell swaps"
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
@@ -184,9 +187,13 @@ check_placement -verbose
 
 # Unroute the nets whose pins changed or moved, and route them again globally
 set after [net_signatures]
+set sized [dict create]
+foreach name $::sizing_nets {
+  dict set sized $name 1
+}
 set changed 0
 dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins || [dict exists $sized $name]} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

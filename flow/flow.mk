@@ -78,7 +78,7 @@ $(eval $(call stage_stamp,cts,flow/cts.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,cts_repair,flow/cts_repair.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,route,flow/route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(FLOW_SCRIPTS)))
-$(eval $(call stage_stamp,eco,flow/eco.tcl constraints/shift.sdc $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,eco,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_route,flow/eco_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_clock,flow/eco_clock.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_slew,flow/eco_slew.tcl $(FLOW_SCRIPTS)))
@@ -296,14 +296,16 @@ ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
 # Closing ECO rounds of the final revision
 # The slew ECO's routed design is extracted, and three passes repair it as sign-off times it: hold in shift and
-# functional mode at FF with the port nets kept, then setup at SS by sizing, threshold voltage and pin swaps alone (no
-# new nets), last, so that it sees what the hold buffers took. The changed nets are routed in detail. A second round
-# does the same on the first one's routed and extracted design; a pass that finds nothing to repair changes nothing,
-# and a round that changed nothing is not routed again. On the build of run release-2, the third round's setup repair
-# met RSZ-0074 and ended on the resizer's estimates at +20.1 ps, and sign-off then found -22.8 ps at SS on clock gate
-# enables and -5.0 ps of hold at FF on rst_n; the buffering repairs of each round had lost 28 to 43 ps once routed.
-# On that build, one closing round took them to -9.4 ps and +2.0 ps: the resizer estimates each net of a swapped or
-# resized cell again from its global route, below its extracted load (the sizing pass ended at +20.1 ps).
+# functional mode at FF with the port nets kept, then setup at SS by swapping cells' threshold voltages and sizes on
+# the extracted wires (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the hold
+# buffers and of the resized cells are routed in detail. A second round does the same on the first one's routed and
+# extracted design; a pass that finds nothing to repair changes nothing, and a round that changed nothing is not routed
+# again. On the build of run release-2, the third round's setup repair met RSZ-0074 and ended on the resizer's
+# estimates at +20.1 ps, and sign-off then found -22.8 ps at SS on clock gate enables and -5.0 ps of hold at FF on
+# rst_n; the buffering repairs of each round had lost 28 to 43 ps once routed. Closing rounds with the resizer's own
+# sizing and pin swaps took that build to -9.4 ps and then back to -22.4 ps, since the resizer estimates the nets of
+# each cell that it changes again, below their extracted loads; the swaps on the extracted wires took the latter to
+# +20.1 ps in the same session.
 ECO_CLOSE_PASSES := shift:FF:keepports_hold func:FF:keepports_hold func:SS:sizing
 define eco_close_round
 $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
