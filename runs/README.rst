@@ -57,6 +57,12 @@ outbuf-1         2026-12-22  14       sign-off   +6.7 ps     0 ps       +2.0 ps 
 outbuf-1         2026-12-22  14       sign-off   -2.5 ps     -2.5 ps    not read    0         0      final, stopped after slack  release-1.1
 release-2        2026-12-23  14       sign-off   +9.0 ps     0 ps       +2.0 ps     0         0      base, 56,138 cells          release-1.1
 release-2        2026-12-23  14       sign-off   -22.8 ps    -80.1 ps   -5.2 ps     0         0      final, resumed at ECO 3     release-1.1
+close-1          2026-12-23  14       sign-off   -49.3 ps    not kept   not kept    not kept  n.k.   final, release-2 + 1 round  final-close-1
+close-2          2026-12-23  14       sign-off   -9.4 ps     not kept   not kept    not kept  n.k.   final, release-2 + 1 round  final-close-1
+close-3          2026-12-23  14       sign-off   -22.4 ps    not kept   not kept    not kept  n.k.   final, close-2 + 1 round    final-close-1
+close-4          2026-12-23  14       ECO        +19.2 ps    0 ps       not kept    not kept  n.k.   final, not routed           final-close-1
+release-3        2026-12-23  14       sign-off   +8.0 ps     0 ps       +2.0 ps     0         0      base, 56,145 cells          release-1.1
+release-3        2026-12-23  14       sign-off   +19.4 ps    0 ps       +2.1 ps     0         0      final, 70,513 cells         release-1.1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -108,10 +114,14 @@ outbuf-1 is one ``make signoff RECORD=1`` in a fresh clone of commit b390273, th
 output port buffers: its base row is the sign-off after the name fix of commit 475213b, its final
 row the sign-off of the final revision with the first ECO fallback (commit 1fc30e9), which was
 stopped after the slack check had failed. release-2 is one ``make signoff
-RECORD=1`` in a fresh clone of commit 475213b (release 1.1): its base passed, and its final
+RECORD=1`` in a fresh clone of commit 475213b, the first form of release 1.1: its base passed, and its final
 revision's layout stopped in the third ECO round; its second row is that build resumed from the
 stopped pass with the fallback of commit 91f5d40, which failed sign-off on slack (see the release
-1.1 record).
+1.1 record). close-1 to close-4 are closing ECO rounds tried on a copy of that resumed build (the
+record of the closing ECO rounds): their rows give sign-off's worst setup at SS of each result, and
+for close-4, whose build was lost while it was being routed, the pass's own figure. release-3 is one
+``make signoff RECORD=1`` in a fresh clone of commit 3047b6e, release 1.1 (SIGNOFF PASS for both;
+its first row is the base, its second the final revision).
 
 RTL freeze
 ==========

@@ -23,7 +23,8 @@ M7     1.9%         0 / 0           power mesh every 5.4 um
 total  25.4%        0               605 mm of wire
 =====  ===========  ==============  ========
 
-The congestion picture (``make pictures``, doc/figures/congestion.png) shows the logic at 60 to
+The congestion picture of this run (``make pictures``, doc/figures/congestion.png, since drawn again
+on later builds) showed the logic at 60 to
 80% of its resources, densest between the request bank and the inner corner of the L. The notch
 and the macros are drawn at 100% because they have no routing resources of their own.
 

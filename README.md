@@ -11,69 +11,51 @@ northeast notch holds the memory controller's scheduler.
 
 ![Routed final revision](doc/figures/final_routed.png)
 
-The picture is the routed final revision at 14 sources, the design of the clean run release-1
-(release 1.0), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the request bank in the
-west arm with the link table below it, and the reorder bank in the south arm, beside the notch, with
-the NoC link on the west edge and the register port and clocks on the south edge.
-`doc/figures/routed.png` is the routed base revision of the same run. `doc/figures/congestion.png`
-is the global-route congestion map of the base of the clean run signoff-5, and
-`doc/figures/final_congestion_route4.png` that of the final revision (run final-route-4).
+The picture is the routed final revision at 14 sources, the design of the clean run release-3
+(release 1.1, commit 3047b6e), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
+request bank in the west arm with the link table below it, and the reorder bank in the south arm,
+beside the notch, with the NoC link on the west edge and the register port and clocks on the south
+edge. `doc/figures/routed.png` is the routed base revision of the same run, and
+`doc/figures/congestion.png` and `doc/figures/final_congestion.png` are the global-route congestion
+maps of the base and of the final revision of that run (`make pictures`).
 
 ## Status
 
-Release 1.0 (commit 93b2287, run release-1, record in `runs/`) is the signed-off hand-off of both
-revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both from the RTL to GDS, both ended
-SIGNOFF PASS in both modes at SS, TT and FF, every own check passed, and `signoff run --release`
-passed on each build. The final revision, with the shared credit pool, is the one that tapes out.
+Release 1.1 (commit 3047b6e, run release-3; the Darbuka-NI release 1.1 record in `runs/`) is the
+signed-off hand-off of both revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both
+from the RTL to GDS in 3 h 35 min, both ended SIGNOFF PASS in both modes at SS, TT and FF, every own
+check of both passed, and `signoff run --release` passed on each build. The final revision, with the
+shared credit pool, is the one that tapes out. Release 1.1 changes the layout of both revisions
+against release 1.0 (commit 93b2287, run release-1), not their RTL: each output port that shared its
+net with another port or with logic inside the block gets a buffer of its own, since release 1.0's
+Liberty views gave such ports a clock-to-output up to 80 ps earlier than the flat timing; and the
+final revision ends its layout with two closing ECO rounds, which repair hold with the port nets kept
+and then setup by cell swaps timed on the extracted wires.
 
-Release 1.1 is under way at commit 475213b, with the ECO fallback of commit 91f5d40 (the Darbuka-NI
-release 1.1 record in `runs/`). It changes the layout of both revisions, not their RTL: each output
-port that shared its net with another port or with logic inside the block gets a buffer of its own,
-because release 1.0's Liberty views gave `link_out_lane_en[1]` to `[15]`, `axi_bready` and
-`axi_rready` a clock-to-output up to 78 ps earlier than the flat timing.
-
-- Base revision: signed off. Run release-2, one `make signoff RECORD=1` in a fresh clone of commit
-  475213b, ended SIGNOFF PASS for the base (27 checks; the clone has no lock to compare) and every
-  own check passed; `make views` then built its views and `make ir-offsets` ran its four bump
-  offsets, and `signoff run --release` on its build ended SIGNOFF PASS (28 checks; the record
-  check found all 19 figures within their bounds, the goals check 5 of 5).
-- Final revision: not signed off at release 1.1. In run release-2 its layout stopped in the third
-  ECO round with the resizer's error RSZ-0074 (see the open list). Its build was resumed from that
-  pass with the fallback of commit 91f5d40 (the pass then ended at +20.1 ps at SS), went through
-  the rest of the layout, and its sign-off failed on slack: setup at SS -22.8 ps (6 endpoints, TNS
-  -80.1 ps), all on the clock gate enables behind `u_dispatcher.g_queue[13].kind` (`_97273_/ENA`),
-  and hold at FF -5.0 ps in both modes on `rst_n` to `core_reset_n`; every other check that had
-  ended by the time of writing passed. These are its best figures at release 1.1. On
-  the trial build of run outbuf-1 an earlier fallback (commit 1fc30e9, setup repaired without
-  buffering) let the layout finish, and sign-off then failed on one item, setup at SS: -2.5 ps on
-  one clock gate enable (`_97273_/ENA`); the checks that ran after it passed or were not run (the
-  run was stopped after the slack, power, IR, routing, equivalence and LVS checks). Until a release
-  1.1 build passes, the final revision's signed-off design is release 1.0's.
-
-The table gives the base's figures from run release-2 (commit 475213b) and the final revision's from
-run release-1 (commit 93b2287, release 1.0), unless a row names another run.
+The table gives each revision's figures from run release-3 (commit 3047b6e), unless a row names
+another run.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-2 (bench) | 1.0 pool off; at least 0.99 pool on | release-1 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-2 (bench) | 0.9994 pool off; at least 0.99 pool on | release-1 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-2 (bench) | 6 and 6 pool off; at most 7 pool on | release-1 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +9.0 ps, TT +120.4 ps, FF +180.5 ps (shift: +5.51 ns) | release-2 | SS +9.0 ps, TT +144.6 ps, FF +207.6 ps (shift: +5.48 ns) | release-1 |
-| Hold, both modes, routed | no negative slack | SS +6.5 ps, TT +4.0 ps, FF +2.0 ps | release-2 | SS +3.9 ps, TT +5.9 ps, FF +1.2 ps | release-1 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 30.4 ps at SS, 0 of 2,275 port registers over | release-2 | 33.9 ps at SS, 0 of 2,279 port registers over | release-1 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 317.3 ps at SS, 285.7 ps at FF; 17.4 fF; every port buffered, and each output on a driver of its own | release-2 | 310.6 ps at SS, 294.7 ps at FF; 12.0 fF; every port buffered | release-1 |
-| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-1 |
-| SLVT share of cells | at most 28% | 5.6% | own checks of release-2 (`make targets`) | 7.2% | own checks of release-1 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.5% routed | own checks of release-2 | 54.7% placed, 60.3% routed | own checks of release-1 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 56,138 against the plan's 56,000 (+0.2%) | release-2 | 70,084 against the plan's 69,900 (+0.3%) | release-1 |
-| Hold cells | at most 418 um2 | 2,704 cells, 265.5 um2 (scan links 865, input ports 1,321, register to register 518) | own checks of release-2 (`make targets`) | 3,586 cells, 365.1 um2 (scan links 981, input ports 1,944, register to register 661) | own checks of release-1 |
-| Power at SS, sustained workload | none set | 81.4 mW, 56.5 mW of it in the SRAMs | release-2 | 88.0 mW, 59.6 mW of it in the SRAMs | release-1 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.07%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-2 | VDD 2.08%, VSS 2.13%, the same array | release-1 |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-2 | pass, pass, 0 | release-1 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-2 | 99.25% / 99.02% | release-1 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-2 | 30 of 30 / 20 of 20 | release-1 |
-| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-1) | 76 | final bench, pool on (release-1) |
-| Liberty views against flat timing | none set; `make views-check` allows 5 ps | inputs exact; outputs: 6 over 5 ps at SS (worst -5.6 ps), 1 and 2 at FF (worst -6.5 ps) | views of release-2 | outputs: 22 and 19 over 5 ps at SS, 30 and 29 at FF (worst -80.3 ps, the shared nets) | views of release-1 |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-3 (bench) | 1.0 pool off; at least 0.99 pool on | release-3 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-3 (bench) | 0.9994 pool off; at least 0.99 pool on | release-3 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-3 (bench) | 6 and 6 pool off; at most 7 pool on | release-3 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +8.0 ps, TT +123.4 ps, FF +181.5 ps (shift: +5.52 ns) | release-3 | SS +19.4 ps, TT +135.5 ps, FF +195.3 ps (shift: +5.42 ns) | release-3 |
+| Hold, both modes, routed | no negative slack | SS +7.9 ps, TT +5.2 ps, FF +2.0 ps | release-3 | SS +3.9 ps, TT +2.5 ps, FF +2.1 ps | release-3 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.0 ps at SS, 0 of 2,275 port registers over | release-3 | 39.2 ps at SS, 0 of 2,273 port registers over | release-3 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 317.4 ps at SS, 307.4 ps at FF; 16.8 fF; every port buffered, and each output on a driver of its own | release-3 | 310.9 ps at SS, 279.0 ps at FF; 13.7 fF; every port buffered, and each output on a driver of its own | release-3 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-3 |
+| SLVT share of cells | at most 28% | 5.6% | own checks of release-3 (`make targets`) | 7.4% | own checks of release-3 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.5% routed | own checks of release-3 | 54.8% placed, 60.4% routed | own checks of release-3 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 56,145 against the plan's 56,000 (+0.3%) | release-3 | 70,513 against the plan's 69,900 (+0.9%) | release-3 |
+| Hold cells | at most 418 um2 | 2,711 cells, 266.2 um2 (scan links 869, input ports 1,318, register to register 524) | own checks of release-3 (`make targets`) | 3,996 cells, 406.0 um2 (scan links 1,133, input ports 1,907, register to register 956) | own checks of release-3 |
+| Power at SS, sustained workload | none set | 81.4 mW, 56.5 mW of it in the SRAMs | release-3 | 87.7 mW, 59.6 mW of it in the SRAMs | release-3 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.07%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-3 | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-3 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-3 | pass, pass, 0 | release-3 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-3 | 99.25% / 99.02% | release-3 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-3 | 30 of 30 / 20 of 20 | release-3 |
+| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-3) | 76 | final bench, pool on (release-3) |
+| Liberty views against flat timing | none set; `make views-check` allows 5 ps | inputs within 0.05 ps; outputs: 5 and 0 over 5 ps at SS, 1 and 2 at FF (max and min; worst -6.3 ps) | views of release-3 | inputs within 0.05 ps; outputs: 4 and 3 over 5 ps at SS, 12 and 13 at FF (worst -8.0 ps) | views of release-3 |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
 The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
@@ -88,38 +70,40 @@ benches of 12 runs, the constraints of both modes, and the flow from synthesis t
 every input port and scan input, a buffer of its own for each output port that shared its net,
 scan chains ordered by clock leaf, a clock tree with the memories clocked ahead, three repair
 passes, routing, ECO rounds that route only their changed nets with the other wires kept, and fill;
-for the final revision also the clock ECO, a third ECO round and the slew ECO. Run release-1 signed
-both revisions off from one clean checkout (release 1.0), and run release-2 the base of release
-1.1; the project's own checks pass on each of those designs: the scan shift simulation through all
-16 chains of the final netlist, the four-state simulations of the RTL and of the synthesized
-netlist, the floorplan check, `make targets` and `make clock-report`. The hand-off views of both
-revisions are built by `make views`.
+for the final revision also the clock ECO, a third ECO round, the slew ECO and two closing rounds.
+Run release-3 signed both revisions off from one clean checkout (release 1.1); the project's own
+checks pass on both of its designs: the scan shift simulation through all 16 chains of the final
+netlist, the four-state simulations of the RTL and of the synthesized netlist, the floorplan check,
+`make targets` and `make clock-report`. The hand-off views of both revisions are built by `make
+views`.
 
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
-- The final revision of release 1.1 is not signed off (see Status). The resizer's RSZ-0074 stops
-  `repair_timing` when the incremental global route of a short net misses a pin (net `_23680_` on
-  outbuf-1's build, `_17638_` on release-2's, each in the third ECO round at SS). Commit 1fc30e9
-  repaired setup again without buffering, which on release-2's build met RSZ-0074 on a second net;
-  commit 91f5d40 repairs it again with the resizer's trees taken from placement, which ended that
-  pass at +20.1 ps at SS. On outbuf-1's build the first fallback left -2.5 ps of setup at SS on one
-  clock gate enable, whose gate is clocked 190 ps before its launching flop.
-- `make views-check` still fails on release-2's base, by at most 6.5 ps: 6 outputs at SS in max, 1
-  and 2 at FF in max and min, the worst `link_out_data[117]` at SS and `axi_wdata[175]` at FF. The
-  worst, `link_out_data[117]`, is driven by an INVx1 across 6.7 fF of wire to its pin (265 ps of
-  slew, 19.3 ps of wire delay at SS), which the view's single load table does not follow; the other
-  ports were not looked at. A buffer at the pin of every output would take such wires inside the
-  block, and has not been tried. The early view is the late view moved by the flat earliest
-  arrival, so its comparison tests the generator and is not an independent check.
+- `make views-check` fails on both revisions of release-3 by at most 8.0 ps, on outputs only: the
+  base on 5 outputs at SS in max and 1 and 2 at FF in max and min (worst -6.3 ps), the final
+  revision on 4 and 3 at SS and 12 and 13 at FF (worst -8.0 ps, `axi_wdata[180]` at FF). In
+  release-2's base the worst, `link_out_data[117]`, was driven by an INVx1 across 6.7 fF of wire to
+  its pin (265 ps of slew, 19.3 ps of wire delay at SS), which the view's single load table does not
+  follow; the other ports were not looked at. A buffer at the pin of every output would take such
+  wires inside the block, and has not been tried. The early view is the late view moved by the flat
+  earliest arrival, so its comparison tests the generator and is not an independent check.
+- The final revision's margins are thin in two places, each inside its limit: clk port skew 39.2 ps
+  against 41.7 ps at SS, and hold cells 406.0 um2 against 418 um2.
+- The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
+  misses a pin; the ECO rounds then repair setup again on placement estimates (commits 1fc30e9 and
+  91f5d40). In run release-3 it struck the final revision's third round, whose setup repair then
+  ended at +20.0 ps on its estimates and read -2.7 ps on the extracted wires; the closing rounds
+  took that to +19.4 ps.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
-  own enable, and the ECO's repair sizes new nets without their wires (a gate clone lost 48 ps in
-  run final-signoff-5's second round); both are known weaknesses of the flow.
+  own enable, and the ECO's buffering repair sizes new nets without their wires (a gate clone lost
+  48 ps in run final-signoff-5's second round; the second and third rounds of run release-2 lost 28
+  to 43 ps between estimate and extraction); both are known weaknesses of the flow, which the
+  closing rounds make up for at the end.
 - Runs with the same inputs do not repeat exactly: the scan swap step's mirroring pass
   (`optimize_mirroring`) mirrors two cells in some runs and not in others, and every later stage
   then starts from a different database (the release 1.1 record, "Repeatability"). The base of run
-  repeat-1, the design of release 1.0 rebuilt, read +11.3 ps of setup at SS against release-1's
-  +10.7 ps. The cause is known and not removed.
-- `make ir-offsets` was not run on the final revision's builds since run final-signoff-6.
+  release-3 read +8.0 ps of setup at SS against release-2's +9.0 ps from the same flow. The cause is
+  known and not removed.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -145,7 +129,10 @@ the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur
 signed off both revisions from a fresh clone in 2 h 35 min on 2026-12-22 (run release-1) on the
 machine's 15 cores with nothing else running: 7.4 cores busy on average, peak resident memory 13.2
 GiB. It lays the final revision out in the background beside the base's layout and sign-off, and
-signs the final revision off last. In run release-2 (commit 475213b, beside other runs) the base's
+signs the final revision off last. In run release-3 (commit 3047b6e, release 1.1, on a new machine
+of the same kind, with the base's release run, views and bump offsets beside it once the base was
+signed off) it took 3 h 35 min: the base's layout 1 h 14 min, the final revision's 2 h 58 min, with
+its closing rounds; 7.0 cores busy on average. In run release-2 (commit 475213b, beside other runs) the base's
 layout took 1 h 12 min and its sign-off and own checks 40 min more; the final revision's layout
 stopped after 1 h 59 min (see Status), 8.1 cores busy on average, peak resident memory 13.6 GiB. `make signoff-revision REVISION=base RECORD=1 CORES=8` alone took
 2 h 14 min (run signoff-5) and the same for the final revision 3 h 1 min (run final-signoff-1, before
@@ -163,7 +150,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check; `make check-floorplan-fault` shows it refusing a turned macro |
 | `make scan`, `make cts` | the 16 scan chains stitched by location; the clock tree, the chains stitched again leaf by leaf, and three repair passes |
-| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing) and fill, into `6_final.odb`, `.def` and `.v`; for the final revision, the clock ECO before the rounds (`flow/eco_clock.tcl`), a third round, the slew ECO after them (`flow/eco_slew.tcl`) and the check of the nets named after ports (`flow/port_net_names.tcl`) |
+| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing) and fill, into `6_final.odb`, `.def` and `.v`; for the final revision, the clock ECO before the rounds (`flow/eco_clock.tcl`), a third round, the slew ECO after them (`flow/eco_slew.tcl`), two closing rounds (hold with the port nets kept, then setup by cell swaps on the extracted wires, `flow/eco_sizing.tcl`) and the check of the nets named after ports (`flow/port_net_names.tcl`) |
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
 | `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
 | `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
