@@ -251,6 +251,10 @@ offsets, and ended SIGNOFF PASS: 29 checks (lock, antenna, rebuilt, levels and f
 applicable), the frozen comparison with the base's placed design among them. Its record check found
 all 21 figures within their bounds, and its goals check passed 5 of 5.
 
+The clone has no locked limits beside it, so neither run compared the lock. ``signoff run`` with
+``--only lock`` of each configuration, in the working checkout that has them beside it, at commit
+1f410bb (whose limits files are those of 3047b6e), passed for both.
+
 IR drop at four bump offsets
 ----------------------------
 
