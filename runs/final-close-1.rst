@@ -70,4 +70,5 @@ Result
 Commit 3047b6e makes the final revision's closing rounds two rounds of three passes each, after the
 slew ECO: hold at FF in shift mode, then in functional mode, both with the port nets kept, then setup
 at SS by cell swaps on the extracted wires. No trial of this form reached sign-off; the clean run
-release-3 of that commit is its first.
+release-3 of that commit was its first, and the final revision ended SIGNOFF PASS there, at +19.4
+ps of setup at SS and +2.1 ps of hold at FF (the record of release 1.1).

@@ -154,7 +154,8 @@ min of user time, 7.0 cores busy on average; peak memory was not measured):
 
 From 06:06 on, the base's release run, views and bump offsets below ran beside the final revision's
 layout. ``runs/signoff.csv`` holds the figures that the two sign-off runs recorded with
-``--record``.
+``--record``, and ``runs/release-3-excerpts.txt`` the verdict lines of this run's logs: both
+sign-off runs and both release runs, the own checks, ``make views-check`` and ``make ir-offsets``.
 
 Sign-off figures
 ----------------
@@ -296,9 +297,14 @@ FF       min     2 ports, worst -6.3 ps      13 ports, worst -8.0 ps     29 port
 
 The check names the worst port of each figure: ``link_out_data[122]`` (SS max), ``axi_wdata[175]``
 (FF) in the base, and ``axi_wdata[218]`` (SS max) and ``axi_wdata[180]`` (SS min, FF) in the final
-revision; the other ports over 5 ps were not listed or looked at. In release-2's base the worst,
-``link_out_data[117]``, was driven by an INVx1 across 6.7 fF of wire (265 ps of slew at the pin, 19.3
-ps of wire delay at SS), which the view's single table of delay against the port's load does not
-follow. Release 1.0's final views missed by up to 80.3 ps, on the shared output nets. ``make
-views-check-fault`` passed for both revisions: the FF view against the SS timing failed in setup,
-hold, max and min, as it must.
+revision. Read from the check's tables, every output over 5 ps in the final revision is an
+``axi_wdata`` bit between ``[142]`` and ``[284]``, and five of them (``[142]``, ``[180]``,
+``[191]``, ``[218]`` and ``[266]``) are driven by INVx1 and INVx2 cells 21 to 69 um (Manhattan) from
+their pins on the notch's west edge (``axi_wdata[180]``, the worst, is the farthest); in the base
+they are ``link_out_data[117]``, ``[120]`` and ``[122]``, ``axi_wdata[175]``, ``[282]`` and
+``[328]`` and ``link_in_credit[0]``. The other ports were not looked at one by one. In release-2's
+base the worst, ``link_out_data[117]``, was driven by an INVx1 across 6.7 fF of wire (265 ps of slew
+at the pin, 19.3 ps of wire delay at SS), which the view's single table of delay against the port's
+load does not follow. Release 1.0's final views missed by up to 80.3 ps, on the shared output nets.
+``make views-check-fault`` passed for both revisions: the FF view against the SS timing failed in
+setup, hold, max and min, as it must.

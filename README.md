@@ -84,9 +84,13 @@ What is open (`signoff/pending` is empty; every open item below is the project's
   revision on 4 and 3 at SS and 12 and 13 at FF (worst -8.0 ps, `axi_wdata[180]` at FF). In
   release-2's base the worst, `link_out_data[117]`, was driven by an INVx1 across 6.7 fF of wire to
   its pin (265 ps of slew, 19.3 ps of wire delay at SS), which the view's single load table does not
-  follow; the other ports were not looked at. A buffer at the pin of every output would take such
-  wires inside the block, and has not been tried. The early view is the late view moved by the flat
-  earliest arrival, so its comparison tests the generator and is not an independent check.
+  follow. On release-3's final revision every output over 5 ps is an `axi_wdata` bit between `[142]`
+  and `[284]`; five of them (`[142]`, `[180]`, `[191]`, `[218]`, `[266]`) are driven by INVx1 and
+  INVx2 cells 21 to 69 um (Manhattan) from their pins on the notch's west edge (read from the routed
+  database, `axi_wdata[180]` the farthest and worst); the other ports were not looked at one by one.
+  A buffer at the pin of every output would take such wires inside the block, and has not been
+  tried. The early view is the late view moved by the flat earliest arrival, so its comparison tests
+  the generator and is not an independent check.
 - The final revision's margins are thin in two places, each inside its limit: clk port skew 39.2 ps
   against 41.7 ps at SS, and hold cells 406.0 um2 against 418 um2.
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
@@ -94,6 +98,10 @@ What is open (`signoff/pending` is empty; every open item below is the project's
   91f5d40). In run release-3 it struck the final revision's third round, whose setup repair then
   ended at +20.0 ps on its estimates and read -2.7 ps on the extracted wires; the closing rounds
   took that to +19.4 ps.
+- The closing rounds' cell swaps (`flow/eco_sizing.tcl`) weigh setup at SS only: a faster cell also
+  shortens the short paths through it, and the last round's swaps come after its hold passes, so a
+  swap can take hold slack that nothing repairs before sign-off. In run release-3 the last round
+  kept one threshold voltage swap, and hold at FF ended at +2.1 ps.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's buffering repair sizes new nets without their wires (a gate clone lost
   48 ps in run final-signoff-5's second round; the second and third rounds of run release-2 lost 28
@@ -162,7 +170,9 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit 859a1a4 it passed in 7.2 minutes (431 s) on 2026-12-23, beside
+mutants run beside synthesis and placement. In a clean clone of commit f57a99f, run with only `PATH`
+in its environment (so that `.ci/run` falls back to the machine's flow home, `/opt/orfs/flow`), it
+passed in 7.6 minutes (456 s) on 2026-12-23 on an otherwise idle machine. In a clean clone of commit 859a1a4 it passed in 7.2 minutes (431 s) on 2026-12-23, beside
 the final revision's sign-off. In a clean clone of commit b12e494 (release 1.0) it passed
 in 6.7 minutes (403 s) on 2026-12-22 on an otherwise idle machine. In a clean clone of commit b6143d9 it passed in 8.4 minutes (503 s) on 2026-12-22, beside a
 sign-off run and an IR run; in a clean clone of commit 287d981 on an otherwise idle
