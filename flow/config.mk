@@ -58,6 +58,12 @@ PLANNED_CELLS_final := 69900
 # Every input port meets a buffer of its own, which hold repair may swap for a delay cell, shortest first.
 PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 PORT_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# After the last timing ECO round, an output port whose driver stands this far from its pin, in um, or further gets a
+# buffer beside the pin (flow/eco_port_buffers.tcl), so that the Liberty views count the long wire. Once legalized,
+# each buffer must stand within the reach, in um, of its pin.
+OUTPUT_PIN_DISTANCE ?= 10
+OUTPUT_PIN_BUFFER ?= BUFx4_ASAP7_75t_R
+OUTPUT_PIN_REACH ?= 20
 
 # Routing layers
 MIN_ROUTING_LAYER ?= M2

@@ -37,7 +37,7 @@ FINAL_EXTRA := flow/port_net_names.tcl
 
 export FLOW_HOME PLATFORM_DIR THREADS N_SOURCES
 export CORE_SIDE NOTCH_SIDE CORE_MARGIN MACRO_KEEPOUT MACRO_CHANNEL CHANNEL_DENSITY PIN_END_CLEARANCE
-export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
+export TAP_DISTANCE PLACE_DENSITY PORT_BUFFER PORT_DELAY_CELLS OUTPUT_PIN_DISTANCE OUTPUT_PIN_BUFFER OUTPUT_PIN_REACH DONT_USE_CELLS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_GATE CTS_MEMORY_LEAF MEMORY_CLOCK_LEAD CTS_GATE_RADIUS CTS_WIRE_DELAY ROUTE_ADJUST_M2 ROUTE_ADJUST FILL_CELLS SETUP_MARGIN HOLD_MARGIN
 export MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER TARGET_UTILIZATION PLANNED_CELLS MACRO_COUNT
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD_DIR := $(abspath $(DESIGN_DIR))
@@ -82,11 +82,12 @@ $(eval $(call stage_stamp,eco,flow/eco.tcl flow/eco_sizing.tcl constraints/shift
 $(eval $(call stage_stamp,eco_route,flow/eco_route.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_clock,flow/eco_clock.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,eco_slew,flow/eco_slew.tcl $(FLOW_SCRIPTS)))
+$(eval $(call stage_stamp,eco_ports,flow/eco_port_buffers.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
-stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route fill gds \
+stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route eco_ports fill gds \
     $(if $(CLOCK_ECO),eco_clock eco_slew))
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
@@ -318,6 +319,15 @@ $(eval $(call eco_close_round,5,$(ECO_LAST)))
 $(eval $(call eco_close_round,6,$(DESIGN_DIR)/6_eco_5_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_6_route.odb
 endif
+
+# Output pin buffers of both revisions
+# After the last ECO round, each output port whose driver stands far from its pin gets a buffer beside the pin
+# (flow/eco_port_buffers.tcl), and the changed nets are routed in detail as in a timing ECO round.
+$(DESIGN_DIR)/6_eco_ports.odb: $(ECO_LAST) $(STAMP_DIR)/eco_ports
+	set -o pipefail; ECO_INPUT=$(basename $(notdir $<)) ECO_OUTPUT=6_eco_ports \
+	    $(OPENROAD) flow/eco_port_buffers.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_ports.log | $(PROGRESS)
+$(eval $(call eco_detail_route,ports,6_eco_ports))
+ECO_LAST := $(DESIGN_DIR)/6_eco_ports_route.odb
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
 	cp $< $@
