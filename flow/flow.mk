@@ -87,8 +87,8 @@ $(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
-stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route eco_ports fill gds \
-    $(if $(CLOCK_ECO),eco_clock eco_slew))
+stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route eco_ports eco_slew fill gds \
+    $(if $(CLOCK_ECO),eco_clock))
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
 PROGRESS := grep --line-buffered -E '^(synth|floorplan|pdn|place|scan|cts|route|eco|check):|ERROR|Error'
@@ -327,7 +327,20 @@ $(DESIGN_DIR)/6_eco_ports.odb: $(ECO_LAST) $(STAMP_DIR)/eco_ports
 	set -o pipefail; ECO_INPUT=$(basename $(notdir $<)) ECO_OUTPUT=6_eco_ports \
 	    $(OPENROAD) flow/eco_port_buffers.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_ports.log | $(PROGRESS)
 $(eval $(call eco_detail_route,ports,6_eco_ports))
-ECO_LAST := $(DESIGN_DIR)/6_eco_ports_route.odb
+
+# Slew ECO after the output pin buffers, both revisions
+# The pin buffers' routing moves other wires too: on release-3's base (trial ports-1) it lengthened scan_in_net_0 from
+# 26.6 to 29.2 fF, and the scan input of link_out_data[511] read 321.6 ps of slew at SS against the 320 ps limit. The
+# routed design is extracted again, nets with a load above the slew threshold are split (flow/eco_slew.tcl), and
+# the changed nets are routed in detail; with no net to split, nothing is routed again.
+$(DESIGN_DIR)/eco_ports.spef: $(DESIGN_DIR)/6_eco_ports_route.odb $(STAMP_DIR)/extract
+	set -o pipefail; EXTRACT_INPUT=6_eco_ports_route EXTRACT_OUTPUT=eco_ports $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_extract_ports.log | $(PROGRESS)
+$(DESIGN_DIR)/6_eco_ports_slew.odb: $(DESIGN_DIR)/6_eco_ports_route.odb $(DESIGN_DIR)/eco_ports.spef $(STAMP_DIR)/eco_slew
+	set -o pipefail; FLOW_CORNERS="SS FF" ECO_INPUT=6_eco_ports_route ECO_OUTPUT=6_eco_ports_slew \
+	    ECO_SPEF=eco_ports.spef $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_ports_slew.log | $(PROGRESS)
+$(eval $(call eco_detail_route,ports_slew,6_eco_ports_slew))
+ECO_LAST := $(DESIGN_DIR)/6_eco_ports_slew_route.odb
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
 	cp $< $@
