@@ -8,8 +8,9 @@
 # stands 10 um or more from its pin a buffer beside the pin, which drives the port alone, so that the long wire lies
 # inside the block, where the view's arcs count it. The output ports had at least 124 ps of setup slack and 28 ps of
 # hold slack at every corner in that run, so the buffer's delay costs no repair. It runs after the last timing ECO
-# round, so that no repair removes or moves the buffers; the changed nets are routed again globally here, and in
-# detail by the ECO routing script.
+# round, whose repairs could otherwise resize or bypass the buffers; only the slew ECO and, in the final revision, the
+# closing rounds follow, which keep the port nets in their hold passes and swap cells only on setup paths below their
+# margin. The changed nets are routed again globally here, and in detail by the ECO routing script.
 
 source $::env(FLOW_DIR)/load.tcl
 read_db $build/$::env(ECO_INPUT).odb

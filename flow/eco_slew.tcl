@@ -1,5 +1,4 @@
-# Darbuka-NI slew ECO on the routed design (final revision after its ECO rounds; both revisions after the output pin
-# buffers)
+# Darbuka-NI slew ECO on the routed design (both revisions, after the output pin buffers)
 #
 # Sign-off of the final revision after its timing ECO rounds (runs final-signoff-3 and final-signoff-5) found 9 to
 # 17 pins over the 320 ps slew limit: the inputs on one net that a BUFx10 drives to 60 loads (324 ps at SS, 340 ps at

@@ -282,10 +282,23 @@ $(eval $(call eco_round,2,$(DESIGN_DIR)/6_eco_1_route.odb))
 $(eval $(call eco_round,3,$(DESIGN_DIR)/6_eco_2_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_$(lastword $(ECO_ROUNDS))_route.odb
 
-# Slew ECO of the final revision
-# The last round's routed design is extracted, the nets with a load above the slew threshold on the extracted wires
-# at SS and FF are split (flow/eco_slew.tcl), and the changed nets are routed in detail.
-ifneq ($(CLOCK_ECO),)
+# Output pin buffers of both revisions
+# After the last timing ECO round, each output port whose driver stands far from its pin gets a buffer beside the pin
+# (flow/eco_port_buffers.tcl), and the changed nets are routed in detail as in a timing ECO round. The slew ECO and,
+# in the final revision, the closing rounds follow: on release-3's final revision (trial ports-1), the buffers put
+# last left -0.5 ps of hold at FF in shift mode from csr_awvalid, whose port net the detailed routing had routed again.
+$(DESIGN_DIR)/6_eco_ports.odb: $(ECO_LAST) $(STAMP_DIR)/eco_ports
+	set -o pipefail; ECO_INPUT=$(basename $(notdir $<)) ECO_OUTPUT=6_eco_ports \
+	    $(OPENROAD) flow/eco_port_buffers.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_ports.log | $(PROGRESS)
+$(eval $(call eco_detail_route,ports,6_eco_ports))
+ECO_LAST := $(DESIGN_DIR)/6_eco_ports_route.odb
+
+# Slew ECO of both revisions
+# The routed design with the pin buffers is extracted, the nets with a load above the slew threshold on the extracted
+# wires at SS and FF are split (flow/eco_slew.tcl), and the changed nets are routed in detail; with no net to split,
+# nothing is routed again. The final revision has had it since runs final-signoff-3 and final-signoff-5 found slew
+# misses after its ECO rounds. The base takes it with the pin buffers, whose routing moves other wires too: on release-3's base (trial ports-1) it lengthened scan_in_net_0 from
+# 26.6 to 29.2 fF, and the scan input of link_out_data[511] read 321.6 ps of slew at SS against the 320 ps limit.
 $(DESIGN_DIR)/eco_4.spef: $(ECO_LAST) $(STAMP_DIR)/extract
 	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $<)) EXTRACT_OUTPUT=eco_4 $(OPENROAD) flow/extract.tcl 2>&1 \
 	    | tee $(DESIGN_DIR)/logs/6_3_extract_4.log | $(PROGRESS)
@@ -295,6 +308,7 @@ $(DESIGN_DIR)/6_eco_4_slew.odb: $(ECO_LAST) $(DESIGN_DIR)/eco_4.spef $(STAMP_DIR
 $(eval $(call eco_detail_route,4,6_eco_4_slew))
 ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
+ifneq ($(CLOCK_ECO),)
 # Closing ECO rounds of the final revision
 # The slew ECO's routed design is extracted, and three passes repair it as sign-off times it: hold in shift and
 # functional mode at FF with the port nets kept, then setup at SS by swapping cells' threshold voltages and sizes on
@@ -319,28 +333,6 @@ $(eval $(call eco_close_round,5,$(ECO_LAST)))
 $(eval $(call eco_close_round,6,$(DESIGN_DIR)/6_eco_5_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_6_route.odb
 endif
-
-# Output pin buffers of both revisions
-# After the last ECO round, each output port whose driver stands far from its pin gets a buffer beside the pin
-# (flow/eco_port_buffers.tcl), and the changed nets are routed in detail as in a timing ECO round.
-$(DESIGN_DIR)/6_eco_ports.odb: $(ECO_LAST) $(STAMP_DIR)/eco_ports
-	set -o pipefail; ECO_INPUT=$(basename $(notdir $<)) ECO_OUTPUT=6_eco_ports \
-	    $(OPENROAD) flow/eco_port_buffers.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_ports.log | $(PROGRESS)
-$(eval $(call eco_detail_route,ports,6_eco_ports))
-
-# Slew ECO after the output pin buffers, both revisions
-# The pin buffers' routing moves other wires too: on release-3's base (trial ports-1) it lengthened scan_in_net_0 from
-# 26.6 to 29.2 fF, and the scan input of link_out_data[511] read 321.6 ps of slew at SS against the 320 ps limit. The
-# routed design is extracted again, nets with a load above the slew threshold are split (flow/eco_slew.tcl), and
-# the changed nets are routed in detail; with no net to split, nothing is routed again.
-$(DESIGN_DIR)/eco_ports.spef: $(DESIGN_DIR)/6_eco_ports_route.odb $(STAMP_DIR)/extract
-	set -o pipefail; EXTRACT_INPUT=6_eco_ports_route EXTRACT_OUTPUT=eco_ports $(OPENROAD) flow/extract.tcl 2>&1 \
-	    | tee $(DESIGN_DIR)/logs/6_3_extract_ports.log | $(PROGRESS)
-$(DESIGN_DIR)/6_eco_ports_slew.odb: $(DESIGN_DIR)/6_eco_ports_route.odb $(DESIGN_DIR)/eco_ports.spef $(STAMP_DIR)/eco_slew
-	set -o pipefail; FLOW_CORNERS="SS FF" ECO_INPUT=6_eco_ports_route ECO_OUTPUT=6_eco_ports_slew \
-	    ECO_SPEF=eco_ports.spef $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_ports_slew.log | $(PROGRESS)
-$(eval $(call eco_detail_route,ports_slew,6_eco_ports_slew))
-ECO_LAST := $(DESIGN_DIR)/6_eco_ports_slew_route.odb
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
 	cp $< $@
