@@ -63,6 +63,9 @@ close-3          2026-12-23  14       sign-off   -22.4 ps    not kept   not kept
 close-4          2026-12-23  14       ECO        +19.2 ps    0 ps       not kept    not kept  n.k.   final, not routed           final-close-1
 release-3        2026-12-23  14       sign-off   +8.0 ps     0 ps       +2.0 ps     0         0      base, 56,145 cells          release-1.1
 release-3        2026-12-23  14       sign-off   +19.4 ps    0 ps       +2.1 ps     0         0      final, 70,513 cells         release-1.1
+ports-1          2026-12-23  14       sign-off   +7.9 ps     0 ps       +1.9 ps     0         0      base, 56,759 cells          ports-1
+ports-1          2026-12-23  14       sign-off   +19.3 ps    0 ps       -0.5 ps     0         0      final, 71,095 cells         ports-1
+ports-1          2026-12-23  14       sign-off   +7.9 ps     0 ps       +1.5 ps     0         0      base, slew ECO added         ports-1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
