@@ -124,7 +124,10 @@ stopped pass with the fallback of commit 91f5d40, which failed sign-off on slack
 record of the closing ECO rounds): their rows give sign-off's worst setup at SS of each result, and
 for close-4, whose build was lost while it was being routed, the pass's own figure. release-3 is one
 ``make signoff RECORD=1`` in a fresh clone of commit 3047b6e, release 1.1 (SIGNOFF PASS for both;
-its first row is the base, its second the final revision).
+its first row is the base, its second the final revision). ports-1 is the trial of the output pin
+buffers on copies of release-3's builds (the record of trial ports-1): its rows are ``signoff run``
+with ``--only logic,layout,decks,timing`` on the base and on the final revision with the buffers
+after their last round, and ``--only timing,routing`` on the base with the slew ECO after them.
 
 RTL freeze
 ==========
