@@ -158,7 +158,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check; `make check-floorplan-fault` shows it refusing a turned macro |
 | `make scan`, `make cts` | the 16 scan chains stitched by location; the clock tree, the chains stitched again leaf by leaf, and three repair passes |
-| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing) and fill, into `6_final.odb`, `.def` and `.v`; for the final revision, the clock ECO before the rounds (`flow/eco_clock.tcl`), a third round, the slew ECO after them (`flow/eco_slew.tcl`), two closing rounds (hold with the port nets kept, then setup by cell swaps on the extracted wires, `flow/eco_sizing.tcl`) and the check of the nets named after ports (`flow/port_net_names.tcl`) |
+| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`), a third round, and two closing rounds after the slew ECO (hold with the port nets kept, then setup by cell swaps on the extracted wires, `flow/eco_sizing.tcl`) |
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
 | `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
 | `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
