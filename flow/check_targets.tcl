@@ -28,9 +28,9 @@ proc cell_kind {inst_name master_name} {
   }
   foreach {pattern kind} {
     {^hold[0-9]+$} "hold buffers"
-    {^(input[0-9]+|port_buffer_|port_out_buffer_|scan_in_buffer_|scan_out_buffer_)} "port buffers"
+    {^(input[0-9]+|port_buffer_|port_out_buffer_|port_pin_buffer_|scan_in_buffer_|scan_out_buffer_)} "port buffers"
     {^(clkbuf|clkload|clknet|cts|delaybuf|memory_clock_leaf)} "clock tree"
-    {^(place|rebuffer|split|wire|max_cap|load_slew|max_length|gain|clone|resize|fanout)[0-9_]} "setup and slew repair"
+    {^(place|rebuffer|split|wire|max_cap|load_slew|max_length|gain|clone|resize|fanout|slew_split)[0-9_]} "setup and slew repair"
   } {
     if {[regexp $pattern $inst_name]} {
       return $kind
