@@ -29,8 +29,14 @@ those ports, and ends the final revision's layout with two closing ECO rounds; t
 pins are those of release 1.0. Run release-3 built both revisions from the RTL in a fresh clone with
 one ``make signoff RECORD=1``; both ended SIGNOFF PASS in both modes at SS, TT and FF, the own checks
 passed, and ``signoff run --release`` passed on each build (the Darbuka-NI release 1.1 record).
-Release 1.1 is the hand-off: use its views. The section "Checking the views" gives the comparison of
-the views of both releases with the flat timing.
+Release 1.2 (commit f943b07) gives each output port whose driver stands 10 um or more from its pin
+a BUFx4 beside the pin, after the last timing ECO round, and runs the slew ECO after those buffers in
+both revisions, before the final revision's closing rounds; the RTL, outline and pins are those of
+release 1.0. Run release-4 built both revisions from the RTL in a fresh clone with one ``make
+signoff RECORD=1``; both ended SIGNOFF PASS in both modes at SS, TT and FF, the own checks passed,
+``signoff run --release`` passed on each build, and ``make views-check`` passed on both (the
+Darbuka-NI release 1.2 record). Release 1.2 is the hand-off: use its views. The section "Checking
+the views" gives the comparison of the views of all three releases with the flat timing.
 
 The final revision's RTL and testbench changes are patches on the frozen base, which make applies to
 a copy of the sources when you set ``REVISION=final``. Its dispatcher holds the request lists in a
@@ -146,8 +152,10 @@ Note these limits of the views, which the figures in `Checking the views`_ measu
   ``axi_bready`` and ``axi_rready`` by another. The view gives each port a driver of its own, so
   with every port loaded their clock-to-output is too short, by up to 80 ps. From release 1.1 on,
   each output port has a driver of its own.
-* A few outputs are driven by small cells across long wires to their pins, whose clock-to-output
-  the view misses by 5 to 8 ps (see `Checking the views`_).
+* Up to release 1.1, a few outputs are driven by small cells across long wires to their pins, whose
+  clock-to-output the view misses by 5 to 8 ps. From release 1.2 on, each output whose driver
+  stands 10 um or more from its pin has a BUFx4 beside the pin, and every output lies within 2.3 ps
+  of the flat timing (see `Checking the views`_).
 * ``VDD`` and ``VSS`` are listed as inputs without arcs.
 
 Checking the views
@@ -185,8 +193,8 @@ SS flat timing and must fail on the setup and hold figures.
 
 The tables give the view less the flat figure, as the range over all timed ports, from ``make views``
 and ``make views-check`` on the routed builds of run release-1 (release 1.0, commit 93b2287), first
-the final revision, then the base, and last on both revisions of run release-3 (release 1.1, commit
-3047b6e). "Fail, N ports" counts the ports more than 5 ps off without
+the final revision, then the base, then on both revisions of run release-3 (release 1.1, commit
+3047b6e), and last on both revisions of run release-4 (release 1.2, commit f943b07). "Fail, N ports" counts the ports more than 5 ps off without
 derates.
 
 Final revision, run release-1:
@@ -448,7 +456,138 @@ delay against the port's load does not follow. The early views moved the tables 
 at SS and -16.9 to -10.4 ps at FF on the final revision, and by -31.4 to -16.6 ps and -16.7 to -9.4
 ps on the base. The fault run failed in setup (1,013 ports of the final revision, 1,118 of the
 base), hold (1,129 and 1,100), max and min (every output), as it must. At these outputs, time the
-paths at the top with the netlist and the SPEF, or allow 8 ps more there.
+paths at the top with the netlist and the SPEF, or allow 8 ps more there. Release 1.2 removes these
+misses (below).
+
+Final revision, run release-4 (release 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 22 26
+
+   * - Corner
+     - Figure
+     - Ports
+     - Against flat, no derates
+     - Against flat with derates
+     - Result
+   * - SS
+     - setup
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -38.9 to -9.1 ps
+     - pass
+   * - SS
+     - hold
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -32.6 to -9.5 ps
+     - pass
+   * - SS
+     - max
+     - 1,243
+     - -2.2 to -0.2 ps
+     - -34.2 to -22.9 ps
+     - pass
+   * - SS
+     - min
+     - 1,243
+     - -2.3 to -0.2 ps
+     - +20.7 to +30.2 ps
+     - pass
+   * - FF
+     - setup
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -21.9 to -6.0 ps
+     - pass
+   * - FF
+     - hold
+     - 1,135
+     - +0.0 to +0.0 ps
+     - -18.7 to -6.2 ps
+     - pass
+   * - FF
+     - max
+     - 1,243
+     - -2.0 to -0.2 ps
+     - -19.7 to -13.6 ps
+     - pass
+   * - FF
+     - min
+     - 1,243
+     - -1.9 to -0.2 ps
+     - +11.9 to +17.6 ps
+     - pass
+
+Base revision, run release-4 (release 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 22 26
+
+   * - Corner
+     - Figure
+     - Ports
+     - Against flat, no derates
+     - Against flat with derates
+     - Result
+   * - SS
+     - setup
+     - 1,125
+     - -0.0 to +0.0 ps
+     - -32.0 to -9.5 ps
+     - pass
+   * - SS
+     - hold
+     - 1,125
+     - +0.0 to +0.0 ps
+     - -29.7 to -9.8 ps
+     - pass
+   * - SS
+     - max
+     - 1,243
+     - -1.8 to -0.2 ps
+     - -33.1 to -21.6 ps
+     - pass
+   * - SS
+     - min
+     - 1,243
+     - -1.9 to -0.2 ps
+     - +19.2 to +29.8 ps
+     - pass
+   * - FF
+     - setup
+     - 1,125
+     - -0.0 to +0.0 ps
+     - -18.1 to -6.1 ps
+     - pass
+   * - FF
+     - hold
+     - 1,125
+     - +0.0 to +0.0 ps
+     - -17.6 to -6.3 ps
+     - pass
+   * - FF
+     - max
+     - 1,243
+     - -1.5 to -0.2 ps
+     - -19.0 to -12.9 ps
+     - pass
+   * - FF
+     - min
+     - 1,243
+     - -1.6 to -0.2 ps
+     - +11.1 to +17.2 ps
+     - pass
+
+On release-4's builds, where every output port whose driver stands 10 um or more from its pin has a
+BUFx4 beside the pin, ``make views-check`` passes at both corners on both revisions: every input arc
+lies within 0.05 ps of the flat timing and every output within 2.3 ps (worst ``axi_wdata[145]`` on
+the final revision, ``axi_wdata[153]`` on the base). The early views moved the tables by -30.8 to
+-17.5 ps at SS and -16.9 to -10.4 ps at FF on the final revision, and by -31.4 to -16.5 ps and
+-16.9 to -9.5 ps on the base. The fault run failed in setup (1,002 ports of the final revision,
+1,117 of the base), hold (1,127 and 1,106), max and min (every output), as it must.
 
 On release 1.0's builds, ``make views-check`` fails on both corners of both revisions. The input arcs match the flat
 timing exactly. The clock-to-output arcs that miss by more than 5 ps are those of the shared output
@@ -578,8 +717,8 @@ The port budgets below count from the mean arrival of ``clk`` at the block's reg
 that the top's flops on paths to and from the block are clocked at that mean arrival. The register
 clock gate is placed so that ``csr_clk`` reaches its registers at the same mean. The figures below
 come from ``make clock-report`` on the routed base of the clean run signoff-5 (release 1.0's design)
-and on both revisions of the clean run release-3 (release 1.1), each with the parasitics that its
-sign-off extracted.
+on both revisions of the clean run release-3 (release 1.1) and on both revisions of the clean run
+release-4 (release 1.2), each with the parasitics that its sign-off extracted.
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +764,37 @@ sign-off extracted.
      - 426.9 to 433.5 ps
      - 243.3 to 248.3 ps
      - release-3, final
+   * - ``clk`` at the registers, range
+     - 347.0 to 422.9 ps
+     - 200.3 to 253.2 ps
+     - release-4, base
+   * - ``clk`` at the registers, mean
+     - 383.4 ps
+     - 224.2 ps
+     - release-4, base
+   * - ``csr_clk`` at its registers, range
+     - 391.8 to 400.5 ps
+     - 225.2 to 228.7 ps
+     - release-4, base
+   * - ``clk`` at the registers, range
+     - 361.7 to 465.0 ps
+     - 210.7 to 276.0 ps
+     - release-4, final
+   * - ``clk`` at the registers, mean
+     - 421.4 ps
+     - 247.1 ps
+     - release-4, final
+   * - ``csr_clk`` at its registers, range
+     - 422.6 to 429.0 ps
+     - 241.0 to 245.7 ps
+     - release-4, final
 
 The port registers lie within 24.3 ps of the mean at SS and 14.9 ps at FF (signoff-5). In release
 1.1 (run release-3) they lie within 31.0 ps at SS and 26.7 ps at FF in the base, and within 39.2 ps
 at SS and 27.8 ps at FF in the final revision (the AXI port registers in both), against the 41.7 ps
-(5% of the period) that sign-off allows. The final revision's mean arrival is 39.5 ps later than
+(5% of the period) that sign-off allows. In release 1.2 (run release-4) they lie within 31.5 ps at
+SS and 27.0 ps at FF in the base, and within 39.1 ps at SS and 26.7 ps at FF in the final revision;
+the final revision's mean arrival is 38.0 ps later than the base's at SS and 22.9 ps later at FF. In release 1.1 the final revision's mean arrival is 39.5 ps later than
 the base's at SS and 23.7 ps later at FF, so a top that serves both revisions must balance ``clk``
 to the revision it holds. Each new routed database changes these figures, and the Liberty views are to carry them.
 
@@ -830,6 +995,12 @@ array moved half a pitch in x, 1.77% and 1.73% in y, and 2.07% and 2.09% both wa
 case on both rails. On the base of that run it read 1.85% and 1.22%, 1.59% and 1.49%, 1.55% and
 1.48%, and 2.07% and 2.07%.
 
+On the final revision of release 1.2 (run release-4, 87.8 mW at SS), ``make ir-offsets
+REVISION=final`` read 1.95% and 1.45% (VDD and VSS) at the nominal place, 1.84% and 1.50% with the
+array moved half a pitch in x, 1.85% and 1.73% in y, and 2.07% and 2.10% both ways, again the worst
+case on both rails. On the base of that run it read 1.86% and 1.22%, 1.59% and 1.50%, 1.56% and
+1.49%, and 2.07% and 2.09%.
+
 Scan
 ----
 
@@ -924,11 +1095,16 @@ Open items
 ----------
 
 * ``make views-check`` fails on release 1.0's views at the shared output nets (up to 80 ps), and on
-  release 1.1's views by at most 8.0 ps on outputs only (at most 13 a corner on the final revision,
-  5 on the base), as `Checking the views`_ shows. Time the block's outputs at the top with the
-  netlist and the SPEF.
-* The final revision's clk port skew is 39.2 ps at SS against the 41.7 ps that sign-off allows, and
-  its hold cells take 406.0 um2 of their 418 um2 budget: both pass, with little room.
+  release 1.1's views by at most 8.0 ps on outputs only; it passes on release 1.2's views, every
+  port arc within 2.3 ps of the flat timing, as `Checking the views`_ shows. With an earlier
+  release's views, time the block's outputs at the top with the netlist and the SPEF.
+* Hold at FF inside the block ends at +1.2 ps (base) and +2.0 ps (final revision) on top of the
+  8 ps hold uncertainty of the constraints. The sign-off command's notes on closing (section
+  "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps worse in flat timing at a
+  top than in the block alone; this was not measured for Darbuka-NI. Keep the 8 ps hold uncertainty
+  when you time the block flat at the top.
+* The final revision's clk port skew is 39.1 ps at SS against the 41.7 ps that sign-off allows, and
+  its hold cells take 402.2 um2 of their 418 um2 budget (release 1.2): both pass, with little room.
 * The IR drop rests on an assumed bump array. It must be checked against the chip's bump map.
 * The register file views are typical only, and the timing figures that involve them are
   estimates. The GDS holds the register files as empty cells.

@@ -11,8 +11,8 @@ northeast notch holds the memory controller's scheduler.
 
 ![Routed final revision](doc/figures/final_routed.png)
 
-The picture is the routed final revision at 14 sources, the design of the clean run release-3
-(release 1.1, commit 3047b6e), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
+The picture is the routed final revision at 14 sources, the design of the clean run release-4
+(release 1.2, commit f943b07), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
 request bank in the west arm with the link table below it, and the reorder bank in the south arm,
 beside the notch, with the NoC link on the west edge and the register port and clocks on the south
 edge. `doc/figures/routed.png` is the routed base revision of the same run, and
@@ -21,41 +21,43 @@ maps of the base and of the final revision of that run (`make pictures`).
 
 ## Status
 
-Release 1.1 (commit 3047b6e, run release-3; the Darbuka-NI release 1.1 record in `runs/`) is the
+Release 1.2 (commit f943b07, run release-4; the Darbuka-NI release 1.2 record in `runs/`) is the
 signed-off hand-off of both revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both
-from the RTL to GDS in 3 h 35 min, both ended SIGNOFF PASS in both modes at SS, TT and FF, every own
-check of both passed, and `signoff run --release` passed on each build. The final revision, with the
-shared credit pool, is the one that tapes out. Release 1.1 changes the layout of both revisions
-against release 1.0 (commit 93b2287, run release-1), not their RTL: each output port that shared its
-net with another port or with logic inside the block gets a buffer of its own, since release 1.0's
-Liberty views gave such ports a clock-to-output up to 80 ps earlier than the flat timing; and the
-final revision ends its layout with two closing ECO rounds, which repair hold with the port nets kept
-and then setup by cell swaps timed on the extracted wires.
+from the RTL to GDS in 3 h 24 min, both ended SIGNOFF PASS in both modes at SS, TT and FF, every own
+check of both passed, `signoff run --release` passed on each build, and `make views-check` passed on
+both, every Liberty port arc within 2.3 ps of the flat timing. The final revision, with the shared
+credit pool, is the one that tapes out. Release 1.2 changes the layout of both revisions against
+release 1.1 (commit 3047b6e, run release-3), not their RTL: after the last timing ECO round, each
+output port whose driver stands 10 um or more from its pin gets a BUFx4 beside the pin, and the slew
+ECO follows in both revisions (in the final revision before its two closing rounds), since release
+1.1's Liberty views missed the flat timing at such ports by up to 8.0 ps (the record of trial
+ports-1). Release 1.1 gave each output port that shared its net a buffer of its own and added the
+final revision's closing rounds; release 1.0 is commit 93b2287 (run release-1).
 
-The table gives each revision's figures from run release-3 (commit 3047b6e), unless a row names
+The table gives each revision's figures from run release-4 (commit f943b07), unless a row names
 another run.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-3 (bench) | 1.0 pool off; at least 0.99 pool on | release-3 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-3 (bench) | 0.9994 pool off; at least 0.99 pool on | release-3 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-3 (bench) | 6 and 6 pool off; at most 7 pool on | release-3 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +8.0 ps, TT +123.4 ps, FF +181.5 ps (shift: +5.52 ns) | release-3 | SS +19.4 ps, TT +135.5 ps, FF +195.3 ps (shift: +5.42 ns) | release-3 |
-| Hold, both modes, routed | no negative slack | SS +7.9 ps, TT +5.2 ps, FF +2.0 ps | release-3 | SS +3.9 ps, TT +2.5 ps, FF +2.1 ps | release-3 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.0 ps at SS, 0 of 2,275 port registers over | release-3 | 39.2 ps at SS, 0 of 2,273 port registers over | release-3 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 317.4 ps at SS, 307.4 ps at FF; 16.8 fF; every port buffered, and each output on a driver of its own | release-3 | 310.9 ps at SS, 279.0 ps at FF; 13.7 fF; every port buffered, and each output on a driver of its own | release-3 |
-| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-3 |
-| SLVT share of cells | at most 28% | 5.6% | own checks of release-3 (`make targets`) | 7.4% | own checks of release-3 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.5% routed | own checks of release-3 | 54.8% placed, 60.4% routed | own checks of release-3 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 56,145 against the plan's 56,000 (+0.3%) | release-3 | 70,513 against the plan's 69,900 (+0.9%) | release-3 |
-| Hold cells | at most 418 um2 | 2,711 cells, 266.2 um2 (scan links 869, input ports 1,318, register to register 524) | own checks of release-3 (`make targets`) | 3,996 cells, 406.0 um2 (scan links 1,133, input ports 1,907, register to register 956) | own checks of release-3 |
-| Power at SS, sustained workload | none set | 81.4 mW, 56.5 mW of it in the SRAMs | release-3 | 87.7 mW, 59.6 mW of it in the SRAMs | release-3 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.07%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-3 | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-3 |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-3 | pass, pass, 0 | release-3 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-3 | 99.25% / 99.02% | release-3 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-3 | 30 of 30 / 20 of 20 | release-3 |
-| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-3) | 76 | final bench, pool on (release-3) |
-| Liberty views against flat timing | none set; `make views-check` allows 5 ps | inputs within 0.05 ps; outputs: 5 and 0 over 5 ps at SS, 1 and 2 at FF (max and min; worst -6.3 ps) | views of release-3 | inputs within 0.05 ps; outputs: 4 and 3 over 5 ps at SS, 12 and 13 at FF (worst -8.0 ps) | views of release-3 |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-4 (bench) | 1.0 pool off; at least 0.99 pool on | release-4 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-4 (bench) | 0.9994 pool off; at least 0.99 pool on | release-4 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-4 (bench) | 6 and 6 pool off; at most 7 pool on | release-4 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +9.8 ps, TT +128.0 ps, FF +184.5 ps (shift: +5.51 ns) | release-4 | SS +14.0 ps, TT +139.7 ps, FF +195.0 ps (shift: +5.42 ns) | release-4 |
+| Hold, both modes, routed | no negative slack | SS +7.2 ps, TT +4.4 ps, FF +1.2 ps | release-4 | SS +7.2 ps, TT +4.4 ps, FF +2.0 ps | release-4 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.5 ps at SS, 0 of 2,275 port registers over | release-4 | 39.1 ps at SS, 0 of 2,273 port registers over | release-4 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 294.5 ps at SS, 265.8 ps at FF; 17.4 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 614 outputs | release-4 | 298.0 ps at SS, 293.0 ps at FF; 13.6 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 582 outputs | release-4 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-4 |
+| SLVT share of cells | at most 28% | 5.5% | own checks of release-4 (`make targets`) | 7.3% | own checks of release-4 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.7% routed | own checks of release-4 | 54.8% placed, 60.6% routed | own checks of release-4 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 56,751 against the plan's 56,000 (+1.3%) | release-4 | 71,035 against the plan's 69,900 (+1.6%) | release-4 |
+| Hold cells | at most 418 um2 | 2,697 cells, 264.8 um2 (scan links 863, input ports 1,315, register to register 519) | own checks of release-4 (`make targets`) | 3,959 cells, 402.2 um2 (scan links 1,149, input ports 1,909, register to register 901) | own checks of release-4 |
+| Power at SS, sustained workload | none set | 81.5 mW, 56.5 mW of it in the SRAMs | release-4 | 87.8 mW, 59.6 mW of it in the SRAMs | release-4 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-4 | VDD 2.07%, VSS 2.10%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-4 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-4 | pass, pass, 0 | release-4 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-4 | 99.25% / 99.02% | release-4 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-4 | 30 of 30 / 20 of 20 | release-4 |
+| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-4) | 76 | final bench, pool on (release-4) |
+| Liberty views against flat timing | none set; `make views-check` allows 5 ps | pass: inputs within 0.05 ps, outputs within 1.9 ps | views of release-4 | pass: inputs within 0.05 ps, outputs within 2.3 ps | views of release-4 |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
 The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
@@ -69,49 +71,43 @@ both, the RTL (the base's frozen, see below; the final revision's as patches in 
 benches of 12 runs, the constraints of both modes, and the flow from synthesis to GDS: a buffer at
 every input port and scan input, a buffer of its own for each output port that shared its net,
 scan chains ordered by clock leaf, a clock tree with the memories clocked ahead, three repair
-passes, routing, ECO rounds that route only their changed nets with the other wires kept, and fill;
-for the final revision also the clock ECO, a third ECO round, the slew ECO and two closing rounds.
-Run release-3 signed both revisions off from one clean checkout (release 1.1); the project's own
-checks pass on both of its designs: the scan shift simulation through all 16 chains of the final
-netlist, the four-state simulations of the RTL and of the synthesized netlist, the floorplan check,
-`make targets` and `make clock-report`. The hand-off views of both revisions are built by `make
-views`.
+passes, routing, ECO rounds that route only their changed nets with the other wires kept, a buffer
+beside the pin of each far-driven output, the slew ECO, and fill; for the final revision also the
+clock ECO, a third ECO round and two closing rounds. Run release-4 signed both revisions off from
+one clean checkout (release 1.2); the project's own checks pass on both of its designs: the scan
+shift simulation through all 16 chains of the final netlist, the four-state simulations of the RTL
+and of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
+hand-off views of both revisions are built by `make views` and pass `make views-check`.
 
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
-- `make views-check` fails on both revisions of release-3 by at most 8.0 ps, on outputs only: the
-  base on 5 outputs at SS in max and 1 and 2 at FF in max and min (worst -6.3 ps), the final
-  revision on 4 and 3 at SS and 12 and 13 at FF (worst -8.0 ps, `axi_wdata[180]` at FF). In
-  release-2's base the worst, `link_out_data[117]`, was driven by an INVx1 across 6.7 fF of wire to
-  its pin (265 ps of slew, 19.3 ps of wire delay at SS), which the view's single load table does not
-  follow. On release-3's final revision every output over 5 ps is an `axi_wdata` bit between `[142]`
-  and `[284]`; five of them (`[142]`, `[180]`, `[191]`, `[218]`, `[266]`) are driven by INVx1 and
-  INVx2 cells 21 to 69 um (Manhattan) from their pins on the notch's west edge (read from the routed
-  database, `axi_wdata[180]` the farthest and worst); the other ports were not looked at one by one.
-  A buffer at the pin of every output would take such wires inside the block, and has not been
-  tried. The early view is the late view moved by the flat earliest arrival, so its comparison tests
-  the generator and is not an independent check.
-- The final revision's margins are thin in two places, each inside its limit: clk port skew 39.2 ps
-  against 41.7 ps at SS, and hold cells 406.0 um2 against 418 um2.
+- The final revision's margins are thin in two places, each inside its limit: clk port skew 39.1 ps
+  against 41.7 ps at SS, and hold cells 402.2 um2 against 418 um2.
+- Hold at FF ends at +1.2 ps on the base and +2.0 ps on the final revision, on top of the 8 ps hold
+  uncertainty of the constraints. In the base, the pin buffers and the slew ECO come after the last
+  hold repair, and their routing routes the input port nets again, so nothing repairs hold after
+  them (the base lost 0.8 ps of hold at FF against release 1.1).
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
   misses a pin; the ECO rounds then repair setup again on placement estimates (commits 1fc30e9 and
-  91f5d40). In run release-3 it struck the final revision's third round, whose setup repair then
-  ended at +20.0 ps on its estimates and read -2.7 ps on the extracted wires; the closing rounds
-  took that to +19.4 ps.
+  91f5d40). It did not occur in run release-4; in run release-3 it struck the final revision's third
+  round, and the closing rounds made up for it.
 - The closing rounds' cell swaps (`flow/eco_sizing.tcl`) weigh setup at SS only: a faster cell also
   shortens the short paths through it, and the last round's swaps come after its hold passes, so a
-  swap can take hold slack that nothing repairs before sign-off. In run release-3 the last round
-  kept one threshold voltage swap, and hold at FF ended at +2.1 ps.
+  swap can take hold slack that nothing repairs before sign-off. In run release-4 the last round
+  kept 9 swaps, and hold at FF ended at +2.0 ps.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's buffering repair sizes new nets without their wires (a gate clone lost
   48 ps in run final-signoff-5's second round; the second and third rounds of run release-2 lost 28
-  to 43 ps between estimate and extraction); both are known weaknesses of the flow, which the
-  closing rounds make up for at the end.
+  to 43 ps between estimate and extraction; in run release-4 the final revision's closing rounds
+  started from -18.3 ps at SS after the third round had ended at +20.1 ps on its estimates); both
+  are known weaknesses of the flow, which the closing rounds make up for at the end.
 - Runs with the same inputs do not repeat exactly: the scan swap step's mirroring pass
   (`optimize_mirroring`) mirrors two cells in some runs and not in others, and every later stage
-  then starts from a different database (the release 1.1 record, "Repeatability"). The base of run
-  release-3 read +8.0 ps of setup at SS against release-2's +9.0 ps from the same flow. The cause is
+  then starts from a different database (the release 1.1 record, "Repeatability"). The cause is
   known and not removed.
+- The output pin buffers stand 10 to 14.4 um from their pins, not beside them, because the rows
+  along the pins are full; the views check passes with them, and the stage stops if one lands
+  further than 20 um away.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -137,7 +133,10 @@ the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur
 signed off both revisions from a fresh clone in 2 h 35 min on 2026-12-22 (run release-1) on the
 machine's 15 cores with nothing else running: 7.4 cores busy on average, peak resident memory 13.2
 GiB. It lays the final revision out in the background beside the base's layout and sign-off, and
-signs the final revision off last. In run release-3 (commit 3047b6e, release 1.1, on a new machine
+signs the final revision off last. In run release-4 (commit f943b07, release 1.2, with the base's
+release run, views and bump offsets beside it once the base was signed off) it took 3 h 24 min: the
+base's layout 1 h 22 min, the final revision's 2 h 50 min; 7.5 cores busy on average, peak resident
+memory 13.3 GiB. In run release-3 (commit 3047b6e, release 1.1, on a new machine
 of the same kind, with the base's release run, views and bump offsets beside it once the base was
 signed off) it took 3 h 35 min: the base's layout 1 h 14 min, the final revision's 2 h 58 min, with
 its closing rounds; 7.0 cores busy on average. In run release-2 (commit 475213b, beside other runs) the base's
@@ -170,7 +169,9 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit f57a99f, run with only `PATH`
+mutants run beside synthesis and placement. In a clean clone of commit ae15782, run with only `PATH` in its
+environment, it passed in 7.1 minutes (427 s) on 2026-12-23, beside the final revision's layout of
+run release-4. In a clean clone of commit f57a99f, run with only `PATH`
 in its environment (so that `.ci/run` falls back to the machine's flow home, `/opt/orfs/flow`), it
 passed in 7.6 minutes (456 s) on 2026-12-23 on an otherwise idle machine. In a clean clone of commit 859a1a4 it passed in 7.2 minutes (431 s) on 2026-12-23, beside
 the final revision's sign-off. In a clean clone of commit b12e494 (release 1.0) it passed
