@@ -114,6 +114,19 @@ BUMP_SHIFT_Y ?= 0.5
 ECO_SETUP_MARGIN_base := 5
 ECO_SETUP_MARGIN_final := 20
 ECO_HOLD_MARGIN ?= 2
+# The hold buffers that the ECO rounds' hold passes may use (lib cell patterns).
+ECO_HOLD_CELLS ?= HB*
+
+# Hold margin of the closing rounds, in ps, and their hold buffer
+# The block's hold is timed again flat at the chip's top, where the sign-off command's notes on closing (section
+# "asap7, at 20,000 cells and more") found hold inside a block 4 to 6 ps worse than in the block alone. The closing
+# rounds of both revisions therefore repair hold at FF and TT to 6 ps above the 8 ps hold uncertainty, and leave the
+# block that margin. repair_timing takes one hold buffer for a whole pass, the one with the most delay per area,
+# which is HB4xp67 (0.102 um2) when all are free; a 6 ps margin needs less than one HB1xp67 (0.058 um2) a path. On
+# run release-4's final revision, the closing round's first pass at FF with HB4xp67 took 191 buffers (19.5 um2), which
+# would have left 421.7 um2 of hold cells against the budget of 418 um2.
+ECO_CLOSE_HOLD_MARGIN ?= 6
+ECO_CLOSE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_*
 
 # Settings that differ by revision
 # Each takes the value of the revision being built. A value in the environment doesn't count, since make signoff

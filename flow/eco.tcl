@@ -5,7 +5,9 @@ read_db $build/$::env(ECO_INPUT).odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*]
+# The hold buffers that the pass may use. repair_timing takes one buffer for all its insertions, the one with the most
+# hold delay per area, which is HB4xp67 when all are free; the closing rounds free HB1xp67 alone (see flow/flow.mk).
+unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
 set block [ord::get_db_block]
 set steps $::env(ECO_STEPS)
 

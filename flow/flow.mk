@@ -87,7 +87,7 @@ $(eval $(call stage_stamp,extract,flow/extract.tcl $(FLOW_SCRIPTS)))
 $(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
-stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_route eco_ports eco_slew fill gds \
+stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_close eco_route eco_ports eco_slew fill gds \
     $(if $(CLOCK_ECO),eco_clock))
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
@@ -227,18 +227,19 @@ $(DESIGN_DIR)/6_2_route.odb: $(DESIGN_DIR)/6_1_grt.odb $(STAMP_DIR)/detail_route
 # session breaks its connectivity check.
 ECO_ROUTE_ATTEMPTS := 1 2 3 4 5
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
 ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:$(if $(CLOCK_ECO),design_)hold \
     func:TT:$(if $(CLOCK_ECO),design_)hold func:SS:design_setup_hold
 # The final revision takes a third round: each round's detailed routing took 18 to 24 ps of the setup slack that its
 # repair had left there (runs final-eco-2 and final-signoff-3), and a round that changes fewer nets loses less.
 ECO_ROUNDS := 1 2 $(if $(CLOCK_ECO),3)
 
+# A pass: round, index, input database, mode:corner:steps, and for the closing rounds their stamp and settings.
 define eco_pass
-$(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(DESIGN_DIR)/eco_$(1).spef $(STAMP_DIR)/eco
+$(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(DESIGN_DIR)/eco_$(1).spef $(STAMP_DIR)/eco $(5)
 	set -o pipefail; ECO_MODE=$(word 1,$(subst :, ,$(4))) FLOW_CORNERS=$(word 2,$(subst :, ,$(4))) \
 	    ECO_STEPS="$(subst _, ,$(word 3,$(subst :, ,$(4))))" ECO_INPUT=$(basename $(notdir $(3))) \
-	    ECO_OUTPUT=6_eco_$(1)_$(2) ECO_SPEF=eco_$(1).spef \
+	    ECO_OUTPUT=6_eco_$(1)_$(2) ECO_SPEF=eco_$(1).spef $(6) \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_$(1)_$(2).log | $(PROGRESS)
 endef
 define eco_round
@@ -308,31 +309,35 @@ $(DESIGN_DIR)/6_eco_4_slew.odb: $(ECO_LAST) $(DESIGN_DIR)/eco_4.spef $(STAMP_DIR
 $(eval $(call eco_detail_route,4,6_eco_4_slew))
 ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
-ifneq ($(CLOCK_ECO),)
-# Closing ECO rounds of the final revision
-# The slew ECO's routed design is extracted, and three passes repair it as sign-off times it: hold in shift and
-# functional mode at FF with the port nets kept, then setup at SS by swapping cells' threshold voltages and sizes on
-# the extracted wires (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the hold
-# buffers and of the resized cells are routed in detail. A second round does the same on the first one's routed and
-# extracted design; a pass that finds nothing to repair changes nothing, and a round that changed nothing is not routed
-# again. On the build of run release-2, the third round's setup repair met RSZ-0074 and ended on the resizer's
-# estimates at +20.1 ps, and sign-off then found -22.8 ps at SS on clock gate enables and -5.0 ps of hold at FF on
-# rst_n; the buffering repairs of each round had lost 28 to 43 ps once routed. Closing rounds with the resizer's own
-# sizing and pin swaps took that build to -9.4 ps and then back to -22.4 ps, since the resizer estimates the nets of
-# each cell that it changes again, below their extracted loads; the swaps on the extracted wires took the latter to
-# +20.1 ps in the same session.
-ECO_CLOSE_PASSES := shift:FF:keepports_hold func:FF:keepports_hold func:SS:sizing
+# Closing ECO rounds of both revisions
+# The slew ECO's routed design is extracted, and passes repair it as sign-off times it: hold in shift and functional
+# mode at FF and then at TT, with the port nets kept and a hold margin of ECO_CLOSE_HOLD_MARGIN (flow/config.mk), and
+# in the final revision setup at SS by swapping cells' threshold voltages and sizes on the extracted wires
+# (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the hold buffers and of the
+# resized cells are routed in detail. A second round does the same on the first one's routed and extracted design; a
+# pass that finds nothing to repair changes nothing, and a round that changed nothing is not routed again. The base
+# takes the closing rounds too: without them, nothing repaired its hold after the pin buffers and the slew ECO, and it
+# ended at +1.2 ps at FF (run release-4).
+# The final revision's setup swaps: on the build of run release-2, the third round's setup repair met RSZ-0074 and
+# ended on the resizer's estimates at +20.1 ps, and sign-off then found -22.8 ps at SS on clock gate enables and
+# -5.0 ps of hold at FF on rst_n; the buffering repairs of each round had lost 28 to 43 ps once routed. Closing rounds
+# with the resizer's own sizing and pin swaps took that build to -9.4 ps and then back to -22.4 ps, since the resizer
+# estimates the nets of each cell that it changes again, below their extracted loads; the swaps on the extracted
+# wires took the latter to +20.1 ps in the same session.
+ECO_CLOSE_PASSES := shift:FF:keepports_hold func:FF:keepports_hold shift:TT:keepports_hold func:TT:keepports_hold \
+    $(if $(CLOCK_ECO),func:SS:sizing)
+ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)'
+$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_CLOSE_PASSES))
 define eco_close_round
 $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
 	    | tee $(DESIGN_DIR)/logs/6_3_extract_$(1).log | $(PROGRESS)
-$(foreach index,1 2 3,$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_CLOSE_PASSES)))))
-$(call eco_detail_route,$(1),6_eco_$(1)_3)
+$(foreach index,$(shell seq $(words $(ECO_CLOSE_PASSES))),$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_CLOSE_PASSES)),$(STAMP_DIR)/eco_close,$(ECO_CLOSE_SETTINGS))))
+$(call eco_detail_route,$(1),6_eco_$(1)_$(words $(ECO_CLOSE_PASSES)))
 endef
 $(eval $(call eco_close_round,5,$(ECO_LAST)))
 $(eval $(call eco_close_round,6,$(DESIGN_DIR)/6_eco_5_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_6_route.odb
-endif
 
 $(DESIGN_DIR)/6_2_route_eco.odb: $(ECO_LAST)
 	cp $< $@
