@@ -68,6 +68,7 @@ ports-1          2026-12-23  14       sign-off   +19.3 ps    0 ps       -0.5 ps 
 ports-1          2026-12-23  14       sign-off   +7.9 ps     0 ps       +1.5 ps     0         0      base, slew ECO added         ports-1
 release-4        2026-12-23  14       sign-off   +9.8 ps     0 ps       +1.2 ps     0         0      base, 56,751 cells          release-1.2
 release-4        2026-12-23  14       sign-off   +14.0 ps    0 ps       +2.0 ps     0         0      final, 71,035 cells         release-1.2
+hold-1           2026-12-23  14       sign-off   +14.4 ps    0 ps       +6.0 ps     0         0      final, 71,227 cells         hold-1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -131,7 +132,9 @@ buffers on copies of release-3's builds (the record of trial ports-1): its rows 
 with ``--only logic,layout,decks,timing`` on the base and on the final revision with the buffers
 after their last round, and ``--only timing,routing`` on the base with the slew ECO after them. release-4
 is one ``make signoff RECORD=1`` in a fresh clone of commit f943b07, release 1.2 (SIGNOFF PASS for
-both; its first row is the base, its second the final revision).
+both; its first row is the base, its second the final revision). hold-1 is the trial of the closing rounds
+with a 6 ps hold margin on a copy of release-4's final revision (the record of trial hold-1): its
+row is ``signoff run`` of every check on that build.
 
 RTL freeze
 ==========
