@@ -162,7 +162,9 @@ if {"sizing" in $steps} {
   report_timing_summary eco "setup repaired by cell swaps"
 }
 if {"hold" in $steps} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+  # The setup margin guards the setup slack of the corners loaded; a pass at FF alone sees little of it.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+      -max_buffer_percent 5
   report_timing_summary eco "hold repaired"
 }
 

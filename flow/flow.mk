@@ -227,17 +227,18 @@ $(DESIGN_DIR)/6_2_route.odb: $(DESIGN_DIR)/6_1_grt.odb $(STAMP_DIR)/detail_route
 # session breaks its connectivity check.
 ECO_ROUTE_ATTEMPTS := 1 2 3 4 5
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_SETUP_MARGIN
 ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:$(if $(CLOCK_ECO),design_)hold \
     func:TT:$(if $(CLOCK_ECO),design_)hold func:SS:design_setup_hold
 # The final revision takes a third round: each round's detailed routing took 18 to 24 ps of the setup slack that its
 # repair had left there (runs final-eco-2 and final-signoff-3), and a round that changes fewer nets loses less.
 ECO_ROUNDS := 1 2 $(if $(CLOCK_ECO),3)
 
-# A pass: round, index, input database, mode:corner:steps, and for the closing rounds their stamp and settings.
+# A pass: round, index, input database, mode:corners:steps (corners joined by +), and for the closing rounds their
+# stamp and settings.
 define eco_pass
 $(DESIGN_DIR)/6_eco_$(1)_$(2).odb: $(3) $(DESIGN_DIR)/eco_$(1).spef $(STAMP_DIR)/eco $(5)
-	set -o pipefail; ECO_MODE=$(word 1,$(subst :, ,$(4))) FLOW_CORNERS=$(word 2,$(subst :, ,$(4))) \
+	set -o pipefail; ECO_MODE=$(word 1,$(subst :, ,$(4))) FLOW_CORNERS="$(subst +, ,$(word 2,$(subst :, ,$(4))))" \
 	    ECO_STEPS="$(subst _, ,$(word 3,$(subst :, ,$(4))))" ECO_INPUT=$(basename $(notdir $(3))) \
 	    ECO_OUTPUT=6_eco_$(1)_$(2) ECO_SPEF=eco_$(1).spef $(6) \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(DESIGN_DIR)/logs/6_3_eco_$(1)_$(2).log | $(PROGRESS)
@@ -310,9 +311,10 @@ $(eval $(call eco_detail_route,4,6_eco_4_slew))
 ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
 # Closing ECO rounds of both revisions
-# The slew ECO's routed design is extracted, and passes repair it as sign-off times it: hold in shift and functional
-# mode at FF and then at TT, with the port nets kept and a hold margin of ECO_CLOSE_HOLD_MARGIN (flow/config.mk), and
-# in the final revision setup at SS by swapping cells' threshold voltages and sizes on the extracted wires
+# The slew ECO's routed design is extracted, and passes repair it as sign-off times it: hold in shift mode at FF, and in
+# functional mode at SS and FF together, so that no hold buffer takes the setup slack at SS, with the port nets kept, a
+# hold margin of ECO_CLOSE_HOLD_MARGIN and a setup margin of ECO_CLOSE_HOLD_SETUP_MARGIN (flow/config.mk); and in the
+# final revision setup at SS by swapping cells' threshold voltages and sizes on the extracted wires
 # (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the hold buffers and of the
 # resized cells are routed in detail. A second round does the same on the first one's routed and extracted design; a
 # pass that finds nothing to repair changes nothing, and a round that changed nothing is not routed again. The base
@@ -324,10 +326,10 @@ ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 # with the resizer's own sizing and pin swaps took that build to -9.4 ps and then back to -22.4 ps, since the resizer
 # estimates the nets of each cell that it changes again, below their extracted loads; the swaps on the extracted
 # wires took the latter to +20.1 ps in the same session.
-ECO_CLOSE_PASSES := shift:FF:keepports_hold func:FF:keepports_hold shift:TT:keepports_hold func:TT:keepports_hold \
-    $(if $(CLOCK_ECO),func:SS:sizing)
-ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)'
-$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_CLOSE_PASSES))
+ECO_CLOSE_PASSES := shift:FF:keepports_hold func:SS+FF:keepports_hold $(if $(CLOCK_ECO),func:SS:sizing)
+ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)' \
+    ECO_HOLD_SETUP_MARGIN=$(ECO_CLOSE_HOLD_SETUP_MARGIN)
+$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_CLOSE_HOLD_SETUP_MARGIN ECO_CLOSE_PASSES))
 define eco_close_round
 $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
