@@ -114,10 +114,8 @@ BUMP_SHIFT_Y ?= 0.5
 ECO_SETUP_MARGIN_base := 5
 ECO_SETUP_MARGIN_final := 20
 ECO_HOLD_MARGIN ?= 2
-# The hold buffers that the ECO rounds' hold passes may use (lib cell patterns), and the setup slack that their hold
-# repair leaves at the corners loaded (0, repair_timing's default, in the timing ECO rounds).
+# The hold buffers that the ECO rounds' hold passes may use (lib cell patterns).
 ECO_HOLD_CELLS ?= HB*
-ECO_HOLD_SETUP_MARGIN ?= 0
 
 # Hold margin of the closing rounds, in ps, and their hold buffer
 # The block's hold is timed again flat at the chip's top, where the sign-off command's notes on closing (section
@@ -127,14 +125,10 @@ ECO_HOLD_SETUP_MARGIN ?= 0
 # which is HB4xp67 (0.102 um2) when all are free; a 6 ps margin needs less than one HB1xp67 (0.058 um2) a path. On
 # run release-4's final revision, the closing round's first pass at FF with HB4xp67 took 191 buffers (19.5 um2), which
 # would have left 421.7 um2 of hold cells against the budget of 418 um2.
-# In run release-5, the base's functional pass at FF put a third HB1xp67 behind scan_in[3], which the functional
-# mode gives a 400 ps input budget, to the scan input of link_out_data[470]: that pass saw setup at FF only, and setup
-# at SS read -72.1 ps on the extracted wires after the round. The functional pass therefore loads SS and FF, and its
-# hold repair leaves 5 ps of setup at both (the record of trial hold-1, section "The base in run
-# release-5").
+# The margin serves the paths inside the block: paths from input ports keep what the timing ECO rounds left (see
+# flow/eco.tcl, "Keep the input ports' paths").
 ECO_CLOSE_HOLD_MARGIN ?= 6
 ECO_CLOSE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_*
-ECO_CLOSE_HOLD_SETUP_MARGIN ?= 5
 
 # Settings that differ by revision
 # Each takes the value of the revision being built. A value in the environment doesn't count, since make signoff

@@ -124,6 +124,32 @@ if {"keepports" in $steps} {
   progress eco "[llength $kept] port nets kept"
 }
 
+# Keep the input ports' paths
+# The closing rounds' hold margin serves the paths inside the block; a path from an input port keeps the hold that the
+# timing ECO rounds left, since its setup is bound by the port's budget, which a pass at FF does not see. In run
+# release-5, the base's closing round put three HB1xp67 between scan_in[3]'s input buffer and the scan input of
+# link_out_data[470], and functional mode, which gives scan_in a 400 ps budget, read -72.6 ps of setup at SS there.
+# The nets that the input ports' buffers drive are kept as well, so that no hold buffer goes on such a path.
+if {"keepinputs" in $steps} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      foreach output [[$iterm getInst] getITerms] {
+        set driven [$output getNet]
+        if {[$output getIoType] eq "OUTPUT" && $driven ne "NULL" && [$driven getSigType] eq "SIGNAL"
+            && ![$driven isDoNotTouch]} {
+          $driven setDoNotTouch 1
+          lappend kept $driven
+          incr count
+        }
+      }
+    }
+  }
+  progress eco "$count nets of the input ports' buffers kept"
+}
+
 # Repair slew, setup and hold at this pass's corners
 if {"design" in $steps} {
   repair_design
@@ -162,9 +188,7 @@ if {"sizing" in $steps} {
   report_timing_summary eco "setup repaired by cell swaps"
 }
 if {"hold" in $steps} {
-  # The setup margin guards the setup slack of the corners loaded; a pass at FF alone sees little of it.
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
-      -max_buffer_percent 5
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   report_timing_summary eco "hold repaired"
 }
 

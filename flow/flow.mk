@@ -227,7 +227,7 @@ $(DESIGN_DIR)/6_2_route.odb: $(DESIGN_DIR)/6_1_grt.odb $(STAMP_DIR)/detail_route
 # session breaks its connectivity check.
 ECO_ROUTE_ATTEMPTS := 1 2 3 4 5
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_SETUP_MARGIN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS
 ECO_PASSES := shift:SS:ports_hold shift:TT:hold shift:FF:hold func:FF:$(if $(CLOCK_ECO),design_)hold \
     func:TT:$(if $(CLOCK_ECO),design_)hold func:SS:design_setup_hold
 # The final revision takes a third round: each round's detailed routing took 18 to 24 ps of the setup slack that its
@@ -311,25 +311,27 @@ $(eval $(call eco_detail_route,4,6_eco_4_slew))
 ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
 # Closing ECO rounds of both revisions
-# The slew ECO's routed design is extracted, and passes repair it as sign-off times it: hold in shift mode at FF, and in
-# functional mode at SS and FF together, so that no hold buffer takes the setup slack at SS, with the port nets kept, a
-# hold margin of ECO_CLOSE_HOLD_MARGIN and a setup margin of ECO_CLOSE_HOLD_SETUP_MARGIN (flow/config.mk); and in the
-# final revision setup at SS by swapping cells' threshold voltages and sizes on the extracted wires
-# (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the hold buffers and of the
-# resized cells are routed in detail. A second round does the same on the first one's routed and extracted design; a
-# pass that finds nothing to repair changes nothing, and a round that changed nothing is not routed again. The base
-# takes the closing rounds too: without them, nothing repaired its hold after the pin buffers and the slew ECO, and it
-# ended at +1.2 ps at FF (run release-4).
+# The slew ECO's routed design is extracted, and three passes repair it as sign-off times it: hold in shift and
+# functional mode at FF, with a margin of ECO_CLOSE_HOLD_MARGIN on the paths inside the block (flow/config.mk), the
+# port nets and the nets of the input ports' buffers kept; then setup at SS by swapping cells' threshold voltages and
+# sizes on the extracted wires (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the
+# hold buffers and of the resized cells are routed in detail. A second round does the same on the first one's routed
+# and extracted design; a pass that finds nothing to repair changes nothing, and a round that changed nothing is not
+# routed again. The base takes the closing rounds too: without them, nothing repaired its hold after the pin buffers
+# and the slew ECO, and it ended at +1.2 ps at FF (run release-4). Run release-5's base, whose closing rounds had no
+# setup pass and put hold buffers on input port paths, read -72.6 ps of setup at SS on one of those (flow/eco.tcl,
+# "Keep the input ports' paths"). A functional pass with SS and FF loaded together read hold misses of -87.5 ps and
+# -121.0 ps that sign-off, one corner at a time, does not see, and added 305 buffers on the base and 617 on the final
+# revision (the record of trial hold-1).
 # The final revision's setup swaps: on the build of run release-2, the third round's setup repair met RSZ-0074 and
 # ended on the resizer's estimates at +20.1 ps, and sign-off then found -22.8 ps at SS on clock gate enables and
 # -5.0 ps of hold at FF on rst_n; the buffering repairs of each round had lost 28 to 43 ps once routed. Closing rounds
 # with the resizer's own sizing and pin swaps took that build to -9.4 ps and then back to -22.4 ps, since the resizer
 # estimates the nets of each cell that it changes again, below their extracted loads; the swaps on the extracted
 # wires took the latter to +20.1 ps in the same session.
-ECO_CLOSE_PASSES := shift:FF:keepports_hold func:SS+FF:keepports_hold $(if $(CLOCK_ECO),func:SS:sizing)
-ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)' \
-    ECO_HOLD_SETUP_MARGIN=$(ECO_CLOSE_HOLD_SETUP_MARGIN)
-$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_CLOSE_HOLD_SETUP_MARGIN ECO_CLOSE_PASSES))
+ECO_CLOSE_PASSES := shift:FF:keepports_keepinputs_hold func:FF:keepports_keepinputs_hold func:SS:sizing
+ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)'
+$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_CLOSE_PASSES))
 define eco_close_round
 $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
