@@ -1102,7 +1102,9 @@ Open items
   8 ps hold uncertainty of the constraints. The sign-off command's notes on closing (section
   "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps worse in flat timing at a
   top than in the block alone; this was not measured for Darbuka-NI. Keep the 8 ps hold uncertainty
-  when you time the block flat at the top.
+  when you time the block flat at the top. The flow of commit 6755a51 leaves 6 ps at FF on the
+  paths from registers in both revisions (the record of trial hold-1, trial hold-2); it has not yet
+  built a release, so release 1.2's views do not have that margin.
 * The final revision's clk port skew is 39.1 ps at SS against the 41.7 ps that sign-off allows, and
   its hold cells take 402.2 um2 of their 418 um2 budget (release 1.2): both pass, with little room.
 * The IR drop rests on an assumed bump array. It must be checked against the chip's bump map.

@@ -69,6 +69,9 @@ ports-1          2026-12-23  14       sign-off   +7.9 ps     0 ps       +1.5 ps 
 release-4        2026-12-23  14       sign-off   +9.8 ps     0 ps       +1.2 ps     0         0      base, 56,751 cells          release-1.2
 release-4        2026-12-23  14       sign-off   +14.0 ps    0 ps       +2.0 ps     0         0      final, 71,035 cells         release-1.2
 hold-1           2026-12-23  14       sign-off   +14.4 ps    0 ps       +6.0 ps     0         0      final, 71,227 cells         hold-1
+release-5        2026-12-23  14       sign-off   -72.6 ps    -72.6 ps   +6.0 ps     0         0      base, FAIL, final stopped   hold-1
+hold-2           2026-12-23  14       sign-off   +5.2 ps     0 ps       +0.8 ps     0         0      base, 57,058 cells          hold-1
+hold-2           2026-12-23  14       sign-off   +7.4 ps     0 ps       +2.8 ps     0         0      final, 71,213 cells         hold-1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -134,7 +137,12 @@ after their last round, and ``--only timing,routing`` on the base with the slew 
 is one ``make signoff RECORD=1`` in a fresh clone of commit f943b07, release 1.2 (SIGNOFF PASS for
 both; its first row is the base, its second the final revision). hold-1 is the trial of the closing rounds
 with a 6 ps hold margin on a copy of release-4's final revision (the record of trial hold-1): its
-row is ``signoff run`` of every check on that build.
+row is ``signoff run`` of every check on that build. release-5 is one ``make signoff RECORD=1`` in a fresh clone of
+commit b53140f, the first form of those rounds: its base failed sign-off on one path's setup at SS,
+and its final revision's layout was stopped in the second ECO round. hold-2 is the trial of commit
+6755a51's closing rounds on copies of release-5's base and of release-4's final revision (both
+SIGNOFF PASS; the hold column is the worst of all paths, which is on an input port path, while the
+paths from registers end at +6.0 ps at FF).
 
 RTL freeze
 ==========

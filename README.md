@@ -82,11 +82,19 @@ hand-off views of both revisions are built by `make views` and pass `make views-
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
 - The final revision's margins are thin in two places, each inside its limit: clk port skew 39.1 ps
-  against 41.7 ps at SS, and hold cells 402.2 um2 against 418 um2.
-- Hold at FF ends at +1.2 ps on the base and +2.0 ps on the final revision, on top of the 8 ps hold
-  uncertainty of the constraints. In the base, the pin buffers and the slew ECO come after the last
-  hold repair, and their routing routes the input port nets again, so nothing repairs hold after
-  them (the base lost 0.8 ps of hold at FF against release 1.1).
+  against 41.7 ps at SS, and hold cells 402.2 um2 against 418 um2 (412.4 um2 with the closing
+  rounds of commit 6755a51 in trial hold-2).
+- Hold at FF ends at +1.2 ps on the base and +2.0 ps on the final revision in release 1.2, on top of
+  the 8 ps hold uncertainty of the constraints, while the sign-off command's notes on closing found
+  hold inside a block 4 to 6 ps worse in flat timing at a top. The flow since commit 6755a51 gives
+  both revisions closing rounds that repair hold at FF to 6 ps on the paths from registers, with
+  the paths from input ports kept as the timing ECO rounds leave them, and ends them with setup
+  swaps at SS. Trial hold-2 (the record of trial hold-1) ran them on copies of earlier builds: both
+  revisions SIGNOFF PASS, paths from registers at +6.0 ps at FF, the worst hold +0.8 ps (base) and
+  +2.8 ps (final) on input port paths, setup at SS +5.2 ps and +7.4 ps, the final revision's hold
+  cells 412.4 um2 of 418 um2. No clean run of that commit has been made, so release 1.2 stays the
+  hand-off. Run release-5, a clean run of the first form of these rounds (commit b53140f), failed
+  on the base: three hold buffers on the path from `scan_in[3]` took its setup at SS to -72.6 ps.
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
   misses a pin; the ECO rounds then repair setup again on placement estimates (commits 1fc30e9 and
   91f5d40). It did not occur in run release-4; in run release-3 it struck the final revision's third
@@ -157,7 +165,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check; `make check-floorplan-fault` shows it refusing a turned macro |
 | `make scan`, `make cts` | the 16 scan chains stitched by location; the clock tree, the chains stitched again leaf by leaf, and three repair passes |
-| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`), a third round, and two closing rounds after the slew ECO (hold with the port nets kept, then setup by cell swaps on the extracted wires, `flow/eco_sizing.tcl`) |
+| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), two closing rounds (hold at FF with a 6 ps margin on the paths inside the block, the port nets and the input ports' paths kept, then setup at SS by cell swaps on the extracted wires, `flow/eco_sizing.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`) and a third timing round. Release 1.2 (commit f943b07) had the closing rounds in the final revision only, with a 2 ps margin |
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
 | `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
 | `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
