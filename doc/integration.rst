@@ -35,15 +35,22 @@ both revisions, before the final revision's closing rounds; the RTL, outline and
 release 1.0. Run release-4 built both revisions from the RTL in a fresh clone with one ``make
 signoff RECORD=1``; both ended SIGNOFF PASS in both modes at SS, TT and FF, the own checks passed,
 ``signoff run --release`` passed on each build, and ``make views-check`` passed on both (the
-Darbuka-NI release 1.2 record). Release 1.2 is the hand-off: use its views. The section "Checking
-the views" gives the comparison of the views of all three releases with the flat timing.
+Darbuka-NI release 1.2 record). Release 1.3 (commit 4e0e623) ends both revisions' layout with two
+closing ECO rounds, which repair hold at FF in both modes to a margin of 6 ps on the paths from
+registers, keep the port nets and the input ports' paths, and then swap cells for setup at SS; the
+RTL, outline and pins are those of release 1.0. Run release-6 built both revisions from the RTL in a
+fresh clone with one ``make signoff RECORD=1``; both ended SIGNOFF PASS in both modes at SS, TT and
+FF, the own checks passed, ``signoff run --release`` passed on each build, and ``make views-check``
+passed on both (the Darbuka-NI release 1.3 record). Release 1.3 is the hand-off: use its views. The
+section "Checking the views" gives the comparison of the views of all four releases with the flat
+timing.
 
 The final revision's RTL and testbench changes are patches on the frozen base, which make applies to
 a copy of the sources when you set ``REVISION=final``. Its dispatcher holds the request lists in a
 nineteenth register file, the link table, placed below the request bank. Its flow adds a clock ECO
 on the routed design, which hangs the clock tree's branches again so that the port registers lie
-near the mean clock arrival, a third ECO round, a slew ECO and two closing rounds, which repair hold
-with the port nets kept and then setup by swapping cells on the extracted wires.
+near the mean clock arrival and a third ECO round; the pin buffers, the slew ECO and the two closing
+rounds follow in both revisions.
 
 Some figures below come from earlier runs and are marked with their run: signoff-5 and signoff-6
 for the base, final-signoff-6 for the final revision (a build in the working checkout from the
@@ -155,7 +162,7 @@ Note these limits of the views, which the figures in `Checking the views`_ measu
 * Up to release 1.1, a few outputs are driven by small cells across long wires to their pins, whose
   clock-to-output the view misses by 5 to 8 ps. From release 1.2 on, each output whose driver
   stands 10 um or more from its pin has a BUFx4 beside the pin, and every output lies within 2.3 ps
-  of the flat timing (see `Checking the views`_).
+  (release 1.2) and 2.5 ps (release 1.3) of the flat timing (see `Checking the views`_).
 * ``VDD`` and ``VSS`` are listed as inputs without arcs.
 
 Checking the views
@@ -194,8 +201,9 @@ SS flat timing and must fail on the setup and hold figures.
 The tables give the view less the flat figure, as the range over all timed ports, from ``make views``
 and ``make views-check`` on the routed builds of run release-1 (release 1.0, commit 93b2287), first
 the final revision, then the base, then on both revisions of run release-3 (release 1.1, commit
-3047b6e), and last on both revisions of run release-4 (release 1.2, commit f943b07). "Fail, N ports" counts the ports more than 5 ps off without
-derates.
+3047b6e), then on both revisions of run release-4 (release 1.2, commit f943b07), and last on both
+revisions of run release-6 (release 1.3, commit 4e0e623). "Fail, N ports" counts the ports more than
+5 ps off without derates.
 
 Final revision, run release-1:
 
@@ -589,6 +597,135 @@ the final revision, ``axi_wdata[153]`` on the base). The early views moved the t
 -16.9 to -9.5 ps on the base. The fault run failed in setup (1,002 ports of the final revision,
 1,117 of the base), hold (1,127 and 1,106), max and min (every output), as it must.
 
+Final revision, run release-6 (release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 22 26
+
+   * - Corner
+     - Figure
+     - Ports
+     - Against flat, no derates
+     - Against flat with derates
+     - Result
+   * - SS
+     - setup
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -38.9 to -9.0 ps
+     - pass
+   * - SS
+     - hold
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -32.5 to -9.4 ps
+     - pass
+   * - SS
+     - max
+     - 1,243
+     - -2.5 to -0.2 ps
+     - -33.9 to -23.1 ps
+     - pass
+   * - SS
+     - min
+     - 1,243
+     - -2.4 to -0.2 ps
+     - +20.8 to +29.9 ps
+     - pass
+   * - FF
+     - setup
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -21.9 to -6.0 ps
+     - pass
+   * - FF
+     - hold
+     - 1,135
+     - +0.0 to +0.0 ps
+     - -18.5 to -6.2 ps
+     - pass
+   * - FF
+     - max
+     - 1,243
+     - -2.3 to -0.2 ps
+     - -19.5 to -13.8 ps
+     - pass
+   * - FF
+     - min
+     - 1,243
+     - -2.3 to -0.2 ps
+     - +11.9 to +17.6 ps
+     - pass
+
+Base revision, run release-6 (release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 22 26
+
+   * - Corner
+     - Figure
+     - Ports
+     - Against flat, no derates
+     - Against flat with derates
+     - Result
+   * - SS
+     - setup
+     - 1,125
+     - -0.0 to +0.0 ps
+     - -32.0 to -9.7 ps
+     - pass
+   * - SS
+     - hold
+     - 1,125
+     - -0.0 to +0.0 ps
+     - -29.7 to -10.0 ps
+     - pass
+   * - SS
+     - max
+     - 1,243
+     - -1.8 to -0.2 ps
+     - -33.2 to -21.6 ps
+     - pass
+   * - SS
+     - min
+     - 1,243
+     - -1.8 to -0.2 ps
+     - +19.2 to +29.8 ps
+     - pass
+   * - FF
+     - setup
+     - 1,125
+     - -0.0 to +0.0 ps
+     - -18.2 to -6.2 ps
+     - pass
+   * - FF
+     - hold
+     - 1,125
+     - +0.0 to +0.0 ps
+     - -17.7 to -6.4 ps
+     - pass
+   * - FF
+     - max
+     - 1,243
+     - -1.6 to -0.2 ps
+     - -18.9 to -12.8 ps
+     - pass
+   * - FF
+     - min
+     - 1,243
+     - -1.7 to -0.2 ps
+     - +11.1 to +17.1 ps
+     - pass
+
+On release-6's builds ``make views-check`` passes at both corners on both revisions: every input
+arc lies within 0.05 ps of the flat timing and every output within 2.5 ps (worst
+``axi_wdata[105]`` on the final revision, ``axi_wdata[131]`` on the base). The early views moved the
+tables by -30.4 to -17.4 ps at SS and -16.5 to -10.2 ps at FF on the final revision, and by -31.2 to
+-16.5 ps and -16.7 to -9.5 ps on the base. The fault run failed in setup (1,012 ports of the final
+revision, 1,113 of the base), hold (1,130 and 1,104), max and min (every output), as it must.
+
 On release 1.0's builds, ``make views-check`` fails on both corners of both revisions. The input arcs match the flat
 timing exactly. The clock-to-output arcs that miss by more than 5 ps are those of the shared output
 nets listed under `Liberty views`_ (``link_out_lane_en[1]`` to ``[15]``, ``axi_bready`` and
@@ -718,7 +855,8 @@ that the top's flops on paths to and from the block are clocked at that mean arr
 clock gate is placed so that ``csr_clk`` reaches its registers at the same mean. The figures below
 come from ``make clock-report`` on the routed base of the clean run signoff-5 (release 1.0's design)
 on both revisions of the clean run release-3 (release 1.1) and on both revisions of the clean run
-release-4 (release 1.2), each with the parasitics that its sign-off extracted.
+release-4 (release 1.2) and of the clean run release-6 (release 1.3), each with the parasitics that
+its sign-off extracted.
 
 .. list-table::
    :header-rows: 1
@@ -788,13 +926,40 @@ release-4 (release 1.2), each with the parasitics that its sign-off extracted.
      - 422.6 to 429.0 ps
      - 241.0 to 245.7 ps
      - release-4, final
+   * - ``clk`` at the registers, range
+     - 347.8 to 423.4 ps
+     - 200.4 to 253.1 ps
+     - release-6, base
+   * - ``clk`` at the registers, mean
+     - 383.5 ps
+     - 224.1 ps
+     - release-6, base
+   * - ``csr_clk`` at its registers, range
+     - 393.0 to 401.9 ps
+     - 225.8 to 229.6 ps
+     - release-6, base
+   * - ``clk`` at the registers, range
+     - 361.7 to 461.7 ps
+     - 210.6 to 276.1 ps
+     - release-6, final
+   * - ``clk`` at the registers, mean
+     - 420.8 ps
+     - 246.4 ps
+     - release-6, final
+   * - ``csr_clk`` at its registers, range
+     - 424.1 to 431.1 ps
+     - 241.0 to 246.6 ps
+     - release-6, final
 
 The port registers lie within 24.3 ps of the mean at SS and 14.9 ps at FF (signoff-5). In release
 1.1 (run release-3) they lie within 31.0 ps at SS and 26.7 ps at FF in the base, and within 39.2 ps
 at SS and 27.8 ps at FF in the final revision (the AXI port registers in both), against the 41.7 ps
 (5% of the period) that sign-off allows. In release 1.2 (run release-4) they lie within 31.5 ps at
 SS and 27.0 ps at FF in the base, and within 39.1 ps at SS and 26.7 ps at FF in the final revision;
-the final revision's mean arrival is 38.0 ps later than the base's at SS and 22.9 ps later at FF. In release 1.1 the final revision's mean arrival is 39.5 ps later than
+the final revision's mean arrival is 38.0 ps later than the base's at SS and 22.9 ps later at FF. In
+release 1.3 (run release-6) they lie within 31.2 ps at SS and 26.6 ps at FF in the base, and within
+35.9 ps at SS and 23.3 ps at FF in the final revision (the AXI port registers in both); the final
+revision's mean arrival is 37.3 ps later than the base's at SS and 22.3 ps later at FF. In release 1.1 the final revision's mean arrival is 39.5 ps later than
 the base's at SS and 23.7 ps later at FF, so a top that serves both revisions must balance ``clk``
 to the revision it holds. Each new routed database changes these figures, and the Liberty views are to carry them.
 
@@ -1001,6 +1166,12 @@ array moved half a pitch in x, 1.85% and 1.73% in y, and 2.07% and 2.10% both wa
 case on both rails. On the base of that run it read 1.86% and 1.22%, 1.59% and 1.50%, 1.56% and
 1.49%, and 2.07% and 2.09%.
 
+On the final revision of release 1.3 (run release-6, 87.8 mW at SS), ``make ir-offsets
+REVISION=final`` read 1.95% and 1.44% (VDD and VSS) at the nominal place, 1.84% and 1.50% with the
+array moved half a pitch in x, 1.85% and 1.72% in y, and 2.07% and 2.10% both ways, again the worst
+case on both rails. On the base of that run it read 1.86% and 1.22%, 1.60% and 1.49%, 1.56% and
+1.49%, and 2.07% and 2.09%.
+
 Scan
 ----
 
@@ -1095,18 +1266,21 @@ Open items
 ----------
 
 * ``make views-check`` fails on release 1.0's views at the shared output nets (up to 80 ps), and on
-  release 1.1's views by at most 8.0 ps on outputs only; it passes on release 1.2's views, every
-  port arc within 2.3 ps of the flat timing, as `Checking the views`_ shows. With an earlier
-  release's views, time the block's outputs at the top with the netlist and the SPEF.
-* Hold at FF inside the block ends at +1.2 ps (base) and +2.0 ps (final revision) on top of the
-  8 ps hold uncertainty of the constraints. The sign-off command's notes on closing (section
-  "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps worse in flat timing at a
-  top than in the block alone; this was not measured for Darbuka-NI. Keep the 8 ps hold uncertainty
-  when you time the block flat at the top. The flow of commit 6755a51 leaves 6 ps at FF on the
-  paths from registers in both revisions (the record of trial hold-1, trial hold-2); it has not yet
-  built a release, so release 1.2's views do not have that margin.
-* The final revision's clk port skew is 39.1 ps at SS against the 41.7 ps that sign-off allows, and
-  its hold cells take 402.2 um2 of their 418 um2 budget (release 1.2): both pass, with little room.
+  release 1.1's views by at most 8.0 ps on outputs only; it passes on release 1.2's and release
+  1.3's views, every port arc within 2.3 ps and 2.5 ps of the flat timing, as `Checking the views`_
+  shows.
+  With an earlier release's views, time the block's outputs at the top with the netlist and the
+  SPEF.
+* The sign-off command's notes on closing (section "asap7, at 20,000 cells and more") report hold
+  inside a block 4 to 6 ps worse in flat timing at a top than in the block alone; this was not
+  measured for Darbuka-NI. In release 1.3 the paths from registers end at +6.0 ps of hold at FF in
+  both revisions, which leaves that margin. The paths from input ports keep the hold that the
+  timing ECO rounds leave: +0.8 ps (base) and +2.2 ps (final revision) at FF, and +3.8 ps on the
+  base at TT, on top of the 8 ps hold uncertainty of the constraints. Keep the 8 ps hold
+  uncertainty when you time the block flat at the top, and time the paths into the block's inputs
+  with the Liberty views' hold arcs.
+* The final revision's hold cells take 413.7 um2 of their 418 um2 budget (release 1.3): it passes,
+  with little room. Its clk port skew at SS is 35.9 ps against the 41.7 ps that sign-off allows.
 * The IR drop rests on an assumed bump array. It must be checked against the chip's bump map.
 * The register file views are typical only, and the timing figures that involve them are
   estimates. The GDS holds the register files as empty cells.

@@ -72,6 +72,8 @@ hold-1           2026-12-23  14       sign-off   +14.4 ps    0 ps       +6.0 ps 
 release-5        2026-12-23  14       sign-off   -72.6 ps    -72.6 ps   +6.0 ps     0         0      base, FAIL, final stopped   hold-1
 hold-2           2026-12-23  14       sign-off   +5.2 ps     0 ps       +0.8 ps     0         0      base, 57,058 cells          hold-1
 hold-2           2026-12-23  14       sign-off   +7.4 ps     0 ps       +2.8 ps     0         0      final, 71,213 cells         hold-1
+release-6        2026-12-23  14       sign-off   +6.4 ps     0 ps       +0.8 ps     0         0      base, 57,087 cells          release-1.3
+release-6        2026-12-23  14       sign-off   +14.0 ps    0 ps       +2.2 ps     0         0      final, 71,251 cells         release-1.3
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -142,7 +144,10 @@ commit b53140f, the first form of those rounds: its base failed sign-off on one 
 and its final revision's layout was stopped in the second ECO round. hold-2 is the trial of commit
 6755a51's closing rounds on copies of release-5's base and of release-4's final revision (both
 SIGNOFF PASS; the hold column is the worst of all paths, which is on an input port path, while the
-paths from registers end at +6.0 ps at FF).
+paths from registers end at +6.0 ps at FF). release-6 is one ``make signoff RECORD=1`` in a fresh clone of commit
+4e0e623, release 1.3, whose flow is that of commit 6755a51 (SIGNOFF PASS for both; its first row is
+the base, its second the final revision; the hold column is again on input port paths, and the
+paths from registers end at +6.0 ps at FF on both).
 
 RTL freeze
 ==========

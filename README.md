@@ -11,8 +11,8 @@ northeast notch holds the memory controller's scheduler.
 
 ![Routed final revision](doc/figures/final_routed.png)
 
-The picture is the routed final revision at 14 sources, the design of the clean run release-4
-(release 1.2, commit f943b07), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
+The picture is the routed final revision at 14 sources, the design of the clean run release-6
+(release 1.3, commit 4e0e623), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
 request bank in the west arm with the link table below it, and the reorder bank in the south arm,
 beside the notch, with the NoC link on the west edge and the register port and clocks on the south
 edge. `doc/figures/routed.png` is the routed base revision of the same run, and
@@ -21,43 +21,43 @@ maps of the base and of the final revision of that run (`make pictures`).
 
 ## Status
 
-Release 1.2 (commit f943b07, run release-4; the Darbuka-NI release 1.2 record in `runs/`) is the
+Release 1.3 (commit 4e0e623, run release-6; the Darbuka-NI release 1.3 record in `runs/`) is the
 signed-off hand-off of both revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both
-from the RTL to GDS in 3 h 24 min, both ended SIGNOFF PASS in both modes at SS, TT and FF, every own
+from the RTL to GDS in 3 h 44 min, both ended SIGNOFF PASS in both modes at SS, TT and FF, every own
 check of both passed, `signoff run --release` passed on each build, and `make views-check` passed on
-both, every Liberty port arc within 2.3 ps of the flat timing. The final revision, with the shared
-credit pool, is the one that tapes out. Release 1.2 changes the layout of both revisions against
-release 1.1 (commit 3047b6e, run release-3), not their RTL: after the last timing ECO round, each
-output port whose driver stands 10 um or more from its pin gets a BUFx4 beside the pin, and the slew
-ECO follows in both revisions (in the final revision before its two closing rounds), since release
-1.1's Liberty views missed the flat timing at such ports by up to 8.0 ps (the record of trial
-ports-1). Release 1.1 gave each output port that shared its net a buffer of its own and added the
-final revision's closing rounds; release 1.0 is commit 93b2287 (run release-1).
+both. The final revision, with the shared credit pool, is the one that tapes out. Release 1.3
+changes the layout of both revisions against release 1.2 (commit f943b07, run release-4), not their
+RTL: both revisions end with two closing ECO rounds that repair hold at FF, in both modes, to a
+margin of 6 ps on the paths from registers, keep the paths from input ports as the timing ECO rounds
+leave them, and end with setup swaps at SS (commit 6755a51), since sign-off's notes on closing found
+hold inside a block 4 to 6 ps worse in flat timing at a top. Release 1.2 put a BUFx4 beside the pin
+of each far-driven output; release 1.1 (commit 3047b6e) gave each output port that shared its net a
+buffer of its own; release 1.0 is commit 93b2287 (run release-1).
 
-The table gives each revision's figures from run release-4 (commit f943b07), unless a row names
+The table gives each revision's figures from run release-6 (commit 4e0e623), unless a row names
 another run.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-4 (bench) | 1.0 pool off; at least 0.99 pool on | release-4 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-4 (bench) | 0.9994 pool off; at least 0.99 pool on | release-4 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-4 (bench) | 6 and 6 pool off; at most 7 pool on | release-4 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +9.8 ps, TT +128.0 ps, FF +184.5 ps (shift: +5.51 ns) | release-4 | SS +14.0 ps, TT +139.7 ps, FF +195.0 ps (shift: +5.42 ns) | release-4 |
-| Hold, both modes, routed | no negative slack | SS +7.2 ps, TT +4.4 ps, FF +1.2 ps | release-4 | SS +7.2 ps, TT +4.4 ps, FF +2.0 ps | release-4 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.5 ps at SS, 0 of 2,275 port registers over | release-4 | 39.1 ps at SS, 0 of 2,273 port registers over | release-4 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 294.5 ps at SS, 265.8 ps at FF; 17.4 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 614 outputs | release-4 | 298.0 ps at SS, 293.0 ps at FF; 13.6 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 582 outputs | release-4 |
-| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-4 |
-| SLVT share of cells | at most 28% | 5.5% | own checks of release-4 (`make targets`) | 7.3% | own checks of release-4 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.7% routed | own checks of release-4 | 54.8% placed, 60.6% routed | own checks of release-4 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 56,751 against the plan's 56,000 (+1.3%) | release-4 | 71,035 against the plan's 69,900 (+1.6%) | release-4 |
-| Hold cells | at most 418 um2 | 2,697 cells, 264.8 um2 (scan links 863, input ports 1,315, register to register 519) | own checks of release-4 (`make targets`) | 3,959 cells, 402.2 um2 (scan links 1,149, input ports 1,909, register to register 901) | own checks of release-4 |
-| Power at SS, sustained workload | none set | 81.5 mW, 56.5 mW of it in the SRAMs | release-4 | 87.8 mW, 59.6 mW of it in the SRAMs | release-4 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-4 | VDD 2.07%, VSS 2.10%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-4 |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-4 | pass, pass, 0 | release-4 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-4 | 99.25% / 99.02% | release-4 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-4 | 30 of 30 / 20 of 20 | release-4 |
-| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-4) | 76 | final bench, pool on (release-4) |
-| Liberty views against flat timing | none set; `make views-check` allows 5 ps | pass: inputs within 0.05 ps, outputs within 1.9 ps | views of release-4 | pass: inputs within 0.05 ps, outputs within 2.3 ps | views of release-4 |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-6 (bench) | 1.0 pool off; at least 0.99 pool on | release-6 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-6 (bench) | 0.9994 pool off; at least 0.99 pool on | release-6 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-6 (bench) | 6 and 6 pool off; at most 7 pool on | release-6 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +6.4 ps, TT +123.6 ps, FF +181.3 ps (shift: +5.51 ns) | release-6 | SS +14.0 ps, TT +136.1 ps, FF +191.3 ps (shift: +5.43 ns) | release-6 |
+| Hold, both modes, routed | no negative slack | SS +9.4 ps, TT +3.8 ps, FF +0.8 ps, each on an input port path; from registers SS +12.3 ps, TT +10.6 ps, FF +6.0 ps | release-6 | SS +13.5 ps, TT +9.0 ps, FF +2.2 ps; from registers SS +13.5 ps, TT +9.0 ps, FF +6.0 ps (FF on an input port path) | release-6 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.2 ps at SS, 0 of 2,275 port registers over | release-6 | 35.9 ps at SS, 0 of 2,273 port registers over | release-6 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 295.6 ps at SS, 297.0 ps at FF; 17.4 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 614 outputs | release-6 | 298.0 ps at SS, 297.8 ps at FF; 13.7 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 582 outputs | release-6 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-6 |
+| SLVT share of cells | at most 28% | 5.5% | own checks of release-6 (`make targets`) | 7.2% | own checks of release-6 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.8% routed | own checks of release-6 | 54.8% placed, 60.7% routed | own checks of release-6 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 57,087 against the plan's 56,000 (+1.9%) | release-6 | 71,251 against the plan's 69,900 (+1.9%) | release-6 |
+| Hold cells | at most 418 um2 | 3,033 cells, 285.3 um2 (scan links 1,093, input ports 1,312, register to register 628) | own checks of release-6 (`make targets`) | 4,150 cells, 413.7 um2 (scan links 1,245, input ports 1,908, register to register 997) | own checks of release-6 |
+| Power at SS, sustained workload | none set | 81.5 mW, 56.5 mW of it in the SRAMs | release-6 | 87.8 mW, 59.6 mW of it in the SRAMs | release-6 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-6 | VDD 2.07%, VSS 2.10%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-6 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-6 | pass, pass, 0 | release-6 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-6 | 99.25% / 99.02% | release-6 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-6 | 30 of 30 / 20 of 20 | release-6 |
+| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-6) | 76 | final bench, pool on (release-6) |
+| Liberty views against flat timing | none set; `make views-check` allows 5 ps | pass: inputs within 0.05 ps, outputs within 1.8 ps | views of release-6 | pass: inputs within 0.05 ps, outputs within 2.5 ps | views of release-6 |
 | Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
 
 The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
@@ -72,37 +72,35 @@ benches of 12 runs, the constraints of both modes, and the flow from synthesis t
 every input port and scan input, a buffer of its own for each output port that shared its net,
 scan chains ordered by clock leaf, a clock tree with the memories clocked ahead, three repair
 passes, routing, ECO rounds that route only their changed nets with the other wires kept, a buffer
-beside the pin of each far-driven output, the slew ECO, and fill; for the final revision also the
-clock ECO, a third ECO round and two closing rounds. Run release-4 signed both revisions off from
-one clean checkout (release 1.2); the project's own checks pass on both of its designs: the scan
+beside the pin of each far-driven output, the slew ECO, two closing rounds with a 6 ps hold margin
+at FF on the paths from registers, and fill; for the final revision also the clock ECO and a third
+ECO round. Run release-6 signed both revisions off from one clean checkout (release 1.3); the
+project's own checks pass on both of its designs: the scan
 shift simulation through all 16 chains of the final netlist, the four-state simulations of the RTL
 and of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
 hand-off views of both revisions are built by `make views` and pass `make views-check`.
 
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
-- The final revision's margins are thin in two places, each inside its limit: clk port skew 39.1 ps
-  against 41.7 ps at SS, and hold cells 402.2 um2 against 418 um2 (412.4 um2 with the closing
-  rounds of commit 6755a51 in trial hold-2).
-- Hold at FF ends at +1.2 ps on the base and +2.0 ps on the final revision in release 1.2, on top of
-  the 8 ps hold uncertainty of the constraints, while the sign-off command's notes on closing found
-  hold inside a block 4 to 6 ps worse in flat timing at a top. The flow since commit 6755a51 gives
-  both revisions closing rounds that repair hold at FF to 6 ps on the paths from registers, with
-  the paths from input ports kept as the timing ECO rounds leave them, and ends them with setup
-  swaps at SS. Trial hold-2 (the record of trial hold-1) ran them on copies of earlier builds: both
-  revisions SIGNOFF PASS, paths from registers at +6.0 ps at FF, the worst hold +0.8 ps (base) and
-  +2.8 ps (final) on input port paths, setup at SS +5.2 ps and +7.4 ps, the final revision's hold
-  cells 412.4 um2 of 418 um2. No clean run of that commit has been made, so release 1.2 stays the
-  hand-off. Run release-5, a clean run of the first form of these rounds (commit b53140f), failed
-  on the base: three hold buffers on the path from `scan_in[3]` took its setup at SS to -72.6 ps.
+- The final revision's hold cells take 413.7 um2 of their 418 um2 budget in release 1.3 (run
+  release-6): inside the limit, with about 70 HB1xp67 cells to spare. Its clk port skew at SS,
+  35.9 ps against 41.7 ps, has more room than in release 1.2 (39.1 ps).
+- The paths from input ports keep the hold that the timing ECO rounds leave, since the closing
+  rounds keep them: at FF +0.8 ps on the base and +2.2 ps on the final revision, and +3.8 ps on the
+  base at TT from `scan_in[6]`, on top of the 8 ps hold uncertainty of the constraints. The paths
+  from registers end at +6.0 ps at FF on both revisions, the margin that the sign-off command's
+  notes on closing advise for hold inside a block under flat timing at a top; that margin is not
+  kept on the input port paths, which run from the top's flops through the port budgets.
+- The base's setup at SS is +6.4 ps in release 1.3, 3.4 ps less than in release 1.2; its closing
+  rounds found no swap to make.
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
   misses a pin; the ECO rounds then repair setup again on placement estimates (commits 1fc30e9 and
-  91f5d40). It did not occur in run release-4; in run release-3 it struck the final revision's third
-  round, and the closing rounds made up for it.
+  91f5d40). It did not occur in run release-4; in runs release-3 and release-6 it struck the final
+  revision's third round, and the closing rounds made up for it.
 - The closing rounds' cell swaps (`flow/eco_sizing.tcl`) weigh setup at SS only: a faster cell also
   shortens the short paths through it, and the last round's swaps come after its hold passes, so a
-  swap can take hold slack that nothing repairs before sign-off. In run release-4 the last round
-  kept 9 swaps, and hold at FF ended at +2.0 ps.
+  swap can take hold slack that nothing repairs before sign-off. In run release-6 the final
+  revision's last round kept 11 swaps, and hold at FF on the paths from registers ended at +6.0 ps.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's buffering repair sizes new nets without their wires (a gate clone lost
   48 ps in run final-signoff-5's second round; the second and third rounds of run release-2 lost 28
@@ -141,7 +139,10 @@ the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur
 signed off both revisions from a fresh clone in 2 h 35 min on 2026-12-22 (run release-1) on the
 machine's 15 cores with nothing else running: 7.4 cores busy on average, peak resident memory 13.2
 GiB. It lays the final revision out in the background beside the base's layout and sign-off, and
-signs the final revision off last. In run release-4 (commit f943b07, release 1.2, with the base's
+signs the final revision off last. In run release-6 (commit 4e0e623, release 1.3, with the base's
+release run, views and bump offsets beside it once the base was signed off) it took 3 h 44 min: the
+base's layout 2 h 04 min, the final revision's 3 h 07 min, both with two closing rounds; 8.6 cores
+busy on average, peak resident memory 13.6 GiB. In run release-4 (commit f943b07, release 1.2, with the base's
 release run, views and bump offsets beside it once the base was signed off) it took 3 h 24 min: the
 base's layout 1 h 22 min, the final revision's 2 h 50 min; 7.5 cores busy on average, peak resident
 memory 13.3 GiB. In run release-3 (commit 3047b6e, release 1.1, on a new machine
@@ -165,7 +166,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check; `make check-floorplan-fault` shows it refusing a turned macro |
 | `make scan`, `make cts` | the 16 scan chains stitched by location; the clock tree, the chains stitched again leaf by leaf, and three repair passes |
-| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), two closing rounds (hold at FF with a 6 ps margin on the paths inside the block, the port nets and the input ports' paths kept, then setup at SS by cell swaps on the extracted wires, `flow/eco_sizing.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`) and a third timing round. Release 1.2 (commit f943b07) had the closing rounds in the final revision only, with a 2 ps margin |
+| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), two closing rounds (hold at FF with a 6 ps margin on the paths inside the block, the port nets and the input ports' paths kept, then setup at SS by cell swaps on the extracted wires, `flow/eco_sizing.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`) and a third timing round. Release 1.2 (commit f943b07) had the closing rounds in the final revision only, with a 2 ps margin; release 1.3 (commit 4e0e623) has them as described here |
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
 | `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
 | `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
