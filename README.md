@@ -178,7 +178,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit e77ecf8, run with only `PATH` in its environment, it passed in 8.8 minutes (525 s) on 2026-12-23 on an otherwise idle machine. In a clean clone of commit 4ae01ec (release 1.2's record), run with
+mutants run beside synthesis and placement. In a clean clone of commit 984e3f4 (release 1.3's record), run with only `PATH` in its environment, it passed in 7.7 minutes (459 s) on 2026-12-24 on an otherwise idle machine. In a clean clone of commit e77ecf8, run with only `PATH` in its environment, it passed in 8.8 minutes (525 s) on 2026-12-23 on an otherwise idle machine. In a clean clone of commit 4ae01ec (release 1.2's record), run with
 only `PATH` in its environment, it passed in 5.8 minutes (346 s) on 2026-12-23 on an otherwise idle
 machine; in a clean clone of commit ae15782 it passed in 7.1 minutes (427 s), beside the final
 revision's layout of run release-4. In a clean clone of commit f57a99f, run with only `PATH`
