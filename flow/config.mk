@@ -125,10 +125,13 @@ ECO_HOLD_CELLS ?= HB*
 # which is HB4xp67 (0.102 um2) when all are free; a 6 ps margin needs less than one HB1xp67 (0.058 um2) a path. On
 # run release-4's final revision, the closing round's first pass at FF with HB4xp67 took 191 buffers (19.5 um2), which
 # would have left 421.7 um2 of hold cells against the budget of 418 um2.
-# The margin serves the paths inside the block: paths from input ports keep what the timing ECO rounds left (see
-# flow/eco.tcl, "Keep the input ports' paths").
+# The paths from input ports on clk get the same margin in passes of their own (flow/eco_input_hold.tcl), where a
+# register pin's setup at SS keeps ECO_INPUT_SETUP_MARGIN, in ps, with the buffer in. On release-6's final revision
+# the pins under the margin had about 300 ps of setup at SS. The margin covers the buffer's own delay and the
+# difference between the estimated and the routed wire.
 ECO_CLOSE_HOLD_MARGIN ?= 6
 ECO_CLOSE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_*
+ECO_INPUT_SETUP_MARGIN ?= 50
 
 # Settings that differ by revision
 # Each takes the value of the revision being built. A value in the environment doesn't count, since make signoff

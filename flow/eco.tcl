@@ -125,11 +125,11 @@ if {"keepports" in $steps} {
 }
 
 # Keep the input ports' paths
-# The closing rounds' hold margin serves the paths inside the block; a path from an input port keeps the hold that the
-# timing ECO rounds left, since its setup is bound by the port's budget, which a pass at FF does not see. In run
-# release-5, the base's closing round put three HB1xp67 between scan_in[3]'s input buffer and the scan input of
+# A pass at FF alone does not see the setup that the port's budget leaves a path from an input port. In run release-5,
+# the base's closing round put three HB1xp67 between scan_in[3]'s input buffer and the scan input of
 # link_out_data[470], and functional mode, which gives scan_in a 400 ps budget, read -72.6 ps of setup at SS there.
-# The nets that the input ports' buffers drive are kept as well, so that no hold buffer goes on such a path.
+# The nets that the input ports' buffers drive are kept as well, so that no hold buffer goes on such a path. The
+# closing rounds' input hold passes then repair those paths with SS loaded too (flow/eco_input_hold.tcl).
 if {"keepinputs" in $steps} {
   set count 0
   foreach bterm [$block getBTerms] {
@@ -190,6 +190,11 @@ if {"sizing" in $steps} {
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
   report_timing_summary eco "hold repaired"
+}
+if {"inputhold" in $steps} {
+  source $::env(FLOW_DIR)/eco_input_hold.tcl
+  repair_input_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_INPUT_SETUP_MARGIN) HB1xp67_ASAP7_75t_R 4
+  report_timing_summary eco "hold repaired on the input ports' paths"
 }
 
 foreach net $kept {

@@ -311,11 +311,16 @@ $(eval $(call eco_detail_route,4,6_eco_4_slew))
 ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 
 # Closing ECO rounds of both revisions
-# The slew ECO's routed design is extracted, and three passes repair it as sign-off times it: hold in shift and
+# The slew ECO's routed design is extracted, and five passes repair it as sign-off times it: hold in shift and
 # functional mode at FF, with a margin of ECO_CLOSE_HOLD_MARGIN on the paths inside the block (flow/config.mk), the
-# port nets and the nets of the input ports' buffers kept; then setup at SS by swapping cells' threshold voltages and
-# sizes on the extracted wires (flow/eco_sizing.tcl), last, so that it sees what the hold buffers took. The nets of the
-# hold buffers and of the resized cells are routed in detail. A second round does the same on the first one's routed
+# port nets and the nets of the input ports' buffers kept; then hold on the paths from input ports on clk to the same
+# margin in functional and then in shift mode, with SS and FF loaded together, so that a register pin takes a buffer
+# only where its setup at SS keeps ECO_INPUT_SETUP_MARGIN (flow/eco_input_hold.tcl); then setup at SS by swapping
+# cells' threshold voltages and sizes on the extracted wires (flow/eco_sizing.tcl), last, so that it sees what the
+# hold buffers took. The functional input pass comes first, because the shift pass cannot see the 400 ps budget that
+# functional mode gives scan_in: on copies of release-6's base, the functional pass took 102 pins, among them the
+# scan inputs behind scan_in, and the shift pass after it only csr_rvalid's, whose functional paths are on csr_clk.
+# The nets of the hold buffers and of the resized cells are routed in detail. A second round does the same on the first one's routed
 # and extracted design; a pass that finds nothing to repair changes nothing, and a round that changed nothing is not
 # routed again. The base takes the closing rounds too: without them, nothing repaired its hold after the pin buffers
 # and the slew ECO, and it ended at +1.2 ps at FF (run release-4). Run release-5's base, whose closing rounds had no
@@ -329,9 +334,13 @@ ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 # with the resizer's own sizing and pin swaps took that build to -9.4 ps and then back to -22.4 ps, since the resizer
 # estimates the nets of each cell that it changes again, below their extracted loads; the swaps on the extracted
 # wires took the latter to +20.1 ps in the same session.
-ECO_CLOSE_PASSES := shift:FF:keepports_keepinputs_hold func:FF:keepports_keepinputs_hold func:SS:sizing
-ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)'
-$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_CLOSE_PASSES))
+# Release 1.3 (run release-6) kept the input ports' paths at the timing ECO rounds' 2 ps margin: they ended at +0.8 ps
+# at FF on the base and +2.2 ps on the final revision, on 83 and 16 register pins under 6 ps.
+ECO_CLOSE_PASSES := shift:FF:keepports_keepinputs_hold func:FF:keepports_keepinputs_hold \
+    func:SS+FF:keepports_inputhold shift:SS+FF:keepports_inputhold func:SS:sizing
+ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)' \
+    ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN)
+$(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl flow/eco_input_hold.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_INPUT_SETUP_MARGIN ECO_CLOSE_PASSES))
 define eco_close_round
 $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $(2))) EXTRACT_OUTPUT=eco_$(1) $(OPENROAD) flow/extract.tcl 2>&1 \
