@@ -149,6 +149,49 @@ paths from registers end at +6.0 ps at FF). release-6 is one ``make signoff RECO
 the base, its second the final revision; the hold column is again on input port paths, and the
 paths from registers end at +6.0 ps at FF on both).
 
+Clean runs and CI
+=================
+
+Each clean run is one ``make signoff RECORD=1`` in a fresh clone, on the chip machine's 15 cores.
+From release-3 on, the base's release run, views and bump offsets ran beside the final revision's
+layout once the base was signed off.
+
+==========  =======  =======  ==========  ===========  ============  ==========  ===========
+Run         Commit   Release  Time        Base layout  Final layout  Cores busy  Peak memory
+==========  =======  =======  ==========  ===========  ============  ==========  ===========
+release-1   93b2287  1.0      2 h 35 min  not kept     not kept      7.4         13.2 GiB
+release-2   475213b  none     1 h 59 min  1 h 12 min   stopped       8.1         13.6 GiB
+release-3   3047b6e  1.1      3 h 35 min  1 h 14 min   2 h 58 min    7.0         not kept
+release-4   f943b07  1.2      3 h 24 min  1 h 22 min   2 h 50 min    7.5         13.3 GiB
+release-6   4e0e623  1.3      3 h 44 min  2 h 04 min   3 h 07 min    8.6         13.6 GiB
+==========  =======  =======  ==========  ===========  ============  ==========  ===========
+
+release-1 ran on an otherwise idle machine, release-2 beside other runs; release-2's final revision
+stopped in its third ECO round after 1 h 59 min. ``make signoff-revision RECORD=1 CORES=8`` took
+2 h 14 min for the base alone (run signoff-5) and 3 h 1 min for the final revision before the clock
+ECO (run final-signoff-1), each beside other runs.
+
+CI is ``.ci/run`` in a clean clone. From commit f57a99f on it ran with only ``PATH`` in its
+environment, so that ``.ci/run`` falls back to the machine's flow home.
+
+=======  ==========  ========  ==============================================================
+Commit   Date        Time      Beside it
+=======  ==========  ========  ==============================================================
+7ed2629  not kept    1,434 s   a detailed routing
+72c3f63  not kept    1,110 s   nothing
+287d981  2026-12-21  475 s     nothing (synthesis, placement 211 s, scan swap and
+                               ``signoff --early`` in a row, the bench, coverage and mutants,
+                               104 s, beside them)
+b6143d9  2026-12-22  503 s     a sign-off run and an IR run
+b12e494  2026-12-22  403 s     nothing (release 1.0)
+859a1a4  2026-12-23  431 s     the final revision's sign-off
+f57a99f  2026-12-23  456 s     nothing
+ae15782  2026-12-23  427 s     the final revision's layout of run release-4
+4ae01ec  2026-12-23  346 s     nothing (release 1.2's record)
+e77ecf8  2026-12-23  525 s     nothing
+984e3f4  2026-12-24  459 s     nothing (release 1.3's record)
+=======  ==========  ========  ==============================================================
+
 RTL freeze
 ==========
 

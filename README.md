@@ -67,7 +67,7 @@ the block instead of 18, while its read throughput stays bound by its 9 reorder 
 pool does not lend.
 
 What is closed for both revisions: the specification, the interface and the protocol models of
-both, the RTL (the base's frozen, see below; the final revision's as patches in `eco/`) with their
+both, the RTL (the base's frozen at commit f7e2b83, with its figures in the runs table, section "RTL freeze"; the final revision's as patches in `eco/`) with their
 benches of 12 runs, the constraints of both modes, and the flow from synthesis to GDS: a buffer at
 every input port and scan input, a buffer of its own for each output port that shared its net,
 scan chains ordered by clock leaf, a clock tree with the memories clocked ahead, three repair
@@ -117,42 +117,18 @@ What is open (`signoff/pending` is empty; every open item below is the project's
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
-## RTL freeze
-
-The RTL of the base revision is frozen at commit f7e2b83. From there on an RTL change needs a
-reason from a report, a review or a failing test, stated in its commit.
-
-| Figure | Value |
-|---|---|
-| Synthesized cells | 47,336 standard cells and 18 macros |
-| Synthesized area | 12,223.2 um2, of which 4,950 um2 are the macros by their Liberty area (5,056 um2 by their outlines) |
-| Die, bounding rectangle | 194.40 x 194.40 um |
-| Core | an L of 190.08 um with a 95.04 um notch at the northeast corner, 27,098 um2 |
-| Utilization of the L after placement | 49.9% (run of the scan swap, commit 0601010); 50.2% with the input port buffers (run cts-4) |
-
 ## Use
 
 You need the installed tools of the chip machine: `signoff` (the project's sign-off command, read
 `signoff help`), Yosys, OpenROAD (with its GUI, drawn offscreen for the pictures), Verilator, Icarus
 Verilog, `jq` and the ASAP7 platform in `$FLOW_HOME`; KLayout's Python module in `$PYTHON_EXE` for
-the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`). `make signoff RECORD=1` built and
-signed off both revisions from a fresh clone in 2 h 35 min on 2026-12-22 (run release-1) on the
-machine's 15 cores with nothing else running: 7.4 cores busy on average, peak resident memory 13.2
-GiB. It lays the final revision out in the background beside the base's layout and sign-off, and
-signs the final revision off last. In run release-6 (commit 4e0e623, release 1.3, with the base's
-release run, views and bump offsets beside it once the base was signed off) it took 3 h 44 min: the
-base's layout 2 h 04 min, the final revision's 3 h 07 min, both with two closing rounds; 8.6 cores
-busy on average, peak resident memory 13.6 GiB. In run release-4 (commit f943b07, release 1.2, with the base's
-release run, views and bump offsets beside it once the base was signed off) it took 3 h 24 min: the
-base's layout 1 h 22 min, the final revision's 2 h 50 min; 7.5 cores busy on average, peak resident
-memory 13.3 GiB. In run release-3 (commit 3047b6e, release 1.1, on a new machine
-of the same kind, with the base's release run, views and bump offsets beside it once the base was
-signed off) it took 3 h 35 min: the base's layout 1 h 14 min, the final revision's 2 h 58 min, with
-its closing rounds; 7.0 cores busy on average. In run release-2 (commit 475213b, beside other runs) the base's
-layout took 1 h 12 min and its sign-off and own checks 40 min more; the final revision's layout
-stopped after 1 h 59 min (see Status), 8.1 cores busy on average, peak resident memory 13.6 GiB. `make signoff-revision REVISION=base RECORD=1 CORES=8` alone took
-2 h 14 min (run signoff-5) and the same for the final revision 3 h 1 min (run final-signoff-1, before
-the clock ECO), each beside other runs.
+the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur`).
+
+`make signoff RECORD=1` lays the final revision out in the background beside the base's layout and
+sign-off, and signs the final revision off last. In run release-6 (commit 4e0e623, release 1.3) it
+took 3 h 44 min on the machine's 15 cores: the base's layout 2 h 04 min, the final revision's 3 h 07
+min, 8.6 cores busy on average and a peak resident memory of 13.6 GiB. The times of earlier clean
+runs are in the runs table (`runs/`, section "Clean runs and CI").
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
@@ -178,19 +154,9 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit 984e3f4 (release 1.3's record), run with only `PATH` in its environment, it passed in 7.7 minutes (459 s) on 2026-12-24 on an otherwise idle machine. In a clean clone of commit e77ecf8, run with only `PATH` in its environment, it passed in 8.8 minutes (525 s) on 2026-12-23 on an otherwise idle machine. In a clean clone of commit 4ae01ec (release 1.2's record), run with
-only `PATH` in its environment, it passed in 5.8 minutes (346 s) on 2026-12-23 on an otherwise idle
-machine; in a clean clone of commit ae15782 it passed in 7.1 minutes (427 s), beside the final
-revision's layout of run release-4. In a clean clone of commit f57a99f, run with only `PATH`
-in its environment (so that `.ci/run` falls back to the machine's flow home, `/opt/orfs/flow`), it
-passed in 7.6 minutes (456 s) on 2026-12-23 on an otherwise idle machine. In a clean clone of commit 859a1a4 it passed in 7.2 minutes (431 s) on 2026-12-23, beside
-the final revision's sign-off. In a clean clone of commit b12e494 (release 1.0) it passed
-in 6.7 minutes (403 s) on 2026-12-22 on an otherwise idle machine. In a clean clone of commit b6143d9 it passed in 8.4 minutes (503 s) on 2026-12-22, beside a
-sign-off run and an IR run; in a clean clone of commit 287d981 on an otherwise idle
-machine it passed in 7.9 minutes (475 s) on 2026-12-21: synthesis, placement (211 s), the scan swap
-and `signoff --early` run in a row, with the bench, coverage and mutants (104 s) beside them.
-Earlier clean clones took 18.5 minutes (commit 72c3f63, idle machine) and 23.9 minutes (commit
-7ed2629, beside a detailed routing).
+mutants run beside synthesis and placement. In a clean clone of commit 984e3f4 (release 1.3's
+record), run with only `PATH` in its environment, it passed in 7.7 minutes (459 s) on 2026-12-24 on
+an otherwise idle machine; earlier CI runs are listed in the runs table.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
