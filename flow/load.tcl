@@ -63,6 +63,45 @@ proc read_constraints {} {
   }
 }
 
+# Put each net's pins in name order before a database is written
+# The resizer connects the loads of the nets that it buffers in an order that can differ from run to run with the same
+# input (two scan enable nets after the clock tree stage's repair_design, runs release-6 and release-7), and the
+# detailed router's result follows that order, though it repeats exactly on one database at a fixed thread count.
+# A connection goes to the head of a net's pin list, so the pins are connected again in reverse name order. Nets
+# that are kept (dont_touch), or that reach a kept cell, are left as they are.
+proc sort_net_pins {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} continue
+    set named {}
+    foreach iterm $iterms {
+      lappend named [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set named {}
+        break
+      }
+    }
+    if {[llength $named] == 0} continue
+    set sorted [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
+    if {$sorted eq $iterms} continue
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach iterm [lreverse $sorted] {
+      $iterm connect $net
+    }
+    incr count
+  }
+  return $count
+}
+rename ::write_db ::flow_write_db
+proc ::write_db {file} {
+  puts "write_db: [sort_net_pins] nets with their pins put in name order"
+  flow_write_db $file
+}
+
 # Refuse any instance supply pin without a net
 proc check_supplies {} {
   set open 0
