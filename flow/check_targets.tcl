@@ -21,13 +21,14 @@ proc verdict {item good detail} {
 }
 
 # Name the stage that made a cell
-# Synthesis names its cells _N_ or after their registers, and each later stage has its own prefix.
+# Synthesis names its cells _N_ or after their registers, and each later stage has its own prefix. The closing
+# rounds name their hold buffers on the input ports' paths input_hold_N.
 proc cell_kind {inst_name master_name} {
   if {[string match TIE* $master_name]} {
     return "tie cells"
   }
   foreach {pattern kind} {
-    {^hold[0-9]+$} "hold buffers"
+    {^(hold|input_hold_)[0-9]+$} "hold buffers"
     {^(input[0-9]+|port_buffer_|port_out_buffer_|port_pin_buffer_|scan_in_buffer_|scan_out_buffer_)} "port buffers"
     {^(clkbuf|clkload|clknet|cts|delaybuf|memory_clock_leaf)} "clock tree"
     {^(place|rebuffer|split|wire|max_cap|load_slew|max_length|gain|clone|resize|fanout|slew_split)[0-9_]} "setup and slew repair"
