@@ -41,7 +41,10 @@ registers, keep the port nets and the input ports' paths, and then swap cells fo
 RTL, outline and pins are those of release 1.0. Run release-6 built both revisions from the RTL in a
 fresh clone with one ``make signoff RECORD=1``; both ended SIGNOFF PASS in both modes at SS, TT and
 FF, the own checks passed, ``signoff run --release`` passed on each build, and ``make views-check``
-passed on both (the Darbuka-NI release 1.3 record). Release 1.3 is the hand-off: use its views. The
+passed on both (the Darbuka-NI release 1.3 record). Release 1.3 is the hand-off: use its views.
+Run release-7 (commit 2a2c37e), whose closing rounds also repair hold on the input ports' paths,
+ended SIGNOFF PASS on both revisions but is no release, because the final revision's hold cells
+came to 418.3 um2 against their 418 um2 budget (the record of run release-7). The
 section "Checking the views" gives the comparison of the views of all four releases with the flat
 timing.
 
@@ -1276,11 +1279,11 @@ Open items
   measured for Darbuka-NI. In release 1.3 the paths from registers end at +6.0 ps of hold at FF in
   both revisions, which leaves that margin. The paths from input ports keep the hold that the
   timing ECO rounds leave: +0.8 ps (base) and +2.2 ps (final revision) at FF, and +3.8 ps on the
-  base at TT, on top of the 8 ps hold uncertainty of the constraints. Keep the 8 ps hold
-  uncertainty when you time the block flat at the top, and time the paths into the block's inputs
-  with the Liberty views' hold arcs.
+  base at TT, on top of the 8 ps hold uncertainty of the constraints (run release-7, no release,
+  took them to +7.7 ps and +6.3 ps at FF). Keep the 8 ps hold uncertainty when you time the block
+  flat at the top, and time the paths into the block's inputs with the Liberty views' hold arcs.
 * The final revision's hold cells take 413.7 um2 of their 418 um2 budget (release 1.3): it passes,
-  with little room. Its clk port skew at SS is 35.9 ps against the 41.7 ps that sign-off allows.
+  with little room. In run release-7 they took 418.3 um2 and failed. Its clk port skew at SS is 35.9 ps against the 41.7 ps that sign-off allows.
 * The IR drop rests on an assumed bump array. It must be checked against the chip's bump map.
 * The register file views are typical only, and the timing figures that involve them are
   estimates. The GDS holds the register files as empty cells.

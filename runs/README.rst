@@ -74,6 +74,8 @@ hold-2           2026-12-23  14       sign-off   +5.2 ps     0 ps       +0.8 ps 
 hold-2           2026-12-23  14       sign-off   +7.4 ps     0 ps       +2.8 ps     0         0      final, 71,213 cells         hold-1
 release-6        2026-12-23  14       sign-off   +6.4 ps     0 ps       +0.8 ps     0         0      base, 57,087 cells          release-1.3
 release-6        2026-12-23  14       sign-off   +14.0 ps    0 ps       +2.2 ps     0         0      final, 71,251 cells         release-1.3
+release-7        2026-12-24  14       sign-off   +9.7 ps     0 ps       +6.0 ps     0         0      base, 57,179 cells          input-hold-1
+release-7        2026-12-24  14       sign-off   +14.5 ps    0 ps       +6.0 ps     0         0      final, 71,336 cells         input-hold-1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -147,7 +149,11 @@ SIGNOFF PASS; the hold column is the worst of all paths, which is on an input po
 paths from registers end at +6.0 ps at FF). release-6 is one ``make signoff RECORD=1`` in a fresh clone of commit
 4e0e623, release 1.3, whose flow is that of commit 6755a51 (SIGNOFF PASS for both; its first row is
 the base, its second the final revision; the hold column is again on input port paths, and the
-paths from registers end at +6.0 ps at FF on both).
+paths from registers end at +6.0 ps at FF on both). release-7 is one ``make signoff RECORD=1`` in a
+fresh clone of commit 2a2c37e, whose closing rounds also repair hold on the input ports' paths
+(the record of run release-7): both revisions ended SIGNOFF PASS, the base passed every own check,
+and the final revision's hold cells failed ``make targets`` (418.3 um2 against 418 um2), so no
+release was made; its rows give the worst of all modes and corners.
 
 Clean runs and CI
 =================
@@ -164,12 +170,14 @@ release-2   475213b  none     1 h 59 min  1 h 12 min   stopped       8.1        
 release-3   3047b6e  1.1      3 h 35 min  1 h 14 min   2 h 58 min    7.0         not kept
 release-4   f943b07  1.2      3 h 24 min  1 h 22 min   2 h 50 min    7.5         13.3 GiB
 release-6   4e0e623  1.3      3 h 44 min  2 h 04 min   3 h 07 min    8.6         13.6 GiB
+release-7   2a2c37e  none     4 h 08 min  2 h 19 min   3 h 26 min    7.7         14.3 GiB
 ==========  =======  =======  ==========  ===========  ============  ==========  ===========
 
 release-1 ran on an otherwise idle machine, release-2 beside other runs; release-2's final revision
 stopped in its third ECO round after 1 h 59 min. ``make signoff-revision RECORD=1 CORES=8`` took
 2 h 14 min for the base alone (run signoff-5) and 3 h 1 min for the final revision before the clock
-ECO (run final-signoff-1), each beside other runs.
+ECO (run final-signoff-1), each beside other runs. release-7 ended with exit status 2 on the final
+revision's hold cells.
 
 CI is ``.ci/run`` in a clean clone. From commit f57a99f on it ran with only ``PATH`` in its
 environment, so that ``.ci/run`` falls back to the machine's flow home.
@@ -190,6 +198,7 @@ ae15782  2026-12-23  427 s     the final revision's layout of run release-4
 4ae01ec  2026-12-23  346 s     nothing (release 1.2's record)
 e77ecf8  2026-12-23  525 s     nothing
 984e3f4  2026-12-24  459 s     nothing (release 1.3's record)
+040e9a1  2026-12-24  548 s     the base's layout of run release-7
 =======  ==========  ========  ==============================================================
 
 RTL freeze

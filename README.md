@@ -34,6 +34,15 @@ hold inside a block 4 to 6 ps worse in flat timing at a top. Release 1.2 put a B
 of each far-driven output; release 1.1 (commit 3047b6e) gave each output port that shared its net a
 buffer of its own; release 1.0 is commit 93b2287 (run release-1).
 
+The flow after release 1.3 is not signed off. Commit 2a2c37e adds two passes to each closing round
+that repair hold on the paths from input ports on `clk` to the same 6 ps margin, with SS and FF
+loaded so that a buffer goes only where setup at SS keeps 50 ps (`flow/eco_input_hold.tcl`). Its
+clean run release-7 (the record of run release-7 in `runs/`) ended SIGNOFF PASS on both revisions,
+and the base passed every own check, with hold at FF of +6.0 ps and setup at SS of +9.7 ps. The
+final revision's hold cells came to 418.3 um2 against its 418 um2 budget, so `make targets` failed
+and no release was made. Commit 040e9a1 then writes each database with its nets' pins in name order,
+the cause that run found of the runs' not repeating; no clean run of it has been made.
+
 The table gives each revision's figures from run release-6 (commit 4e0e623), unless a row names
 another run.
 
@@ -83,14 +92,17 @@ hand-off views of both revisions are built by `make views` and pass `make views-
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
 - The final revision's hold cells take 413.7 um2 of their 418 um2 budget in release 1.3 (run
-  release-6): inside the limit, with about 70 HB1xp67 cells to spare. Its clk port skew at SS,
-  35.9 ps against 41.7 ps, has more room than in release 1.2 (39.1 ps).
-- The paths from input ports keep the hold that the timing ECO rounds leave, since the closing
-  rounds keep them: at FF +0.8 ps on the base and +2.2 ps on the final revision, and +3.8 ps on the
-  base at TT from `scan_in[6]`, on top of the 8 ps hold uncertainty of the constraints. The paths
-  from registers end at +6.0 ps at FF on both revisions, the margin that the sign-off command's
-  notes on closing advise for hold inside a block under flat timing at a top; that margin is not
-  kept on the input port paths, which run from the top's flops through the port budgets.
+  release-6), with about 70 HB1xp67 cells to spare. With the input hold passes of commit 2a2c37e
+  they took 418.3 um2 in run release-7, 15 HB1xp67 from those passes and the rest from the spread
+  between runs, and failed `make targets`. The hold cells must shrink before the input ports' paths
+  can get their margin in the final revision. Its clk port skew at SS was 35.9 ps in release-6 and
+  34.9 ps in release-7, against 41.7 ps.
+- In release 1.3 the paths from input ports keep the hold that the timing ECO rounds leave: at FF
+  +0.8 ps on the base and +2.2 ps on the final revision, and +3.8 ps on the base at TT from
+  `scan_in[6]`, on top of the 8 ps hold uncertainty of the constraints. The paths from registers end
+  at +6.0 ps at FF on both revisions, the margin that the sign-off command's notes on closing
+  advise for hold inside a block under flat timing at a top. Run release-7 took the input ports'
+  paths to +7.7 ps (base) and +6.3 ps (final) at FF, but is no release (see above).
 - The base's setup at SS is +6.4 ps in release 1.3, 3.4 ps less than in release 1.2; its closing
   rounds found no swap to make.
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
@@ -107,10 +119,13 @@ What is open (`signoff/pending` is empty; every open item below is the project's
   to 43 ps between estimate and extraction; in run release-4 the final revision's closing rounds
   started from -18.3 ps at SS after the third round had ended at +20.1 ps on its estimates); both
   are known weaknesses of the flow, which the closing rounds make up for at the end.
-- Runs with the same inputs do not repeat exactly: the scan swap step's mirroring pass
-  (`optimize_mirroring`) mirrors two cells in some runs and not in others, and every later stage
-  then starts from a different database (the release 1.1 record, "Repeatability"). The cause is
-  known and not removed.
+- Runs with the same inputs did not repeat exactly. The scan swap's mirroring pass
+  (`optimize_mirroring`), which did so in release 1.1's runs, repeated in ten runs on this machine.
+  In runs release-6 and release-7 the clock tree stage's `repair_design` connected two nets' pins in
+  another order, with the same placement, and the detailed router, which repeats on one database
+  at 8 threads, then routed differently (the record of run release-7, "Repeatability"). Commit
+  040e9a1 sorts every net's pins before each database is written. Until a clean run of it has been
+  compared with another, repeatability is not shown.
 - The output pin buffers stand 10 to 14.4 um from their pins, not beside them, because the rows
   along the pins are full; the views check passes with them, and the stage stops if one lands
   further than 20 um away.
@@ -142,7 +157,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan target check; `make check-floorplan-fault` shows it refusing a turned macro |
 | `make scan`, `make cts` | the 16 scan chains stitched by location; the clock tree, the chains stitched again leaf by leaf, and three repair passes |
-| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), two closing rounds (hold at FF with a 6 ps margin on the paths inside the block, the port nets and the input ports' paths kept, then setup at SS by cell swaps on the extracted wires, `flow/eco_sizing.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`) and a third timing round. Release 1.2 (commit f943b07) had the closing rounds in the final revision only, with a 2 ps margin; release 1.3 (commit 4e0e623) has them as described here |
+| `make route`, `make final` | global routing with repair; detailed routing, two ECO rounds (six passes each, then detailed routing), a buffer beside the pin of each output port whose driver stands 10 um or more away (`flow/eco_port_buffers.tcl`), the slew ECO (`flow/eco_slew.tcl`), two closing rounds (hold at FF with a 6 ps margin on the paths inside the block, the port nets and the input ports' paths kept, then the same margin on the input ports' paths with SS and FF loaded, `flow/eco_input_hold.tcl`, then setup at SS by cell swaps on the extracted wires, `flow/eco_sizing.tcl`), fill and the check of the nets named after ports (`flow/port_net_names.tcl`), into `6_final.odb`, `.def` and `.v`; for the final revision also the clock ECO before the rounds (`flow/eco_clock.tcl`) and a third timing round. Release 1.2 (commit f943b07) had the closing rounds in the final revision only, with a 2 ps margin; release 1.3 (commit 4e0e623) has them without the input ports' passes, which commit 2a2c37e added |
 | `make gds` | the GDS streamed by KLayout from the final DEF; `gds-fault` shows the stream refusing a cell without layout |
 | `make signoff` | both revisions from a clean checkout to GDS, each followed by `signoff run` of its configuration (every check, both modes, SS, TT and FF) and the project's own checks; `RECORD=1` records the runs |
 | `make own-checks` | the scan shift simulation through every chain of the final netlist, the four-state simulations, the floorplan check, `make targets` (cell shares, placed cells by stage, utilization, hold cells by path; `targets-fault` shows it refusing too many SLVT cells) and `make clock-report` (the tree level by level, insertion delay at the port registers and the memory clock lead, at SS and FF) |
