@@ -199,6 +199,7 @@ ae15782  2026-12-23  427 s     the final revision's layout of run release-4
 e77ecf8  2026-12-23  525 s     nothing
 984e3f4  2026-12-24  459 s     nothing (release 1.3's record)
 040e9a1  2026-12-24  548 s     the base's layout of run release-7
+bd8d682  2026-12-24  532 s     nothing
 =======  ==========  ========  ==============================================================
 
 RTL freeze

@@ -169,9 +169,9 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
 CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit 984e3f4 (release 1.3's
-record), run with only `PATH` in its environment, it passed in 7.7 minutes (459 s) on 2026-12-24 on
-an otherwise idle machine; earlier CI runs are listed in the runs table.
+mutants run beside synthesis and placement. In a clean clone of commit bd8d682, run with only
+`PATH` in its environment, it passed in 8.9 minutes (532 s) on 2026-12-24 on an otherwise idle
+machine; earlier CI runs are listed in the runs table.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
