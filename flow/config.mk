@@ -132,6 +132,10 @@ ECO_HOLD_CELLS ?= HB*
 ECO_CLOSE_HOLD_MARGIN ?= 6
 ECO_CLOSE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_*
 ECO_INPUT_SETUP_MARGIN ?= 50
+# ECO_INPUT_HOLD = 0 leaves the input ports' hold passes out of the closing rounds, which then are those of release
+# 1.3 (run release-6), whose final revision kept 413.7 um2 of hold cells. With the passes, run release-7's final revision
+# kept 418.3 um2.
+ECO_INPUT_HOLD ?= 1
 
 # Settings that differ by revision
 # Each takes the value of the revision being built. A value in the environment doesn't count, since make signoff

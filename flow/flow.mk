@@ -337,7 +337,7 @@ ECO_LAST := $(DESIGN_DIR)/6_eco_4_route.odb
 # Release 1.3 (run release-6) kept the input ports' paths at the timing ECO rounds' 2 ps margin: they ended at +0.8 ps
 # at FF on the base and +2.2 ps on the final revision, on 83 and 16 register pins under 6 ps.
 ECO_CLOSE_PASSES := shift:FF:keepports_keepinputs_hold func:FF:keepports_keepinputs_hold \
-    func:SS+FF:keepports_inputhold shift:SS+FF:keepports_inputhold func:SS:sizing
+    $(if $(filter 1,$(ECO_INPUT_HOLD)),func:SS+FF:keepports_inputhold shift:SS+FF:keepports_inputhold) func:SS:sizing
 ECO_CLOSE_SETTINGS := ECO_HOLD_MARGIN=$(ECO_CLOSE_HOLD_MARGIN) ECO_HOLD_CELLS='$(ECO_CLOSE_HOLD_CELLS)' \
     ECO_INPUT_SETUP_MARGIN=$(ECO_INPUT_SETUP_MARGIN)
 $(eval $(call stage_stamp,eco_close,flow/eco.tcl flow/eco_sizing.tcl flow/eco_input_hold.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_CLOSE_HOLD_MARGIN ECO_CLOSE_HOLD_CELLS ECO_INPUT_SETUP_MARGIN ECO_CLOSE_PASSES))
