@@ -230,13 +230,13 @@ were found to hold. The rows below are the faults found and the fixes now in "Da
 interface", section "Pooled credits (final revision)", and in "Darbuka-NI design plan", section
 "Final revision".
 
-The final revision's bench keeps the 12 runs that sign-off takes. Each run except ``workload``
+The final revision's bench keeps the 13 runs that sign-off takes. Each run except ``workload``
 follows its base test with a pool test after a core reset, ``latency`` with two, and a run is named
 by its tests (``ordering,pool_burst``). In every run the bench's reference model checks each loan
 against its bounds, including the pause after a lending packet, each release request and its count,
 the credits returned with a release request to an active source, and the pool registers at the
 end. A row therefore names the runs that provoke its case. The status is that of the final
-revision's RTL and bench patches of 2026-12-21 08:58, with which all 12 runs pass. "Partly covered"
+revision's RTL and bench patches of commit 7b7e2f0, with which all 13 runs pass. "Partly covered"
 means that the named runs pass but part of the case is never provoked, and "not written" that the
 test does not exist.
 
@@ -317,9 +317,10 @@ test does not exist.
        release was in class 3 and is never selected while the reads last, so the loan never comes
        back and the pool cannot be switched off.
      - medium
-     - Fixed. A source with a reclaim due is a class 1 candidate, with or without requests in the
-       block, at the cost of one outbound flit per reclaim. The release request is on
-       ``link_out_*`` by cycle t + IDLE_TIMEOUT + 34 after the source's last header in cycle t.
+     - Fixed. An idle source with a reclaim due is a class 1 candidate for the first release
+       request of its idle period, with or without requests in the block, at the cost of one
+       outbound flit per reclaim. That request is on ``link_out_*`` by cycle t + IDLE_TIMEOUT + 34
+       after the source's last header in cycle t.
      - Pool pipeline model, cover "release request ahead of a complete head". Bench run
        ``credits,pool_idle_saturated``. With 13 sources reading at 1.000 flits per cycle, the idle
        borrower's release request leaves 1,029 cycles after its last header, within the bound of
@@ -515,9 +516,11 @@ of its 12 runs, on the checks added for DR-21, DR-23, DR-24 and DR-32.
        response leaves, no request is dispatched, ``owed`` stays 0 and every answer stays 0.
        POOL_LENT still read 34 about 3,000 cycles later, and the pool could not be switched off.
      - high
-     - Fixed. A source with a reclaim due is a class 1 candidate only while it is idle or
-       ``owed`` is above 0, so a busy source is asked again only with returned credits, which its
-       answer gives back, and the responses that free credits keep their turns.
+     - Fixed. A source with a reclaim due is a class 1 candidate only while ``owed`` is above 0,
+       or while it is idle and either holds a credit or has not been asked since it became idle
+       (the Darbuka-NI interface, section "Reclaim"). A source that holds no credit is then asked
+       again only with returned credits, which its answer gives back, or once when it becomes
+       idle, and the responses that free credits keep their turns.
      - Bench runs ``credits,pool_idle_saturated`` and ``aging,pool_cap_busy``, which write every
        cap 0 and switch the pool off within 3,000 cycles under read traffic. The model checks that
        a release request to an active source comes with returned credits, and the RTL patch of
@@ -583,4 +586,36 @@ The first global routings of the final revision (runs final-route-1 to -3) added
        overflow) and sign-off run final-signoff-1, in which no endpoint of the dispatcher misses.
        That run fails elsewhere: 49 link output registers and 3 register port answers miss setup
        at SS, which stays open under the final revision's timing.
+     - passes
+
+Release 1.3 of the final revision was found to stop sending responses in the case of the row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-35
+     - Every source borrows its cap of 4 and reads at full rate while the memory takes every AR
+       and holds every R, so each source holds no credit, is owed none, and has its requests at
+       AXI or in the request buffer. Once the sources are idle (after about 2,100 cycles of held
+       reads at IDLE_TIMEOUT 1024, or at once with IDLE_TIMEOUT lowered to 1), each idle source
+       is asked for its loan, answers 0, and is asked again at once in class 1. Class 1 never
+       empties, no complete head is selected, no entry is released and nothing is dispatched, so
+       ``owed`` never rises and the loop does not end.
+     - high
+     - Fixed. An idle source takes a class 1 place for its reclaim only while it holds a credit,
+       or for the first release request of its idle period, besides any source with ``owed``
+       above 0 (the Darbuka-NI interface, section "Reclaim"). The first request of an idle period
+       keeps the bound of DR-19.
+     - Bench run ``pool_idle_borrowers``, the case in both variants, with every request answered
+       within 5,000 cycles of the memory answering. The model fails a release request that
+       returns nothing to a source that holds no credit when an earlier such request found it in
+       the same idle period. The RTL patch of release 1.3 fails the run on that check in cycle
+       2,031, and 238 requests are still unanswered 5,000 cycles after the memory answered.
      - passes

@@ -260,15 +260,19 @@ freeing of its slot, wait for the first later cycle without a header refund. ``o
 rises by at most 2 in one cycle, one for a refund and one for a dispatch.
 
 The return count is ``r = min(owed[s], 15)`` when ``owed[s]`` is positive, and 0 otherwise. Each
-response header carries the return count of its source at selection. Apart from the cycle after a
-request is sent to AXI, the cycle after an allotment changes and the cycles in which a write's
-refund waits, ``held + owed + occupied = allotment`` holds for each source, where ``occupied`` is
-the number of its request-buffer slots in use.
+response header carries the return count of its source at selection. Apart from the cycle after an
+allotment changes and the cycles in which a write's refund waits, ``held + owed + occupied =
+allotment`` holds for each source, where ``occupied`` is the number of its request-buffer slots in
+use. A dispatched request's slot counts in ``occupied`` (and in OCCUPIED) until the end of the
+cycle after the dispatch, when its ``owed + 1`` takes effect.
 
 A source is credit due when ``owed > 0`` and either ``owed >= min(THRESHOLD, allotment)`` or
-``held = 0``. A credit-due source whose oldest outstanding request is not yet complete, or which has
-none, can be sent a credit packet. A source whose oldest request is complete gets its credits in
-that response instead.
+``held = 0``. The test uses the allotment that ``owed`` reflects, so an allotment change acts on it
+one cycle after the ALLOT field changes, together with ``owed + (b - a)``. A credit-due source whose
+oldest outstanding request is not yet complete, or which has none, can be sent a credit packet. A
+source whose oldest request is complete gets its credits in that response instead. The exception is
+a source of the final revision that is called for a release under `Reclaim`_, which gets its credits
+in the credit packet that carries the release request, ahead of its response.
 
 A source becomes credit due at the end of the cycle in which an event of the table brings it to
 that condition. A header on ``link_in_*`` in cycle h counts in ``held`` at the end of cycle h + 1.
@@ -307,24 +311,32 @@ before its AW has been accepted, and the memory controller must take either orde
 
 The ID of a transfer is ``s * CREDITS + e``, where ``e`` is the source's reorder entry. A source's
 entries are used in turn, 0 to CREDITS - 1 and round again, so no two outstanding transfers share an
-ID. IDs run from 0 to ``N_SOURCES * CREDITS - 1`` (0 to 125), and 126 and 127 are never used. A
-source can have at most CREDITS transfers outstanding, from dispatch until the R or B arrives. The
-address is the request's line followed by six zero bits.
+ID. IDs run from 0 to ``N_SOURCES * CREDITS - 1`` (0 to 125), and 126 and 127 are never used. An
+entry is in use, and counted in OUTSTANDING, from the dispatch of its request until its response is
+selected, which for a read can be long after its R arrives. The address is the request's line
+followed by six zero bits.
 
 The block sends at most one request to AXI in each cycle. Of the requests that are free to go, it
 sends the one whose last flit came first on ``link_in_*``. A request is free to go when it is the
-oldest waiting request of its source, its source has fewer than CREDITS transfers outstanding, the
-AXI channels it needs have room, it is not held for its line (see `Where requests meet`_), and its
-source sent no request in the previous cycle. The block therefore sends the requests of one
-source at most every other cycle. With the ready inputs high they appear on the AXI pins at the same
-spacing, and after a stall they can leave the pins in consecutive cycles. A request held for its line
-is presented no earlier than 6 cycles after the handshake of the R or B that it waited for.
+oldest waiting request of its source, its source has a free reorder entry, the AXI channels it
+needs have room, it is not held for its line (see `Where requests meet`_), and its source sent no
+request in the previous cycle. The block therefore sends the requests of one source at most every
+other cycle. With the ready inputs high they appear on the AXI pins at the same spacing, and after a
+stall they can leave the pins in consecutive cycles. A request held for its line is presented no
+earlier than 6 cycles after the handshake of the R or B that it waited for.
 
-The block numbers the requests in arrival order with 8-bit numbers. When the oldest waiting request
-of a source has waited while 120 or more later requests arrived, the numbering stops until no
-request is that far behind, and the requests that arrive meanwhile count as one arrival, later than
-every request before them. Among them, the request of the lower source goes first, and each source
-keeps its own order.
+The AR channel has four places and the AW and W channels three each. A write takes a place on both.
+A place is taken at dispatch and can be taken again 3 cycles after the handshake of its transfer,
+so with the ready inputs high any 5 consecutive cycles dispatch at most 4 reads and at most 3
+writes.
+
+The block numbers the requests in arrival order with an 8-bit counter. A request takes the
+counter's value two cycles after its last flit is on ``link_in_*``. The counter then advances,
+unless two cycles earlier the oldest request of some source that was not yet selected for dispatch
+stood 120 or more numbers behind it. A request is selected in the cycle before it is dispatched.
+The requests that take the counter's value while it stands count as one arrival, later than every
+request before them. Among them, the request of the lower source goes first, and each source keeps
+its own order.
 
 The port has no AxLOCK, AxCACHE, AxPROT, AxREGION or user signals. Tie the memory controller's
 inputs for them to their AXI4 defaults.
@@ -338,10 +350,25 @@ sets that bit. None of these can happen with a correct memory controller.
 Register port
 -------------
 
-The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data, without
-AWPROT and ARPROT. It serves one access at a time, in the order in which their addresses arrived. A
-write is served once both its AW and W transfers have arrived. The port can accept one more address
-while it serves an access. Each access is answered OKAY (0) or SLVERR (2).
+The register port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data, without AWPROT
+and ARPROT. It serves one access at a time, in the order in which the accesses are complete. A read
+is complete when its AR is taken, and a write when the later of its AW and W is taken. A read and a
+write complete at the same edge are served in either order. A read whose AR is taken after the AW of
+a write but before its W is therefore served first and returns the value from before the write.
+Besides the access that it serves, the port holds up to two waiting transfers on each of the AW, W
+and AR channels. Each access is answered OKAY (0) or SLVERR (2).
+
+The port takes a transfer at the ``csr_clk`` edge at which its valid and ready are both high. It
+starts an access at the second edge after the access is complete, or at the edge after the previous
+response was placed on the B or R pins if that is later. It has the answer at the edge after this
+start edge. The response is placed on the pins at the edge after the answer, or, while an earlier
+response on the same pins waits for its ready, at the edge at which that response is taken.
+
+The register file serves an access in the ``clk`` cycle w that begins at its start edge. A read
+samples the registers in cycle w. A write changes THRESHOLD and ERROR_STATUS at the end of cycle w
+and ALLOT[s] at the end of cycle w + 1. Of the pool registers of the final revision, POOL_LENT reads
+as it was in cycle w - 1, ENABLE is written in cycle e = w, POOL_CAP[s] changes at the end of cycle
+w + 1, and a new IDLE_TIMEOUT reaches the idle flags at the end of cycle w + 2.
 
 The following rules apply to all registers.
 
@@ -465,10 +492,11 @@ Bits   Field       Access  Reset    Meaning
 31:4   reserved    RO      0
 =====  ==========  ======  =======  ==============================================
 
-You may change an allotment at any time, including during traffic. The field takes the new value
-at once, and the difference reaches ``owed`` one cycle later, before the write response is sent, as
-described under `End-to-end credits`_. Lowering an allotment below the credits in use makes
-``owed`` negative, and the credits freed afterwards repay it before any is returned.
+You may change an allotment at any time, including during traffic. The field takes the new value at
+the end of cycle w + 1 of the write (see `Register port`_), and the difference reaches ``owed`` one
+cycle later, before the write response is sent, as described under `End-to-end credits`_. Lowering
+an allotment below the credits in use makes ``owed`` negative, and the credits freed afterwards
+repay it before any is returned.
 
 CREDIT_STATE[s] (0x200 + 4s)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,16 +609,10 @@ and a write changes nothing. Every other access is answered normally. One answer
 returns the values from before it, and one taken after the reset sees the reset values. A write
 answered OKAY before the reset is undone by the reset like any other register value.
 
-The port takes a transfer at the ``csr_clk`` edge at which its valid and ready are both high. It
-starts an access at the second edge after the access is complete (for a write, after both its AW
-and W are taken), or at the edge after the previous response was placed on the B or R pins if that
-is later, and it has the answer at the next edge. A caught access is answered at the edge at which
-it starts. The response is placed on the pins at the edge after the answer, or, while an earlier
-response on the same pins waits for its ready, at the edge at which that response is taken.
-
-For example, an access taken at edge k while the port is idle has its answer at edge k + 3. A core
-reset that the port first sees at edges k + 1 to k + 3 catches it, and one first seen at edge k + 4
-or later leaves it unchanged.
+An access caught at or before its start edge (see `Register port`_) is answered at that edge, and
+one caught later at its usual answer edge. For example, an access taken at edge k while the port is
+idle has its answer at edge k + 3. A core reset that the port first sees at edges k + 1 to k + 3
+catches it, and one first seen at edge k + 4 or later leaves it unchanged.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,12 +659,12 @@ Different sources, one line                    The order is free. A read may ret
 Arrival and refill of one source's ``held``    Both apply in one cycle (``held - 1 + r``). The credit check uses ``held`` from before that cycle. A correct source cannot tell, because it cannot spend credits that have not reached it.
 Several events on one source's ``owed``        Dispatch, refund, return and allotment change in one cycle all apply.
 Two complete heads in one cycle                One response is selected and the other follows in a later cycle. The order between sources is free (round robin), and each source keeps its own order.
-Credit packet against a response               The selection order under `Responses`_ decides. For one source, a complete head is always sent as a response carrying the credits.
+Credit packet against a response               The selection order under `Responses`_ decides. For one source, a complete head is sent as a response carrying the credits, except to a source called for a release under `Reclaim`_, which gets them first in the credit packet with the release request.
 Allotment change during traffic                Applied to ``owed`` one cycle after the ALLOT field changes, and before the write response. Requests in the block keep their slots.
-Threshold change during traffic                Applies from the cycle after the write. A packet already selected is not changed.
+Threshold change during traffic                Applies from cycle w + 1 of the write (see `Register port`_). A packet already selected is not changed.
 ERROR_STATUS clear during an error             The bit stays set.
-Register read during traffic                   Returns the values of one ``clk`` cycle. The credit equation can be off by one for a source that was dispatched in the previous cycle.
-Register read and write together               The port serves one access at a time in the order of their addresses. When a read and a complete write are ready in the same cycle the order is free, so a read of the register being written returns the old or the new value.
+Register read during traffic                   Returns the values of one ``clk`` cycle.
+Register read and write together               The port serves one access at a time in the order in which they are complete, a read when its AR is taken and a write when the later of its AW and W is taken. A read complete before the write returns the old value. For a read and a write complete at the same edge the order is free, so a read of the register being written returns the old or the new value.
 Access in the first cycle after a reset        Served normally, as under `First access after a reset`_.
 R and B in one cycle                           Both are taken. If they belong to one source, both entries complete together and are still released in request order.
 Protocol error in the middle of a write        A header in place of the data flit is a NODATA error, the write is dropped and its credit owed back, and the new header is checked at once. A response-network flit between header and data is dropped, and the write still waits for its data. A data flit with ``last`` 0 completes the write, and the flits after it are discarded up to ``last``.
@@ -682,12 +704,12 @@ Pooled credits (final revision)
 In the final revision (REVISION 1) half of the request buffer can serve as a shared pool. Each
 source then keeps an allotment of its own of at most POOL_ALLOT credits, and the block lends it
 further credits from the pool while it is active, up to a cap that you set for each source. Credits
-that a source has been lent are taken back only by handshake. The block sets the release request
-bit in a response header, the source answers with a one-flit release packet that gives credits
-back, and the block lowers ``held`` when that packet arrives. This keeps a source from spending
-credits that the block has already taken back, which would drop its requests (DR-8 in "Darbuka-NI
-design review"). The handshake is model-checked as described in "Protocol models", section "Pool
-model".
+that a source has been lent are taken back only by handshake. The block sets the release request bit
+in the header of a credit packet, the source answers with a one-flit release packet that gives
+credits back, and the block lowers ``held`` when that packet arrives. This keeps a source from
+spending credits that the block has already taken back, which would drop its requests (DR-8 in
+"Darbuka-NI design review"). The handshake is model-checked as described in "Protocol models",
+section "Pool model".
 
 The pool is off after reset and is switched on in POOL_CTRL. While it is off, the final revision
 behaves exactly as the base revision described above. The only differences you can see are the
@@ -745,8 +767,10 @@ POOL_STATE.
 
 * ``lent[s]`` is the number of credits lent to the source and not yet given back. It resets to 0.
 * The idle timer counts ``clk`` cycles since the last request header of the source was accepted or
-  dropped for framing. The source is idle while the timer is at or above IDLE_TIMEOUT. The timers
-  count only while the pool is on, stop at 65535, and all restart when the pool is switched on.
+  dropped for framing. A release packet does not restart it. The source is idle while the timer is
+  at or above IDLE_TIMEOUT, so after such a header on ``link_in_*`` in cycle h and no later one, the
+  source is idle from cycle h + 2 + IDLE_TIMEOUT. The timers count only while the pool is on, stop
+  at 65535, and all restart when the pool is switched on.
 * The release flag is set while a release request to the source has not been answered.
 
 The sum of all ``lent[s]`` is POOL_LENT. A source is active while it is not idle. The block lends
@@ -787,14 +811,30 @@ clear, and the source is idle or ``lent[s]`` is above POOL_CAP[s]. The block the
 
 ``a = lent[s]`` when the source is idle, and ``a = lent[s] - POOL_CAP[s]`` otherwise.
 
-A source with a reclaim due is a candidate of class 1 in `Responses`_, ahead of complete heads,
-when it is idle or when ``owed[s]`` is above 0. A source that is not idle and has nothing owed
-waits, without a class 1 place, until one of its requests is dispatched. Otherwise sources that
-hold no credit, asked again and again, would answer 0 each time and take every outbound flit from
-the responses that free their credits. The candidate is sent a credit packet that carries the release
-request, the count ``a`` in its ``lent`` field, and the return ``r`` of `Returns above 15`_, which
-may be 0. The packet lends nothing. The release flag is set in the selection cycle, so that no
-later packet asks again before the answer arrives. Each reclaim costs one outbound flit.
+A source with a reclaim due is called for a release, and is a candidate of class 1 in
+`Responses`_ ahead of complete heads, in these cases:
+
+* ``owed[s]`` is above 0,
+* the source is idle and ``held[s]`` is above 0,
+* the source is idle and has not been sent a release request since it last became idle.
+
+The block marks a release request that it selects for a source while the source is idle. The mark
+clears when the source is no longer idle, that is when its timer restarts at a request header
+accepted or dropped for framing or at the switch-on, or when IDLE_TIMEOUT is raised above its timer.
+The mark cannot be read. Any other source with a reclaim due waits without a class 1 place until one
+of the cases applies. A source that holds no credit and is owed none could only answer 0, and
+release requests repeated to several such sources would keep class 1 full, so that no complete head
+is selected and no credit is freed. An idle source that holds no credit and is owed none therefore
+gets at most one release request while it stays idle. After it answers 0, its next release request
+comes in the credit packet that returns its next freed credit, once one of its requests is
+dispatched.
+
+The candidate is sent a credit packet that carries the release request, the count ``a`` in its
+``lent`` field, and the return ``r`` of `Returns above 15`_, which may be 0. The packet lends
+nothing. Only a credit packet carries the release request, and a response never does, so a source
+that is called for a release gets the request and its return ahead of its own response even when
+its oldest request is complete. The release flag is set in the selection cycle, so that no later
+packet asks again before the answer arrives. Each reclaim costs one outbound flit.
 
 While the release flag is set, every packet selected for the source returns no credit (its
 ``credits`` field is 0) and lends none. The owed credits stay in ``owed`` and go out with the next
@@ -820,13 +860,13 @@ which ``lent[s]`` first exceeds POOL_CAP[s], the source sends at most as many re
 holds or has on their way to it, which is at most ALLOT[s] + ``lent[s]`` (67), before it sends the
 release packet that brings ``lent[s]`` down to the cap. Every credit that reaches it later comes
 with a release request and goes first to the release. A release that gives less than ``a`` leaves
-the source with no credit, and the block asks again with its next packet that returns credits to
-the source, or as soon as the source is idle. When you lower a cap again before that, the bound
-starts afresh.
+the source with no credit, and the block asks again with its next packet that returns credits to the
+source. If the source becomes idle first, it is also asked once in that idle period. When you lower
+a cap again before that, the bound starts afresh.
 
-The release request of an idle source leaves promptly even when complete heads fill the outbound
-link. If the last request header of a source with a loan is on ``link_in_*`` in cycle t, and no
-other flit of that source follows, the credit packet with the release request is on
+The first release request of an idle period leaves promptly even when complete heads fill the
+outbound link. If the last request header of a source with a loan is on ``link_in_*`` in cycle t,
+and no other flit of that source follows, the credit packet with the release request is on
 ``link_out_*`` no later than cycle t + IDLE_TIMEOUT + 34, provided the downstream router returns
 each outbound link credit within 5 cycles. A release packet on ``link_in_*`` in cycle u lowers
 ``lent`` and POOL_LENT at the end of cycle u + 1.
@@ -845,7 +885,7 @@ fields are those of `Response packets`_. With the pool off, these bits are 0.
 Bits     Field      Meaning
 =======  =========  ================================================================
 26:21    lent       With ``release`` 0, credits lent to the source by this packet, 0 to 63. With ``release`` 1, the count ``a`` asked back, 1 to 63.
-27       release    1 asks the source for a release packet. The packet then lends nothing.
+27       release    1 asks the source for a release packet. The packet then lends nothing. Only a credit packet sets it.
 31:28    reserved   Zero.
 =======  =========  ================================================================
 
@@ -884,7 +924,8 @@ header accepted, or dropped for framing             the idle timer of the source
 packet for ``s`` selected with return r, lending l  ``held + r + l``, ``owed - r``, ``lent + l``, ``POOL_LENT + l``
 packet for ``s`` selected with the release request  release flag set (the packet lends nothing)
 release packet accepted with count c                ``held - c``, ``lent - c``, ``POOL_LENT - c``, release flag cleared
-POOL_CAP[s] or IDLE_TIMEOUT written                 the lending and reclaim rules use the new value from the next cycle
+POOL_CAP[s] changed                                 the lending and reclaim rules use the new cap from the next cycle
+IDLE_TIMEOUT written                                the idle flags follow the new value, with the timing of `Register port`_
 ==================================================  ====================================================================
 
 The relations of `End-to-end credits`_ become, with the same exceptions,
@@ -973,11 +1014,12 @@ same cycle as CREDIT_STATE[s], so compare the two only while the source is quiet
 Idleness counts only request headers, so IDLE_TIMEOUT must be longer than the longest wait of a
 source for the response to its oldest request plus the credit round trip. A busy source whose
 credits are all inside the block sends nothing while it waits. With a shorter timeout it becomes
-idle during that wait and is asked for its whole loan, and every credit that reaches it goes to the
-release until the loan is back. It is lent again once it sends. No request is lost, but each
-reclaim costs one flit in each direction, and the source runs on its own allotment in the
-meantime. The reset timeout of 1024 cycles (about 0.85 us) meets the rule for the 400-cycle memory
-latency of `What the pool improves`_.
+idle during that wait and is asked for its whole loan. Such a source holds no credit, so it answers
+0, and it is not asked again until one of its requests is dispatched. Every credit that reaches it
+from then on comes with a release request and goes to the release until the loan is back. It is lent
+again once it sends. No request is lost, but each reclaim costs one flit in each direction, and the
+source runs on its own allotment in the meantime. The reset timeout of 1024 cycles (about 0.85 us)
+meets the rule for the 400-cycle memory latency of `What the pool improves`_.
 
 CREDIT_PACKET_COUNT includes the credit packets sent for a release request, and REQ_COUNT does not
 count release packets.
@@ -1071,12 +1113,15 @@ Release packet and a selection, one source   Both apply (``held - c``). The sele
 Release packet and a loan to another source  The loan uses POOL_LENT from before the cycle. A packet selected in the next cycle lends nothing, whatever its source, and released credits can be lent from the cycle after.
 Two loans due in consecutive cycles          Only the first source selected is lent. A packet selected in the next cycle lends nothing, and its source is lent by a later packet from what is then free.
 Request header as the idle timer expires     The header restarts the timer, and the source does not become idle.
+Request header from an idle source           A header in cycle h makes the source active from cycle h + 2. The mark of `Reclaim`_ clears with the idle flag, so the first release request of its next idle period has a class 1 place again.
 Requests before a release request arrives    They are checked against ``held`` as usual and reach the block before the release packet, whose count covers only credits that the source still held.
-Cap lowered below ``lent``                   A reclaim is due from the next cycle, whether or not the source is idle. The source is a class 1 candidate while it is idle or ``owed`` is above 0. The block asks again after each answer, with returned credits or once the source is idle, until ``lent`` is at most the cap.
+Cap lowered below ``lent``                   A reclaim is due from cycle w + 2 of the write, whether or not the source is idle, and the source is called for a release as under `Reclaim`_. After each answer the block asks again with returned credits, and once more if the source becomes idle first, until ``lent`` is at most the cap.
 Cap raised while the release flag is set     No loan until the answer has arrived. The answer keeps the count asked before.
-IDLE_TIMEOUT lowered below a running timer   The source is idle from the next cycle.
+IDLE_TIMEOUT lowered below a running timer   The source is idle from cycle w + 3 of the write.
+IDLE_TIMEOUT raised for an idle source       If the new value is above its timer, the source is active again from cycle w + 3 of the write, and its mark of `Reclaim`_ clears. The timer is not restarted.
 Release packet while a write waits for data  The write is dropped as NODATA, as under `Protocol errors`_, and the release packet is then checked.
-Release requests of several sources          All are in class 1 with the starved sources and take turns there.
+Release requests of several sources          The sources called for a release under `Reclaim`_ take turns in class 1 with the starved sources.
+Idle borrowers that hold nothing             Each idle source that holds no credit and is owed none is asked once in its idle period and answers 0. It then waits outside class 1 while complete heads are selected, until one of its requests is dispatched. The credit packet that returns that credit carries the next release request.
 ENABLE written while a source repays         Both apply. The surplus at the start of cycle e becomes the loan, and a credit freed in cycle e or e + 1 is owed back to the source as usual.
 ENABLE written to 1 while the pool is on     OKAY. POOL_LENT, the loans and the timers are unchanged.
 ENABLE written to 0 and a loan in one cycle  Cannot happen. The write needs every cap at 0 at the start of its cycle, so no packet of that cycle lends.

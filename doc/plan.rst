@@ -232,10 +232,12 @@ that holds no credit at all, whose credit packet goes first because that source 
 stop (DR-2). A source becomes due at ``min(threshold, allotment)`` owed credits rather than at the
 threshold alone, so a source whose allotment is below the threshold still gets its credits back.
 
-Software may change an allotment at any time. The change is a one-cycle pulse from the register
-file. The counters take the new allotment at once and register the difference, which reaches
-``owed`` one cycle later, still before the register port sends the write response. A lowering can
-make ``owed`` negative, and credits freed later repay it before any is returned.
+Software may change an allotment at any time. The change is a one-cycle pulse from the register file
+in the cycle after the one in which it serves the write. The counters take the new allotment at the
+end of the pulse and register the difference, which reaches ``owed`` one cycle later, still before
+the register port sends the write response. The credit-due test takes the new allotment in the same
+cycle as ``owed``. A lowering can make ``owed`` negative, and credits freed later repay it before
+any is returned.
 
 The message protocol and the counter pipeline, with the stalls and bypasses described above, are
 model-checked in Murphi at two sources with two credits each. The models, what they leave out and
@@ -244,22 +246,24 @@ their results are described in "Protocol models".
 Ordering
 --------
 
-The dispatcher keeps one queue per source in arrival order. Each entry holds the slot, a write
-flag, the line hash and an 8-bit arrival sequence number from a counter that advances with each
-enqueue. Head a is older than head b when ``(b - a) mod 256`` is below 128, and of two heads with
-equal numbers the one of the lower source counts as older. In each cycle the oldest head that is
-eligible is dispatched. A head is eligible when its source has a free reorder entry, the AXI queues
-it needs have room, it is not held for its line, and its source did not dispatch in the previous
-cycle.
+The dispatcher keeps one queue per source in arrival order. Each entry holds the slot, a write flag,
+the line hash and an 8-bit arrival sequence number from a counter that advances with each enqueue.
+Head a is older than head b when ``(b - a) mod 256`` is below 128, and of two heads with equal
+numbers the one of the lower source counts as older. In each cycle the oldest head that is eligible
+is selected, and it is dispatched in the next cycle. A head is eligible when its source has a free
+reorder entry, the AXI queues it needs have room, it is not held for its line, and its source did
+not dispatch in the previous cycle.
 
 The comparison modulo 256 is exact only while all heads lie within 128 numbers of each other. At
 most 128 requests are queued, but a head that waits can see many more pass it, and past 128 the
 order turns circular, so that no head is oldest and dispatch stops for good (DR-15 in the Darbuka-NI
 design review). The dispatcher therefore stops the counter while any head is 120 or more numbers
-behind it. The test and the stop are each registered, so a head can fall at most 122 numbers
-behind. Requests enqueued while the counter stands share one number and are ordered by source, the
-lower source first, each source keeping its own order. The counter runs again once no head is 120
-or more numbers behind it.
+behind it. A request takes the counter's value in its enqueue cycle, two cycles after its last flit
+is on ``link_in_*``, and the counter advances at the end of that cycle unless it is stopped. The
+test and the stop are each registered, so the stop in a cycle comes from the heads of two cycles
+before, and a head can fall at most 122 numbers behind. Requests enqueued while the counter stands
+share one number and are ordered by source, the lower source first, each source keeping its own
+order. The counter runs again once no head is 120 or more numbers behind it.
 
 AXI4 orders nothing between different IDs, so a read that follows a write to the same line could
 overtake it (DR-3). A head is therefore held while an earlier request of the same source to the
@@ -778,15 +782,15 @@ this budget goes to a lower level.
 Final revision
 --------------
 
-The final revision turns half of the request buffer into a pool that lends credits to active
-sources up to a cap for each source and reclaims them after an idle timeout. Reclaim is by
-handshake only. The block asks for lent credits in a response header, the source answers with a
-one-flit release packet (opcode 2), and ``held`` is lowered when that packet arrives. The base
-revision reserves the release opcode and header bits 31:21 for it. The final revision keeps the
-outline, pins and pin order of the base, and its request and response paths keep the 6 cycles of
-the base. What it does at the ports and registers is specified in the Darbuka-NI interface,
-section "Pooled credits (final revision)", which also gives the case that the pool improves. This
-section describes how the RTL keeps those rules.
+The final revision turns half of the request buffer into a pool that lends credits to active sources
+up to a cap for each source and reclaims them after an idle timeout. Reclaim is by handshake only.
+The block asks for lent credits in the header of a credit packet, the source answers with a one-flit
+release packet (opcode 2), and ``held`` is lowered when that packet arrives. The base revision
+reserves the release opcode and header bits 31:21 for it. The final revision keeps the outline, pins
+and pin order of the base, and its request and response paths keep the 6 cycles of the base. What it
+does at the ports and registers is specified in the Darbuka-NI interface, section "Pooled credits
+(final revision)", which also gives the case that the pool improves. This section describes how the
+RTL keeps those rules.
 
 Request lists
 ~~~~~~~~~~~~~
@@ -911,7 +915,8 @@ of the cycle only select one.
        idle flag with and without a restart, and the cap as above
      - own grant (loan or release request), own release accepted, own header
    * - idle flag
-     - ``timer + 1`` compared with IDLE_TIMEOUT, or with the written value in the cycle of a write
+     - ``timer + 1`` compared with IDLE_TIMEOUT, which the counters take at the end of the register
+       file's write pulse
      - own header (restart)
 
 A grant that lends loads 0 into every loan register, which is the interface's rule that the packet
@@ -942,13 +947,17 @@ requirements ask, and that a silent source gives its surplus back at its first r
 Packetizer and receiver
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A reclaim-due source joins the class of starved sources (DR-19). Its credit packet carries the
-release bit, the count asked in the ``lent`` field and the return, and the header stage merges
-these from registers loaded at selection, so the header is built in the same cycle as in the base.
-The receiver decodes a release packet like a header, runs checks R1 to R3 against the counters at
-the start of the decode cycle, and passes the count and the accept to the counters late in the
-cycle, like the draw-down. The idle timer of each source is a 16-bit counter, restarted by the
-draw-down pulse and compared with IDLE_TIMEOUT into a registered idle flag.
+A source with a reclaim due joins the class of starved sources when the rule of the Darbuka-NI
+interface, section "Reclaim", calls it for a release (DR-19, DR-32). Each source keeps the mark of
+that rule in a flop of its own, set by its grant with a release request while its idle flag is set
+and cleared with the idle flag, and the reclaim flag is prepared from it together with ``owed`` and
+the no-credit flag as they will be. Only the credit packet carries the release bit, the count asked
+in the ``lent`` field and the return, and the header stage merges these from registers loaded at
+selection, so the header is built in the same cycle as in the base. The receiver decodes a release
+packet like a header, runs checks R1 to R3 against the counters at the start of the decode cycle,
+and passes the count and the accept to the counters late in the cycle, like the draw-down. The idle
+timer of each source is a 16-bit counter, restarted by the draw-down pulse and compared with
+IDLE_TIMEOUT into a registered idle flag.
 
 The link credit loop in ``ni_link_tx`` is untouched, and the counter update stays in one cycle
 with arrival, refill, loan and release in it.
