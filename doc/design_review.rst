@@ -230,13 +230,13 @@ were found to hold. The rows below are the faults found and the fixes now in "Da
 interface", section "Pooled credits (final revision)", and in "Darbuka-NI design plan", section
 "Final revision".
 
-The final revision's bench keeps the 13 runs that sign-off takes. Each run except ``workload``
-follows its base test with a pool test after a core reset, ``latency`` with two, and a run is named
-by its tests (``ordering,pool_burst``). In every run the bench's reference model checks each loan
+The final revision's bench keeps the 12 runs that sign-off takes. Each run except ``workload``
+follows its base test with a pool test after a core reset, ``latency`` with two and ``aging`` with
+three, and a run is named by its tests (``ordering,pool_burst``). In every run the bench's reference model checks each loan
 against its bounds, including the pause after a lending packet, each release request and its count,
 the credits returned with a release request to an active source, and the pool registers at the
 end. A row therefore names the runs that provoke its case. The status is that of the final
-revision's RTL and bench patches of commit 7b7e2f0, with which all 13 runs pass. "Partly covered"
+revision's RTL and bench patches as they stand, with which all 12 runs pass. "Partly covered"
 means that the named runs pass but part of the case is never provoked, and "not written" that the
 test does not exist.
 
@@ -613,9 +613,10 @@ Release 1.3 of the final revision was found to stop sending responses in the cas
        or for the first release request of its idle period, besides any source with ``owed``
        above 0 (the Darbuka-NI interface, section "Reclaim"). The first request of an idle period
        keeps the bound of DR-19.
-     - Bench run ``pool_idle_borrowers``, the case in both variants, with every request answered
-       within 5,000 cycles of the memory answering. The model fails a release request that
-       returns nothing to a source that holds no credit when an earlier such request found it in
-       the same idle period. The RTL patch of release 1.3 fails the run on that check in cycle
-       2,031, and 238 requests are still unanswered 5,000 cycles after the memory answered.
+     - Bench run ``aging,pool_cap_busy,pool_cap_refund,pool_idle_borrowers``, whose last test
+       takes the case in both variants, with every request answered within 5,000 cycles of the
+       memory answering. The model fails a release request that returns nothing to a source that
+       holds no credit when an earlier such request found it in the same idle period. The RTL
+       patch of release 1.3 fails the run on that check, 1,996 cycles after the test's core reset,
+       with 102 failed checks.
      - passes

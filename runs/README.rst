@@ -182,25 +182,28 @@ revision's hold cells.
 CI is ``.ci/run`` in a clean clone. From commit f57a99f on it ran with only ``PATH`` in its
 environment, so that ``.ci/run`` falls back to the machine's flow home.
 
-=======  ==========  ========  ==============================================================
-Commit   Date        Time      Beside it
-=======  ==========  ========  ==============================================================
-7ed2629  not kept    1,434 s   a detailed routing
-72c3f63  not kept    1,110 s   nothing
-287d981  2026-12-21  475 s     nothing (synthesis, placement 211 s, scan swap and
-                               ``signoff --early`` in a row, the bench, coverage and mutants,
-                               104 s, beside them)
-b6143d9  2026-12-22  503 s     a sign-off run and an IR run
-b12e494  2026-12-22  403 s     nothing (release 1.0)
-859a1a4  2026-12-23  431 s     the final revision's sign-off
-f57a99f  2026-12-23  456 s     nothing
-ae15782  2026-12-23  427 s     the final revision's layout of run release-4
-4ae01ec  2026-12-23  346 s     nothing (release 1.2's record)
-e77ecf8  2026-12-23  525 s     nothing
-984e3f4  2026-12-24  459 s     nothing (release 1.3's record)
-040e9a1  2026-12-24  548 s     the base's layout of run release-7
-bd8d682  2026-12-24  532 s     nothing
-=======  ==========  ========  ==============================================================
+============  ==========  ========  ==============================================================
+Commit        Date        Time      Beside it
+============  ==========  ========  ==============================================================
+7ed2629       not kept    1,434 s   a detailed routing
+72c3f63       not kept    1,110 s   nothing
+287d981       2026-12-21  475 s     nothing (synthesis, placement 211 s, scan swap and
+                                    ``signoff --early`` in a row, the bench, coverage and mutants,
+                                    104 s, beside them)
+b6143d9       2026-12-22  503 s     a sign-off run and an IR run
+b12e494       2026-12-22  403 s     nothing (release 1.0)
+859a1a4       2026-12-23  431 s     the final revision's sign-off
+f57a99f       2026-12-23  456 s     nothing
+ae15782       2026-12-23  427 s     the final revision's layout of run release-4
+4ae01ec       2026-12-23  346 s     nothing (release 1.2's record)
+e77ecf8       2026-12-23  525 s     nothing
+984e3f4       2026-12-24  459 s     nothing (release 1.3's record)
+040e9a1       2026-12-24  548 s     the base's layout of run release-7
+bd8d682       2026-12-24  532 s     nothing
+(see report)  2026-12-24  1,491 s   both revisions side by side, the base's part 1,178 s, beside
+                                    another run's layout of the final revision and Murphi model
+                                    checks
+============  ==========  ========  ==============================================================
 
 RTL freeze
 ==========

@@ -151,7 +151,7 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the four-state reset simulation, the flow through placement, `signoff --early` on the placed design, and the floorplan and scan check |
+| `make ci` | The landing checks of one revision: lock, design, bench, coverage and mutants through `signoff` with the revision's configuration, the four-state reset simulation of its RTL, the flow through placement, `signoff --early` on the placed design, and the floorplan and scan check. CI runs it for both revisions |
 | `make bench` | `signoff run` of the revision's configuration with `--only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, power grid and placement, with a buffer at every input port |
 | `make early` | `signoff run --early` on the placed database |
@@ -168,10 +168,17 @@ sources in `build/final_source/`, built by the same scripts into `build/darbuka_
 | `make model`, `make model-bugs` | the four Murphi models, and each seeded bug of `protocol/seeded_bugs.txt` caught, outside CI |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus; `four-state-netlist` runs it on the synthesized netlist |
 
-CI (`.ci/run`) calls `make -j 3 ci CORES=6` with an empty home, so that the bench, coverage and
-mutants run beside synthesis and placement. In a clean clone of commit bd8d682, run with only
-`PATH` in its environment, it passed in 8.9 minutes (532 s) on 2026-12-24 on an otherwise idle
-machine; earlier CI runs are listed in the runs table.
+CI (`.ci/run`) runs `make -j 3 ci CORES=4` for the base and for the final revision side by side,
+with an empty home, and every line of its log begins with the revision's name. For the base it
+checks the RTL in `rtl/` with `signoff/darbuka_ni.toml` and places 18 macros at 50%. For the final
+revision it applies the patches in `eco/` to a copy of the sources, runs the bench with its pool runs
+through `signoff/darbuka_ni_final.toml` and the four-state reset simulation on the patched RTL, and
+places 19 macros at 54% with the link table's floorplan step. In each revision the bench, coverage and
+mutants run beside synthesis and placement, and the final revision's placement takes longest. In a
+clean clone, run with only `PATH` in its environment on 2026-12-24, CI passed in 24.9 minutes
+(1,491 s), which is over the 20-minute aim. The base's part took 1,178 s. Beside it ran another
+run's layout of the final revision on 8 threads and Murphi model checks on 4, and the time on an
+otherwise idle machine has not been measured. The runs table lists this run and earlier ones.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
