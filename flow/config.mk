@@ -136,6 +136,11 @@ ECO_INPUT_SETUP_MARGIN ?= 50
 # 1.3 (run release-6), whose final revision kept 413.7 um2 of hold cells. With the passes, run release-7's final revision
 # kept 418.3 um2.
 ECO_INPUT_HOLD ?= 1
+# ECO_HOLD_RECOVERY = 1 removes, before the closing rounds, the hold buffers that keep ECO_RECOVERY_MARGIN, in ps, of
+# hold slack less their own delay at SS, TT and FF in both modes (flow/eco_hold_recovery.tcl). The margin is the
+# closing rounds' 6 ps and 4 ps for the joined nets' new wires.
+ECO_HOLD_RECOVERY ?= 0
+ECO_RECOVERY_MARGIN ?= 10
 
 # Settings that differ by revision
 # Each takes the value of the revision being built. A value in the environment doesn't count, since make signoff

@@ -88,7 +88,7 @@ $(eval $(call stage_stamp,fill,flow/fill.tcl $(FINAL_EXTRA) $(FLOW_SCRIPTS)))
 
 # Every stamp, written without running a stage
 stamps: $(addprefix $(STAMP_DIR)/,synth floorplan pdn place scan_swap scan cts cts_repair route detail_route extract eco eco_close eco_route eco_ports eco_slew fill gds \
-    $(if $(CLOCK_ECO),eco_clock))
+    $(if $(CLOCK_ECO),eco_clock) $(if $(filter 1,$(ECO_HOLD_RECOVERY)),eco_recovery))
 
 # Progress lines of the stage scripts and every error reach the terminal; the whole log stays in logs/.
 PROGRESS := grep --line-buffered -E '^(synth|floorplan|pdn|place|scan|cts|route|eco|check):|ERROR|Error'
@@ -348,6 +348,30 @@ $(DESIGN_DIR)/eco_$(1).spef: $(2) $(STAMP_DIR)/extract
 $(foreach index,$(shell seq $(words $(ECO_CLOSE_PASSES))),$(eval $(call eco_pass,$(1),$(index),$(if $(filter 1,$(index)),$(2),$(DESIGN_DIR)/6_eco_$(1)_$(shell expr $(index) - 1).odb),$(word $(index),$(ECO_CLOSE_PASSES)),$(STAMP_DIR)/eco_close,$(ECO_CLOSE_SETTINGS))))
 $(call eco_detail_route,$(1),6_eco_$(1)_$(words $(ECO_CLOSE_PASSES)))
 endef
+# Hold buffer recovery
+# With ECO_HOLD_RECOVERY = 1, the slew ECO's routed design is extracted, and the hold buffers that repair inserted are
+# measured in functional mode and then in shift mode, with SS, TT and FF loaded (flow/eco_hold_recovery.tcl). A buffer
+# whose worst hold slack through it, less its own delay, stays at or above ECO_RECOVERY_MARGIN at every corner in both
+# modes is removed, and its joined net is routed in detail as in a timing ECO round. On release-7's final revision,
+# 479 of the 3,116 hold cells (48.9 um2) kept more than 6 ps at every corner in both modes with their delay taken out.
+ifeq ($(ECO_HOLD_RECOVERY),1)
+$(eval $(call stage_stamp,eco_recovery,flow/eco_recovery.tcl flow/eco_hold_recovery.tcl constraints/shift.sdc $(FLOW_SCRIPTS),ECO_RECOVERY_MARGIN))
+$(DESIGN_DIR)/eco_r.spef: $(ECO_LAST) $(STAMP_DIR)/extract
+	set -o pipefail; EXTRACT_INPUT=$(basename $(notdir $<)) EXTRACT_OUTPUT=eco_r $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_extract_r.log | $(PROGRESS)
+$(DESIGN_DIR)/hold_recovery_func.txt: $(ECO_LAST) $(DESIGN_DIR)/eco_r.spef $(STAMP_DIR)/eco_recovery
+	set -o pipefail; ECO_MODE=func FLOW_CORNERS="SS TT FF" ECO_INPUT=$(basename $(notdir $<)) ECO_SPEF=eco_r.spef \
+	    RECOVERY_STEP=measure RECOVERY_FIGURES=$@.new $(OPENROAD) flow/eco_recovery.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_eco_r_measure.log | $(PROGRESS)
+	mv $@.new $@
+$(DESIGN_DIR)/6_eco_r_1.odb: $(ECO_LAST) $(DESIGN_DIR)/eco_r.spef $(DESIGN_DIR)/hold_recovery_func.txt $(STAMP_DIR)/eco_recovery
+	set -o pipefail; ECO_MODE=shift FLOW_CORNERS="SS TT FF" ECO_INPUT=$(basename $(notdir $<)) ECO_SPEF=eco_r.spef \
+	    RECOVERY_STEP=remove RECOVERY_FIGURES=$(DESIGN_DIR)/hold_recovery_func.txt ECO_OUTPUT=6_eco_r_1 \
+	    ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) $(OPENROAD) flow/eco_recovery.tcl 2>&1 \
+	    | tee $(DESIGN_DIR)/logs/6_3_eco_r_remove.log | $(PROGRESS)
+$(eval $(call eco_detail_route,r,6_eco_r_1))
+ECO_LAST := $(DESIGN_DIR)/6_eco_r_route.odb
+endif
 $(eval $(call eco_close_round,5,$(ECO_LAST)))
 $(eval $(call eco_close_round,6,$(DESIGN_DIR)/6_eco_5_route.odb))
 ECO_LAST := $(DESIGN_DIR)/6_eco_6_route.odb
