@@ -615,8 +615,10 @@ Release 1.3 of the final revision was found to stop sending responses in the cas
        keeps the bound of DR-19.
      - Bench run ``aging,pool_cap_busy,pool_cap_refund,pool_idle_borrowers``, whose last test
        takes the case in both variants, with every request answered within 5,000 cycles of the
-       memory answering. The model fails a release request that returns nothing to a source that
-       holds no credit when an earlier such request found it in the same idle period. The RTL
-       patch of release 1.3 fails the run on that check, 1,996 cycles after the test's core reset,
-       with 102 failed checks.
+       memory answering. The bench's reference model fails a release request that returns nothing
+       to a source that holds no credit when an earlier such request found it in the same idle
+       period. The RTL patch of release 1.3 fails the run on that check, 1,996 cycles after the
+       test's core reset, with 102 failed checks. Pool model and pool pipeline model, invariant
+       "complete head waits for a bounded number of empty release requests", which the old rule
+       fails as seeded bugs 8 and 9 of the pool model and 15 of the pool pipeline model.
      - passes

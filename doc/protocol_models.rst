@@ -417,7 +417,7 @@ is the smallest at which loans compete, go above the base share and can be given
 sources with CREDITS = 2 each (4 slots), POOL_ALLOT = 1, a pool of 2 credits and caps of 0 to 2, so
 a source with a loan can hold 3 credits against 2 in the base. Each source has one reorder entry.
 The return limit of 15 is scaled to 1 credit, so ``owed`` above the limit is reached with 2 owed
-credits.
+credits. The request link has one flit place and the response link two.
 
 The model starts from reset with the pool off and both allotments at 2. Software may write either
 allotment while the pool is off, switch the pool on once both allotments are 1, switch it off once
@@ -431,12 +431,17 @@ requests. That is the case of DR-17, a source that holds its whole base allotmen
 lowers it.
 
 Each other source sends reads while it holds a credit and has no release request open. The block
-lends and asks by the rules of the specification and selects packets by the three priority
-classes, with a reclaim in class 1. Released credits can be lent at any later step, which includes
-the cycle of pause that DR-33 puts after a release packet. The idle timer is an event that may
-happen to any active source while the pool is on, which stands for every value of IDLE_TIMEOUT,
-and an accepted request makes the source active again. A source fixes its answer ``min(h, a)``
-when the release request arrives and sends it before any further read.
+lends and asks by the rules of the specification and selects packets by the three priority classes.
+A source with a reclaim due is called for a release, and placed in class 1, while ``owed`` is above
+0, or while it is idle and either holds a credit or has not been asked since it became idle (DR-35).
+The mark of that rule is set by a release request selected while the source is idle and clears with
+the idle flag. The model also clears it when the loan of an idle source is back, because an idle
+source is lent nothing and the mark then no longer matters, and this keeps such states together.
+Released credits can be lent at any later step, which includes the cycle of pause that DR-33 puts
+after a release packet. The idle timer is an event that may happen to any active source while the
+pool is on, which stands for every value of IDLE_TIMEOUT, and an accepted request makes the source
+active again. A source fixes its answer ``min(h, a)`` when the release request arrives and sends it
+before any further read.
 
 .. list-table::
    :header-rows: 1
@@ -474,10 +479,22 @@ when the release request arrives and sends it before any further read.
      - Three liveness properties. From every reachable state a state can be reached in which no
        read is outstanding and every source holds a credit, one in which the pool is on, and one
        in which it is off. The last implies that every loan can be reclaimed.
+   * - Progress of complete heads
+     - A count of the release requests that return nothing and are selected while a head is
+       complete. Every step that moves a request or a credit restarts it: a response, a dispatch,
+       an accepted request, a release packet with a count above 0, and a packet that returns or
+       lends credits. The switch-on restarts it too, because software can repeat the switching.
+       The count must never exceed 2, one for each source. A rule that asks a source again and
+       again without such a step keeps complete heads from leaving for good, and the liveness
+       properties cannot show this. They only ask that some order of the steps reaches the
+       target, and a response can leave whenever class 1 is empty for one step. The mark is set
+       only while its source is idle.
 
 Cover statements mark a loan, a loan cut short by the pool, the whole pool lent, a release request
-to an idle source and one after a lowered cap, a credit packet for a release request alone, a read
-sent during a reclaim and one sent while the loan is above the cap, the bound of 3 such reads
+to an idle source and one after a lowered cap, a second release request in one idle period, an
+idle source with a reclaim due that waits outside class 1, the bound of 2 release requests that
+return nothing reached, a credit packet for a release request alone, a read sent while its release
+request is on its way and one sent while the loan is above the cap, the bound of 3 such reads
 reached, a release packet arriving, a release of part of the loan and one of no credit, ``owed``
 above the return limit, ``owed`` below zero, a surplus lent at switch-on (also of a silent source),
 the pool switched off, more requests of one source in the block than its base share, a read waiting
@@ -491,11 +508,12 @@ cycle. It is the pipeline model of the base with the pool added, so one rule is 
 every value is read from the registers of the previous edge, and the link pin register, the enqueue
 register, the age order and sit-out flags, the select and freed registers, the R pin register, the
 registered reorder flags, the header register and the transmitter queue behave as under `Pipeline
-model`_. The pool adds, for each source, ``lent``, the release flag, the idle flag and the cap
-register, and POOL_LENT as a register of its own rather than a sum. It starts with the pool on:
-two sources with an own allotment of 1 credit, a pool of 2 credits, caps of 0 to 2, one reorder
-entry each and reads only. CREDITS is 2, the base share that a loan exceeds. The return limit is
-scaled to 2 credits, so ``owed`` of 3 takes two returns. ``make model`` runs it last.
+model`_. The pool adds, for each source, ``lent``, the release flag, the idle flag, the mark of
+DR-35 and the cap register, and POOL_LENT as a register of its own rather than a sum. It starts
+with the pool on: two sources with an own allotment of 1 credit, a pool of 2 credits, caps of 0 to
+2, one reorder entry each and reads only. CREDITS is 2, the base share that a loan exceeds. The
+return limit is scaled to 2 credits, so ``owed`` of 3 takes two returns. ``make model`` runs it
+last.
 
 The request buffer is modelled as it is kept in "Darbuka-NI design plan", section "Final revision".
 The 4 slots form one table, with the owner, request and next slot of each. Each source has its head,
@@ -537,9 +555,13 @@ release count and the loan together.
        change, and the model applies the rule to the values that the edge loads. The selection
        adds the loan to ``held``, ``lent`` and POOL_LENT at the edge that ends it.
    * - Release request
-     - The reclaim flag and the count asked are registers loaded in the same way as the loan. A
-       source whose flag is set is a class 1 candidate. The release flag is set at the edge that
-       ends the selection cycle, and from then the source's packets return and lend nothing.
+     - The reclaim flag, set for a source that is called for a release, and the count asked are
+       registers loaded in the same way as the loan. A source whose flag is set is a class 1
+       candidate. As in the RTL, the flag is loaded with the mark as it stood at the start of the
+       cycle. The release flag is set at the edge that ends the selection cycle, and from then the
+       source's packets return and lend nothing. The mark is set at the same edge if the source
+       was idle in that cycle, and clears at the edge that clears the idle flag or brings the loan
+       back to 0.
    * - Release packet
      - Captured in the pin register and decoded in the next cycle, like a request header. Checks
        R1 to R3 use the counters at the start of that cycle, and its edge lowers ``held``, ``lent``
@@ -571,6 +593,12 @@ switching, with the in-flight terms of the pipeline registers, and adds these:
 * In the lookup cycle the table entry of the head is already written ("link written before its
   lookup"). The link register never writes a free slot.
 * POOL_LENT always equals the sum of ``lent``, and never exceeds the pool.
+* The count of release requests that return nothing, as in the pool model, never exceeds 2. A
+  cycle that selects a response, returns or lends credits, dispatches, or decodes a request header
+  or a release packet with a count above 0 restarts it.
+* The mark is set only while its source is idle. An idle source with a reclaim due that has not
+  been asked in its idle period has its reclaim flag set, so its first release request keeps the
+  class 1 place on which the bound of DR-19 rests.
 * No return or loan goes to a source whose release packet is decoded in the same cycle.
 * At the end of a cycle that decodes a release packet, every loan register holds 0, so a packet
   selected in the next cycle lends nothing, whatever its source. The check keeps a flag of its own
@@ -590,19 +618,18 @@ old cap in the cycle of a cap write, a header that restarts an expiring idle tim
 return and loan to one source in one cycle, a release and a selection of one source in one cycle, a
 release and a loan to another source in one cycle, a read sent in the cycle in which a release
 request arrives, a loan held back in the cycle after a loan, a loan held back in the cycle after a
-release packet, a request that joins a list emptied by an issue at the same edge, a link read in
-the lookup cycle right after its late write, and the covers of the pipeline model that apply at
-reads only and one reorder entry.
+release packet, a request that joins a list emptied by an issue at the same edge, a link read in the
+lookup cycle right after its late write, and the covers of the pipeline model that apply at reads
+only and one reorder entry.
 
 Pool results
 ------------
 
-Both pool models pass. The figures come from ``make model`` with four threads on the shared 15-core
-machine while placement runs loaded it, with the build folder outside the checkout. The target was
-last run in full after the late link write and the two-step lookup were added to the pool pipeline
-model, at a load average of 11 to 14, and all four models passed. The message and pipeline models
-took 116 s and 230 s. The pool model and the pipeline model of the base leave 56 to 70 s of the
-300 s limit, so a more heavily loaded machine can push them over.
+Both pool models pass. The figures come from one run of ``make model`` with four threads on the
+shared 15-core machine while placement runs loaded it (load average 6 to 10), with the build folder
+outside the checkout. All four models passed, the message and pipeline models in 81 s and 190 s,
+and the whole target took 12 min 7 s. The pool pipeline model leaves 61 s of the 300 s limit, so a
+more heavily loaded machine can push it over.
 
 .. list-table::
    :header-rows: 1
@@ -614,20 +641,19 @@ took 116 s and 230 s. The pool model and the pipeline model of the base leave 56
      - Time
      - Notes
    * - Pool model
-     - 3,394,068
-     - 31,349,903
-     - 244 s
-     - 204-bit states. The search took about 150 s and the liveness pass the rest. All 21 covers
-       reached. The POOL_LENT register and the ENABLE steps of DR-23 and DR-24 added no state.
+     - 3,625,724
+     - 31,615,113
+     - 194 s
+     - 201-bit states. The search took 114 s and the liveness pass the rest. All 24 covers
+       reached. With two request link places, the mark of DR-35 and the count of release
+       requests that return nothing took the model from 3.39 to 5.34 million states.
    * - Pool pipeline model
-     - 2,273,798
-     - 19,411,355
-     - 184 s
-     - 321-bit states. All 29 covers reached. The prepared loans and reclaim flags follow from the
+     - 2,937,555
+     - 24,546,753
+     - 239 s
+     - 328-bit states. All 31 covers reached. The prepared loans and reclaim flags follow from the
        counters and the pauses after a loan and after a release packet, so they added almost no
-       state. The pause of DR-33 added 4% (2,044,434 states before), because a loan held back
-       for a cycle meets other events. The late link write and the two-step lookup added 7%
-       (2,127,727 states and 169 s before).
+       state. The mark of DR-35 and the count added 29% (2,273,798 states before).
 
 Two points were settled while the models were written, and the specification now states both. A
 release packet and a return can no longer meet for one source, since returns stop while the flag is
@@ -688,6 +714,16 @@ was caught in the runs recorded here.
      - The write of ENABLE = 0 checks POOL_LENT alone, the rule before DR-24.
      - "no loan while the pool is off"
      - 18,277 states
+   * - pool
+     - 8
+     - Every idle source with a reclaim due is called for a release, the rule before DR-35.
+     - "complete head waits for a bounded number of empty release requests"
+     - 174,685 states
+   * - pool
+     - 9
+     - Every source with a reclaim due is called for a release, the rule before DR-32.
+     - "complete head waits for a bounded number of empty release requests"
+     - 411,640 states
    * - pool pipeline
      - 3
      - As bug 3 of the pool model, at the return limit of 2.
@@ -707,8 +743,8 @@ was caught in the runs recorded here.
    * - pool pipeline
      - 9
      - The reclaim flags and counts are formed the same way (DR-21).
-     - "one release answer for each release request"
-     - 3,709 states
+     - "first release request of an idle period in class 1"
+     - 251 states
    * - pool pipeline
      - 10
      - The loans are prepared from the next cycle's counters, but a packet in the cycle after a
@@ -738,6 +774,11 @@ was caught in the runs recorded here.
        moved up, instead of the read register.
      - "queue list in request order"
      - 577,619 states
+   * - pool pipeline
+     - 15
+     - As bug 8 of the pool model.
+     - "complete head waits for a bounded number of empty release requests"
+     - 896,767 states
 
 The states are those of the runs of ``make model-bugs`` recorded here, and they move by some
 percent, at times by half, between runs with four threads. After DR-33 the whole target was run
@@ -746,7 +787,9 @@ link write and the two-step lookup were added, the whole target was run once mor
 caught every bug. The table keeps the earlier figures of bugs 1 to 12, whose traces are described
 below, because the traces of that run differ from them. Bugs 13 and 14 come from that run. The
 check of bug 13 tests the table entry for an undefined value, since Rumur reports the read of one
-without a check name. The first run after DR-33
+without a check name. Bugs 8, 9 and 15, and the present check of bug 9 of the pool pipeline model,
+come from the run of the whole target after the mark of DR-35 was added (12 min 21 s), which caught
+every bug. The first run after DR-33
 reported bug 12 as not caught and failed, as it should, because the check was then an assertion,
 whose text Rumur does not quote in its log. The check is now an invariant. The first run of the
 target after DR-21, before the copies left out their covers and with bug 4 of the pool model
@@ -765,18 +808,19 @@ sends a fourth read before the loan is back. In the trace of bug 4 in the pool p
 (DR-16), source B is lent 2 credits in a credit packet after its first read and then sends three
 reads in a row, and the third, queued behind two while the reorder entry is busy, is lost.
 
-The new bugs add these cases. In bug 7 (DR-24) both loans have come back and POOL_LENT is 0 with
-the caps at 2, and the write of ENABLE = 0 falls in the step of a response that lends, so the pool
-goes off with a loan out. In bugs 8 and 10 (DR-21) both sources send one read, and their freed
-credits go out in credit packets in consecutive cycles that each lend the whole pool. In bug 9
-both sources are lent and both caps are then written to 0, and a source is asked twice in
-consecutive cycles. In bug 11 (DR-29) source B sends two reads back to back while its earlier read
-waits, and the second joins the list in the cycle in which the first is issued. In bug 12 (DR-33)
-source A is lent 1 credit in the cycle in which its cap is written from 1 to 0, goes idle, is
-asked for the credit and gives it back. In the cycle that decodes the release packet, software
-raises the cap of source B from 0 to 1, and the loan register of B is loaded with the released
-credit. On the bench a packet for another source, selected in the cycle after the release packet
-takes effect, must lend nothing, and the next packet for it may lend the released credits.
+The new bugs add these cases. In bug 7 (DR-24) both loans have come back and POOL_LENT is 0 with the
+caps at 2, and the write of ENABLE = 0 falls in the step of a response that lends, so the pool goes
+off with a loan out. In bugs 8 and 10 of the pool pipeline model (DR-21) both sources send one read,
+and their freed credits go out in credit packets in consecutive cycles that each lend the whole
+pool. In its bug 9 source B is lent 2 credits in cycle 7 and goes idle in cycle 8, and the reclaim
+flag, formed from the registers of cycle 8, is still clear at its end. In bug 11 (DR-29) source B
+sends two reads back to back while its earlier read waits, and the second joins the list in the
+cycle in which the first is issued. In bug 12 (DR-33) source A is lent 1 credit in the cycle in
+which its cap is written from 1 to 0, goes idle, is asked for the credit and gives it back. In the
+cycle that decodes the release packet, software raises the cap of source B from 0 to 1, and the loan
+register of B is loaded with the released credit. On the bench a packet for another source, selected
+in the cycle after the release packet takes effect, must lend nothing, and the next packet for it
+may lend the released credits.
 
 Bugs 13 and 14 share one case. Source B is lent 2 credits while its first read is at the memory, and
 then sends three reads back to back. The third joins behind the second in cycle 14, and the first
@@ -785,6 +829,18 @@ is still unwritten when its lookup cycle 16 begins. With bug 14 the next-head re
 the second, which is then the head, after the fetched cycle 17. At this size neither bug can reach a
 dispatch in the fetched cycle (see `What the pool models leave out`_). On the bench the three reads
 must be answered in order.
+
+Bugs 8 and 9 of the pool model and bug 15 of the pool pipeline model are the case of DR-35. In the
+pool model it takes 21 steps from the start state in which source A is silent. Source B sends three
+reads, so that its complete head and two queued reads hold all its credits and it is owed none.
+Software lowers both allotments to 1 and switches the pool on, which lends each source its surplus
+of 1. With bug 8 both sources then go idle, and with bug 9 both caps were written 0 before the
+switch-on. B is asked for its loan and answers 0, A is asked too, and B is asked again with
+nothing returned while its complete head waits, which can go on without end. In the pool pipeline
+model both sources are lent 1 credit, B spends its credits on two reads that wait for its reorder
+entry, and both sources go idle with complete heads. B is asked in cycle 14 and A in cycle 16, and
+B answers 0 in cycle 17 and is asked again in cycle 19. The bench run ``pool_idle_borrowers`` of
+DR-35 takes the case at full size.
 
 Earlier seeded bugs
 ~~~~~~~~~~~~~~~~~~~
@@ -933,6 +989,16 @@ What the pool models leave out
      - The model loads these registers with the rule applied to the counters of the same edge. It
        checks that values prepared this way, with no loan in the cycle after a loan or after a
        release packet, keep every property, but not the RTL's list of candidates and late selects.
+   * - A request link of more than one flit place
+     - pool
+     - Cut for time. With two places and the mark of DR-35 the search alone took about 185 s for
+       5.34 million states, and the liveness pass did not finish within 300 s. The block acts only
+       on the flits it has taken, in order, so a second place adds only the timing of the source.
+       A read that waits on the link behind its source's release packet is not reached.
+   * - A raised IDLE_TIMEOUT, which makes an idle source active and clears its mark
+     - both
+     - The idle timer is an event, so the models have no IDLE_TIMEOUT. A source becomes active
+       again only at a request header, and in the pool model also at switch-on and switch-off.
    * - A core reset
      - both
      - Outside the protocol. The interface specifies it.

@@ -8,10 +8,11 @@ const
   CAP_MAX: 2;
   ENTRIES: 1;
   RETURN_MAX: 1;
-  LINK_IN_DEPTH: 2;
+  LINK_IN_DEPTH: 1;
   LINK_OUT_DEPTH: 2;
   PENDING: 8;
   MAX_CREDITS: POOL_ALLOT + CAP_MAX;
+  EMPTY_ASKS_MAX: SOURCES;
   BUFFER: SOURCES * CREDITS;
   SEEDED_BUG: 0;
 
@@ -81,6 +82,13 @@ var
   cap: array [source_t] of lent_t;
   asked: array [source_t] of boolean;
   idle: array [source_t] of boolean;
+
+  -- release request sent while idle, cleared with the idle flag
+  spent: array [source_t] of boolean;
+
+  -- Release requests that return nothing, selected while a head is complete,
+  -- since the last step that moved a request or a credit
+  empty_asks: 0 .. EMPTY_ASKS_MAX + 1;
 
   -- request buffer, one queue per source, and the arrival order of the heads
   queue: array [source_t] of array [slot_index_t] of slot_t;
@@ -252,6 +260,22 @@ begin
   return pool_on & lent[s] > 0 & !asked[s] & (idle[s] | lent[s] > cap[s]);
 end;
 
+-- A source with a reclaim due is called for a release, with a class 1 place,
+-- while it is owed credits, or while it is idle and either holds a credit or
+-- has not been asked since it became idle. Seeded bug 8 calls every idle
+-- source, the rule before DR-35, and seeded bug 9 every source with a
+-- reclaim due, the rule before DR-32.
+function reclaim_called(s: source_t): boolean;
+begin
+  if SEEDED_BUG = 8 then
+    return reclaim_due(s) & (idle[s] | owed[s] > 0);
+  end;
+  if SEEDED_BUG = 9 then
+    return reclaim_due(s);
+  end;
+  return reclaim_due(s) & (owed[s] > 0 | (idle[s] & (held[s] > 0 | !spent[s])));
+end;
+
 function ask_amount(s: source_t): lent_t;
 begin
   if idle[s] then
@@ -286,7 +310,12 @@ end;
 -- A release request goes first, in a credit packet of its own
 function first_class(s: source_t): boolean;
 begin
-  return starved(s) | reclaim_due(s);
+  return starved(s) | reclaim_called(s);
+end;
+
+function complete_head_waits(): boolean;
+begin
+  return exists t: source_t do head_complete(t) end;
 end;
 
 -- The loan as the source will see it once its release packets arrive
@@ -426,12 +455,18 @@ begin
   if owed[s] > RETURN_MAX & count > 0 then
     cover "owed above the return limit" true;
   end;
-  ask := reclaim_due(s);
+  ask := reclaim_called(s);
   loan := 0;
   link_out[link_out_count].ask := 0;
   if ask then
     link_out[link_out_count].ask := ask_amount(s);
     asked[s] := true;
+    if idle[s] then
+      if spent[s] then
+        cover "second release request of an idle period" true;
+      end;
+      spent[s] := true;
+    end;
     if idle[s] & lent[s] <= cap[s] then
       cover "release asked of an idle source" true;
     end;
@@ -446,6 +481,12 @@ begin
     if loan > 0 & loan < cap[s] - lent[s] then
       cover "loan cut short by the pool" true;
     end;
+  end;
+
+  if kind = READ_DATA | count > 0 | loan > 0 then
+    empty_asks := 0;
+  elsif ask & complete_head_waits() & empty_asks <= EMPTY_ASKS_MAX then
+    empty_asks := empty_asks + 1;
   end;
 
   -- seeded bug 3: the return clears owed, as if it always took all of it
@@ -478,6 +519,7 @@ var chosen: boolean;
 begin
   pool_on := false;
   pool_lent := 0;
+  empty_asks := 0;
   chosen := false;
   for s: source_t do
     source_held[s] := CREDITS;
@@ -495,6 +537,7 @@ begin
     cap[s] := CAP_MAX;
     asked[s] := false;
     idle[s] := false;
+    spent[s] := false;
     undefine queue[s];
     queue_count[s] := 0;
     undefine rob[s];
@@ -522,8 +565,8 @@ ruleset s: source_t do
   ==>
   begin
     assert pending_count[s] < PENDING "pending list of source overflows";
-    if source_asked[s] | releases_in_flight(s) > 0 then
-      cover "read sent during a reclaim" true;
+    if asked[s] then
+      cover "read sent while a release request is on its way" true;
     end;
     if loan_above_cap(s) then
       if over_requests[s] <= MAX_CREDITS then
@@ -587,6 +630,8 @@ begin
     assert held[flit.source] > 0 "read from a source without credit";
     held[flit.source] := held[flit.source] - 1;
     idle[flit.source] := false;
+    empty_asks := 0;
+    spent[flit.source] := false;
     enqueue(flit.source, flit.id);
   case RELEASE:
     assert asked[flit.source] "release packet without a release request";
@@ -600,6 +645,15 @@ begin
     lent[flit.source] := lent[flit.source] - flit.count;
     pool_lent := pool_lent - flit.count;
     asked[flit.source] := false;
+
+    -- An idle source is lent nothing, so the mark no longer matters once its
+    -- loan is back. It is cleared here to keep such states together.
+    if lent[flit.source] = 0 then
+      spent[flit.source] := false;
+    end;
+    if flit.count > 0 then
+      empty_asks := 0;
+    end;
   end;
 end;
 
@@ -627,6 +681,7 @@ ruleset s: source_t do
     rob_count[s] := rob_count[s] + 1;
     dequeue(s);
     owed[s] := owed[s] + 1;
+    empty_asks := 0;
   end;
 end;
 
@@ -652,7 +707,7 @@ end;
 
 function credit_selectable(s: source_t): boolean;
 begin
-  return (credit_due(s) & !head_complete(s) | reclaim_due(s)) & link_out_credits >= 1
+  return (credit_due(s) & !head_complete(s) | reclaim_called(s)) & link_out_credits >= 1
     & (first_class(s) | !exists t: source_t do first_class(t) | head_complete(t) end);
 end;
 
@@ -754,8 +809,10 @@ rule "software switches the pool on"
 begin
   pool_on := true;
   pool_lent := 0;
+  empty_asks := 0;
   for s: source_t do
     idle[s] := false;
+    spent[s] := false;
     over_requests[s] := 0;
     if owed[s] < 0 & SEEDED_BUG != 1 then
       cover "surplus of a lowered allotment lent at switch-on" true;
@@ -781,6 +838,7 @@ begin
     pool_lent := 0;
     for s: source_t do
       idle[s] := false;
+      spent[s] := false;
     end;
   end;
 end;
@@ -799,6 +857,7 @@ begin
   cover "pool switched off" true;
   for s: source_t do
     idle[s] := false;
+    spent[s] := false;
   end;
 end;
 
@@ -870,6 +929,9 @@ ruleset s: source_t do
 
   invariant "no loan while the pool is off"
     pool_on | (lent[s] = 0 & !asked[s]);
+
+  invariant "release mark only while idle"
+    !spent[s] | idle[s];
 end;
 
 function total_allot(): 0 .. SOURCES * CREDITS;
@@ -894,6 +956,12 @@ invariant "request link credits conserved"
 invariant "response link credits conserved"
   link_out_credits + link_out_flits() = LINK_OUT_DEPTH;
 
+-- Rumur's liveness asks only for some path to the target, and the free order
+-- of the steps always has one, so the progress of complete heads is a bound.
+-- The count restarts at switch-on, since software can repeat the switching.
+invariant "complete head waits for a bounded number of empty release requests"
+  empty_asks <= EMPTY_ASKS_MAX;
+
 liveness "every request can be answered"
   forall s: source_t do pending_count[s] = 0 & source_held[s] > 0 end;
 
@@ -907,4 +975,6 @@ cover "pool fully lent" total_lent() = POOL;
 cover "bound on reads above the cap reached" exists s: source_t do over_requests[s] = MAX_CREDITS end;
 cover "head waits for a reorder entry" exists s: source_t do queue_count[s] > 0 & rob_count[s] = ENTRIES end;
 cover "starved source" exists s: source_t do starved(s) end;
+cover "idle source waits outside class 1" exists s: source_t do reclaim_due(s) & idle[s] & !first_class(s) end;
+cover "bound on empty release requests reached" empty_asks = EMPTY_ASKS_MAX;
 cover "requests beyond the base share in the buffer" exists s: source_t do queue_count[s] + rob_count[s] > CREDITS end;

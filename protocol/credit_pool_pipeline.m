@@ -11,6 +11,7 @@ const
   PLACES: 2;
   PENDING: 8;
   SHARE: ALLOT + CAP_MAX;
+  EMPTY_ASKS_MAX: SOURCES;
   BUFFER: SOURCES * ALLOT + POOL;
   SEEDED_BUG: 0;
 
@@ -83,6 +84,15 @@ var
   asked: array [source_t] of boolean;
   idle: array [source_t] of boolean;
   cap: array [source_t] of lent_t;
+
+  -- Set by a release request selected while the source is idle, and cleared
+  -- with the idle flag. It is also cleared once the loan is back, because an
+  -- idle source is lent nothing and the mark then no longer matters.
+  spent: array [source_t] of boolean;
+
+  -- Release requests that return nothing, selected while a head is complete,
+  -- since the last cycle that moved a request or a credit
+  empty_asks: 0 .. EMPTY_ASKS_MAX + 1;
 
   -- Loan, reclaim flag and count asked, prepared in the cycle before the
   -- selection from the state that the next cycle starts with. The count is
@@ -391,6 +401,20 @@ begin
     amount := POOL - pool_value;
   end;
   return amount;
+end;
+
+-- A source with a reclaim due is called for a release, with a class 1 place,
+-- while it is owed credits, or while it is idle and either holds a credit or
+-- has not been asked since it became idle. As in the RTL, the flag is
+-- prepared with the mark registered at the start of the cycle, which differs
+-- from the new mark only after an ask, when no reclaim is due. Seeded bug 15
+-- calls every idle source, the rule before DR-35.
+function reclaim_called(s: source_t; marked: boolean): boolean;
+begin
+  if SEEDED_BUG = 15 then
+    return reclaim_due(s) & (idle[s] | owed[s] > 0);
+  end;
+  return reclaim_due(s) & (owed[s] > 0 | (idle[s] & (held[s] > 0 | !marked)));
 end;
 
 -- A release request goes in a credit packet of the first class
@@ -733,7 +757,7 @@ end;
 -- loan or a decoded release packet changes them, so either loads 0 into
 -- every loan register, and in any other cycle the counters just loaded are
 -- the same.
-procedure prepare_pool(loan: lent_t; released: boolean);
+procedure prepare_pool(loan: lent_t; released: boolean; marked: array [source_t] of boolean);
 var held_back: boolean;
 var release_held_back: boolean;
 var cleared: boolean;
@@ -757,7 +781,7 @@ begin
     else
       loan_ready[s] := lend_amount(s, pool_lent - loan);
     end;
-    reclaim_ready[s] := reclaim_due(s);
+    reclaim_ready[s] := reclaim_called(s, marked[s]);
     if reclaim_ready[s] then
       ask_ready[s] := ask_amount(s);
     else
@@ -785,6 +809,7 @@ begin
     lent[s] := 0;
     asked[s] := false;
     idle[s] := false;
+    spent[s] := false;
     cap[s] := CAP_MAX;
     occupied[s] := 0;
     undefine head[s];
@@ -833,7 +858,8 @@ begin
   data_pending := false;
   undefine tx_queue;
   tx_count := 0;
-  prepare_pool(0, false);
+  empty_asks := 0;
+  prepare_pool(0, false, spent);
   release_pause := false;
   classify();
 end;
@@ -856,6 +882,7 @@ var
   next_pool: sum_t;
   next_asked: array [source_t] of boolean;
   next_idle: array [source_t] of boolean;
+  marked: array [source_t] of boolean;
   next_space: array [source_t] of boolean;
   next_complete: array [source_t] of boolean;
   rank: array [source_t] of rank_t;
@@ -874,6 +901,7 @@ var
   stale_reclaim: array [source_t] of boolean;
   stale_ask: array [source_t] of lent_t;
   released: boolean;
+  moved: boolean;
 begin
   -- seeded bugs 8 and 9: the loan, or the reclaim flag and count, are formed
   -- from this cycle's registers and used in the next, the plan before DR-21
@@ -883,7 +911,7 @@ begin
       stale_loan[s] := lend_amount(s, pool_lent);
     end;
     if SEEDED_BUG = 9 then
-      stale_reclaim[s] := reclaim_due(s);
+      stale_reclaim[s] := reclaim_called(s, spent[s]);
       if stale_reclaim[s] then
         stale_ask[s] := ask_amount(s);
       end;
@@ -1088,6 +1116,30 @@ begin
   -- add the freed credit
   if freed_valid then
     next_owed[freed_source] := next_owed[freed_source] + 1;
+  end;
+
+  -- count the release requests that return nothing
+  moved := class = RESPONSE | count > 0 | loan > 0 | issued | pin.kind = READ_HEADER;
+  if released then
+    moved := moved | pin.count > 0;
+  end;
+  if moved then
+    empty_asks := 0;
+  elsif ask & exists s: source_t do head_complete[s] end & empty_asks <= EMPTY_ASKS_MAX then
+    empty_asks := empty_asks + 1;
+    if empty_asks = EMPTY_ASKS_MAX then
+      cover "bound on empty release requests reached" true;
+    end;
+  end;
+
+  -- mark a release request to an idle source
+  marked := spent;
+  for s: source_t do
+    spent[s] := next_idle[s] & next_lent[s] > 0
+      & (spent[s] | (ask & pick = s & idle[s]));
+    if ask & pick = s & spent[s] & marked[s] then
+      cover "second release request of an idle period" true;
+    end;
   end;
 
   for s: source_t do
@@ -1340,7 +1392,7 @@ begin
     end;
   end;
 
-  prepare_pool(loan, released);
+  prepare_pool(loan, released, marked);
   if SEEDED_BUG = 8 then
     loan_ready := stale_loan;
   end;
@@ -1452,6 +1504,13 @@ ruleset s: source_t do
   invariant "link written before its lookup"
     !lookup[s] | !isundefined(slot_next[head[s]]);
 
+  invariant "release mark only while idle"
+    !spent[s] | idle[s];
+
+  -- The bound on the release request of an idle source rests on this
+  invariant "first release request of an idle period in class 1"
+    !(reclaim_due(s) & idle[s] & !spent[s]) | reclaim_ready[s];
+
   invariant "reorder flags follow the entries"
     (rob_space[s] = (rob_count[s] < ENTRIES))
     & (head_complete[s] = (rob_count[s] > 0 & rob[s][0].complete));
@@ -1462,6 +1521,9 @@ invariant "POOL_LENT is the sum of the loans"
 
 invariant "pool lends no more than its size"
   pool_lent <= POOL;
+
+invariant "complete head waits for a bounded number of empty release requests"
+  empty_asks <= EMPTY_ASKS_MAX;
 
 invariant "no loan in the cycle after a release packet"
   !release_pause | forall s: source_t do loan_ready[s] = 0 end;

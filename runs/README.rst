@@ -200,9 +200,9 @@ e77ecf8       2026-12-23  525 s     nothing
 984e3f4       2026-12-24  459 s     nothing (release 1.3's record)
 040e9a1       2026-12-24  548 s     the base's layout of run release-7
 bd8d682       2026-12-24  532 s     nothing
-(see report)  2026-12-24  1,491 s   both revisions side by side, the base's part 1,178 s, beside
+d48dcf9       2026-12-24  1,491 s   both revisions side by side, the base's part 1,178 s, beside
                                     another run's layout of the final revision and Murphi model
-                                    checks
+                                    checks (2cfcf47 with d48dcf9's ``.ci/run`` and bench patch)
 ============  ==========  ========  ==============================================================
 
 RTL freeze

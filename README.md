@@ -67,7 +67,7 @@ another run.
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-6 | 30 of 30 / 20 of 20 | release-6 |
 | Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-6) | 76 | final bench, pool on (release-6) |
 | Liberty views against flat timing | none set; `make views-check` allows 5 ps | pass: inputs within 0.05 ps, outputs within 1.8 ps | views of release-6 | pass: inputs within 0.05 ps, outputs within 2.5 ps | views of release-6 |
-| Protocol models | no error | all four pass, 14 seeded bugs caught | `make model`, `make model-bugs` | | |
+| Protocol models | no error | all four pass, 18 seeded bugs caught | `make model`, `make model-bugs` (commit of the mended reclaim rule, 2026-12-24) | | |
 
 The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
 `pool_workload` and `pool_latency` check the throughput and latency limits rather than print them.
