@@ -1268,6 +1268,14 @@ timing of each step is in the Darbuka-NI interface, section "Switching the pool 
 Open items
 ----------
 
+* Release 1.3's final revision can stop sending responses with the pool on. When every source
+  that holds a loan has all its credits inside the block and then goes idle, each is asked for its
+  loan again and again, answers 0 each time, and the release requests take every outbound flit, so
+  no response leaves (DR-35 in "Darbuka-NI design review"). It takes a response wait longer than
+  IDLE_TIMEOUT, about 2,100 cycles at the reset value of 1024 with every source busy. The RTL patch
+  of the final revision is mended, but that RTL has no signed-off layout yet. With release 1.3,
+  keep IDLE_TIMEOUT above the longest time that the memory controller can hold a response plus the
+  credit round trip, as the rule below asks, or leave the pool off.
 * ``make views-check`` fails on release 1.0's views at the shared output nets (up to 80 ps), and on
   release 1.1's views by at most 8.0 ps on outputs only; it passes on release 1.2's and release
   1.3's views, every port arc within 2.3 ps and 2.5 ps of the flat timing, as `Checking the views`_
