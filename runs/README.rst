@@ -76,6 +76,8 @@ release-6        2026-12-23  14       sign-off   +6.4 ps     0 ps       +0.8 ps 
 release-6        2026-12-23  14       sign-off   +14.0 ps    0 ps       +2.2 ps     0         0      final, 71,251 cells         release-1.3
 release-7        2026-12-24  14       sign-off   +9.7 ps     0 ps       +6.0 ps     0         0      base, 57,179 cells          input-hold-1
 release-7        2026-12-24  14       sign-off   +14.5 ps    0 ps       +6.0 ps     0         0      final, 71,336 cells         input-hold-1
+release-8        2026-12-24  14       route      +8.5 ps     0 ps       +3.0 ps     0         none   final, mended reclaim rule  reclaim-1
+release-8        2026-12-24  14       ECO        +20.2 ps    0 ps       +7.4 ps     not kept  n.k.   final, ECO round 1 of 3     reclaim-1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -153,7 +155,10 @@ paths from registers end at +6.0 ps at FF on both). release-7 is one ``make sign
 fresh clone of commit 2a2c37e, whose closing rounds also repair hold on the input ports' paths
 (the record of run release-7): both revisions ended SIGNOFF PASS, the base passed every own check,
 and the final revision's hold cells failed ``make targets`` (418.3 um2 against 418 um2), so no
-release was made; its rows give the worst of all modes and corners.
+release was made; its rows give the worst of all modes and corners. release-8 lays out the final revision of commit 7b7e2f0,
+whose RTL patch mends the reclaim rule (DR-35); its rows are the flow's own figures at SS after the
+repair on the global routes and after the first timing ECO round, and it had not finished when its
+record was written.
 
 Clean runs and CI
 =================
@@ -203,6 +208,8 @@ bd8d682       2026-12-24  532 s     nothing
 d48dcf9       2026-12-24  1,491 s   both revisions side by side, the base's part 1,178 s, beside
                                     another run's layout of the final revision and Murphi model
                                     checks (2cfcf47 with d48dcf9's ``.ci/run`` and bench patch)
+af6d4d5       2026-12-25  1,577 s   both revisions side by side, the base's part 1,226 s, beside run
+                                    release-8's layout and a clean run of the base
 ============  ==========  ========  ==============================================================
 
 RTL freeze

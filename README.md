@@ -34,6 +34,18 @@ hold inside a block 4 to 6 ps worse in flat timing at a top. Release 1.2 put a B
 of each far-driven output; release 1.1 (commit 3047b6e) gave each output port that shared its net a
 buffer of its own; release 1.0 is commit 93b2287 (run release-1).
 
+The final revision of release 1.3 has a fault found since (DR-35 in the design review, the
+integration notes' open items): with the pool on, idle borrowers that hold no credit and are owed
+none could be asked for their loans again and again, keep class 1 full, and stop every response.
+Commit 7b7e2f0 mends the final revision's RTL patch: such a source is asked once while it stays
+idle, and again only with a credit returned to it. The bench run
+`aging,pool_cap_busy,pool_cap_refund,pool_idle_borrowers`, the bench's reference model and both
+pool models fail release 1.3's rule and pass the mended one. **The mended final revision is not
+signed off.** Its clean layout run (run release-8, the final revision alone from the layout inputs
+of commit 7b7e2f0; the record of run release-8 in `runs/`) had reached the timing ECO rounds when
+this commit was made, and no sign-off of it exists. The base's RTL is unchanged, and release 1.3's
+base stays its signed-off hand-off.
+
 The flow after release 1.3 is not signed off. Commit 2a2c37e adds two passes to each closing round
 that repair hold on the paths from input ports on `clk` to the same 6 ps margin, with SS and FF
 loaded so that a buffer goes only where setup at SS keeps 50 ps (`flow/eco_input_hold.tcl`). Its
@@ -41,7 +53,12 @@ clean run release-7 (the record of run release-7 in `runs/`) ended SIGNOFF PASS 
 and the base passed every own check, with hold at FF of +6.0 ps and setup at SS of +9.7 ps. The
 final revision's hold cells came to 418.3 um2 against its 418 um2 budget, so `make targets` failed
 and no release was made. Commit 040e9a1 then writes each database with its nets' pins in name order,
-the cause that run found of the runs' not repeating; no clean run of it has been made.
+the cause that run found of the runs' not repeating. Two settings of `flow/config.mk`, both off by
+default and not yet used in a finished run, address the hold cells: `ECO_INPUT_HOLD = 0` leaves the
+input hold passes out, as in release 1.3, and `ECO_HOLD_RECOVERY = 1` removes, before the closing
+rounds, the hold buffers whose endpoints keep 10 ps of hold with their delay taken out, at SS, TT and
+FF in both modes (`flow/eco_hold_recovery.tcl`). On a copy of run release-8's routed design after
+the clock ECO it removed 57 buffers (5.8 um2).
 
 The table gives each revision's figures from run release-6 (commit 4e0e623), unless a row names
 another run.
@@ -91,6 +108,12 @@ hand-off views of both revisions are built by `make views` and pass `make views-
 
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
+- The mended final revision (commit 7b7e2f0 and later) has no layout that is signed off. A clean
+  `make signoff RECORD=1` builds and signs off both revisions; run release-8 was the first try and
+  did not finish (its record gives where it stood).
+- CI takes longer than its 20-minute aim since it checks both revisions: 1,491 s for commit d48dcf9
+  and 1,577 s for commit af6d4d5, each beside layout runs, and no run on an otherwise idle machine
+  yet (runs table, section "Clean runs and CI").
 - The final revision's hold cells take 413.7 um2 of their 418 um2 budget in release 1.3 (run
   release-6), with about 70 HB1xp67 cells to spare. With the input hold passes of commit 2a2c37e
   they took 418.3 um2 in run release-7, 15 HB1xp67 from those passes and the rest from the spread
@@ -175,10 +198,11 @@ revision it applies the patches in `eco/` to a copy of the sources, runs the ben
 through `signoff/darbuka_ni_final.toml` and the four-state reset simulation on the patched RTL, and
 places 19 macros at 54% with the link table's floorplan step. In each revision the bench, coverage and
 mutants run beside synthesis and placement, and the final revision's placement takes longest. In a
-clean clone, run with only `PATH` in its environment on 2026-12-24, CI passed in 24.9 minutes
-(1,491 s), which is over the 20-minute aim. The base's part took 1,178 s. Beside it ran another
-run's layout of the final revision on 8 threads and Murphi model checks on 4, and the time on an
-otherwise idle machine has not been measured. The runs table lists this run and earlier ones.
+clean clone, run with only `PATH` in its environment on 2026-12-24, CI of commit d48dcf9 passed in
+24.9 minutes (1,491 s), which is over the 20-minute aim. The base's part took 1,178 s. Beside it ran
+another run's layout of the final revision on 8 threads and Murphi model checks on 4. CI of commit
+af6d4d5 passed in 1,577 s beside two layout runs. The time on an otherwise idle machine has not been
+measured. The runs table lists these runs and earlier ones.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
