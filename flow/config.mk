@@ -138,7 +138,7 @@ ECO_INPUT_SETUP_MARGIN ?= 50
 ECO_INPUT_HOLD ?= 1
 # ECO_HOLD_RECOVERY = 1 removes, before the closing rounds, the hold buffers that keep ECO_RECOVERY_MARGIN, in ps, of
 # hold slack less their own delay at SS, TT and FF in both modes (flow/eco_hold_recovery.tcl). The margin is the
-# closing rounds' 6 ps and 4 ps for the joined nets' new wires.
+# closing rounds' 6 ps and 4 ps for the joined nets' new wires, of which run release-8's trial used up to 2.3 ps at FF.
 ECO_HOLD_RECOVERY ?= 0
 ECO_RECOVERY_MARGIN ?= 10
 

@@ -85,12 +85,28 @@ Database                                           Parasitics      Removed     A
 =================================================  ==============  ==========  ==================
 clock tree stage (``5_cts``)                       placement       18 of 18    1.8 um2
 clock ECO, routed (``6_eco_0_route``)              extracted       57 of 63    5.8 um2
+ECO round 1, routed (``6_eco_1_route``)            extracted       57 of 63    5.8 um2
 =================================================  ==============  ==========  ==================
 
 On the first, the 18 endpoints, timed again at FF in functional mode, kept 14.0 to 29.8 ps of hold
 after the removal. On the second, the worst hold slack at SS, TT and FF in shift mode was the same
-before and after. Both reads ran before the timing ECO rounds, which add most of the final
-revision's hold buffers, so the figure at the closing rounds is not known.
+before and after. The third was taken through the stage's detailed routing (``flow/eco_route.tcl``,
+first attempt, 30 minutes, 0 antenna violations) and extracted again, and each corner of each mode
+was then timed in a session of its own:
+
+=======  ===================================  ==================================  ==========
+Corner   Worst hold, before and after         57 endpoints, lowest after          Under 10 ps
+=======  ===================================  ==================================  ==========
+SS       +7.34 ps, +7.34 ps                   +22.94 ps                           0
+TT       +4.44 ps, +4.44 ps                   +14.62 ps                           0
+FF       -8.93 ps, -8.91 ps                   +7.73 ps                            3
+=======  ===================================  ==================================  ==========
+
+Functional and shift mode gave the same figures at these endpoints. The design's worst hold, which
+the later ECO rounds repair, did not move. At FF three endpoints ended up to 2.3 ps under the 10 ps
+that the stage keeps before routing, and none under the closing rounds' 6 ps. All three reads ran
+before the timing ECO rounds, which add most of the final revision's hold buffers, so the figure at
+the closing rounds is not known.
 
 What was not done
 -----------------

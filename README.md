@@ -57,8 +57,9 @@ the cause that run found of the runs' not repeating. Two settings of `flow/confi
 default and not yet used in a finished run, address the hold cells: `ECO_INPUT_HOLD = 0` leaves the
 input hold passes out, as in release 1.3, and `ECO_HOLD_RECOVERY = 1` removes, before the closing
 rounds, the hold buffers whose endpoints keep 10 ps of hold with their delay taken out, at SS, TT and
-FF in both modes (`flow/eco_hold_recovery.tcl`). On a copy of run release-8's routed design after
-the clock ECO it removed 57 buffers (5.8 um2).
+FF in both modes (`flow/eco_hold_recovery.tcl`). On a copy of run release-8's design after its first
+timing ECO round it removed 57 buffers (5.8 um2); routed and extracted again, their endpoints kept at
+least +7.7 ps of hold at FF and the design's worst hold did not move (the record of run release-8).
 
 The table gives each revision's figures from run release-6 (commit 4e0e623), unless a row names
 another run.
@@ -166,7 +167,9 @@ the GDS; and the Debian package `rumur` for `make model` (`apt-get install rumur
 sign-off, and signs the final revision off last. In run release-6 (commit 4e0e623, release 1.3) it
 took 3 h 44 min on the machine's 15 cores: the base's layout 2 h 04 min, the final revision's 3 h 07
 min, 8.6 cores busy on average and a peak resident memory of 13.6 GiB. The times of earlier clean
-runs are in the runs table (`runs/`, section "Clean runs and CI").
+runs are in the runs table (`runs/`, section "Clean runs and CI"). The final revision alone, whose
+frozen check needs only the base's placed design, is rebuilt and signed off by `make place`, then
+`make REVISION=final gds` and `make signoff-revision REVISION=final RECORD=1`.
 
 Every target builds the base revision unless `REVISION=final` is given. The final revision is the
 base with the patches in `eco/` (RTL, then bench and reference model) applied to a copy of the
