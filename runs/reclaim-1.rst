@@ -3,7 +3,7 @@ Run release-8: the final revision with the mended reclaim rule
 
 Run release-8 lays out the final revision from commit 7b7e2f0, whose RTL patch mends the reclaim
 rule of DR-35, for a sign-off and release of it. It had not finished when this record was written:
-its layout had reached the second timing ECO round, and nothing of it is signed off. Release 1.3
+its layout had reached the routing of the third timing ECO round, and nothing of it is signed off. Release 1.3
 (commit 4e0e623, run release-6) stays the signed-off hand-off, with the fault of DR-35 in its final
 revision.
 
@@ -60,11 +60,15 @@ clock ECO, routed                      23:08      changed nets routed in 27 min
 timing ECO round 1, passes             23:22      setup +20.2 ps, hold +7.4 ps (flow, SS)
 timing ECO round 1, routed             00:17      first attempt stopped on DRT-1231 after 25 min,
                                                   second attempt 29 min
-timing ECO round 2                     running
+timing ECO round 2, passes             00:31      setup +20.1 ps, hold +7.3 ps (flow, SS)
+timing ECO round 2, routed             01:02      first attempt
+timing ECO round 3, passes             01:12      setup +15.9 ps, hold +7.3 ps (flow, SS), after
+                                                  RSZ-0074 stopped its setup repair once
+timing ECO round 3, routed             running
 =====================================  =========  ===============================================
 
-Each ECO round routes its changed nets and the 1,083 to 1,136 input port nets again, and the two
-such routings took 27 and 55 minutes here, against 14 to 21 minutes for each of the last four
+Each ECO round routes its changed nets and the 1,083 to 1,137 input port nets again, and the three
+such routings took 27, 55 and 30 minutes here, against 14 to 21 minutes for each of the last four
 stages of run release-7. At that pace the layout would have needed until about 03:00 UTC and its
 sign-off about 40 minutes more, later than the time set for this run, so it was left going and is
 not recorded further here.
@@ -75,8 +79,10 @@ Variants prepared
 The final revision's hold cells came to 418.3 um2 against the 418 um2 budget in run release-7, so two
 variants of the closing rounds were set to start from this run's slew ECO design once it exists:
 one without the input hold passes (``ECO_INPUT_HOLD = 0``, the closing rounds of release 1.3) and
-one with the hold buffer recovery of commit cfd752c (``ECO_HOLD_RECOVERY = 1``). A clean run of the
-base from commit c0a3409 started at 23:30 beside them. None of them had finished either.
+one with the hold buffer recovery of commit cfd752c (``ECO_HOLD_RECOVERY = 1``). Neither had
+started when this record was written. A clean run of the base from commit c0a3409 started at 23:28
+and was stopped at 00:49 in its detailed routing, because it could not finish in the time left and
+the machine was oversubscribed.
 
 The recovery was tried twice on copies of this run's databases, each time in a session of its own:
 
