@@ -661,7 +661,7 @@ Several events on one source's ``owed``        Dispatch, refund, return and allo
 Two complete heads in one cycle                One response is selected and the other follows in a later cycle. The order between sources is free (round robin), and each source keeps its own order.
 Credit packet against a response               The selection order under `Responses`_ decides. For one source, a complete head is sent as a response carrying the credits, except to a source called for a release under `Reclaim`_, which gets them first in the credit packet with the release request.
 Allotment change during traffic                Applied to ``owed`` one cycle after the ALLOT field changes, and before the write response. Requests in the block keep their slots.
-Threshold change during traffic                Applies from cycle w + 1 of the write (see `Register port`_). A packet already selected is not changed.
+Threshold change during traffic                The credit-due test takes the new value one cycle after the register changes (see `Register port`_), so a source that it makes credit due becomes so at the end of cycle w + 1 of the write. A packet already selected is not changed.
 ERROR_STATUS clear during an error             The bit stays set.
 Register read during traffic                   Returns the values of one ``clk`` cycle.
 Register read and write together               The port serves one access at a time in the order in which they are complete, a read when its AR is taken and a write when the later of its AW and W is taken. A read complete before the write returns the old value. For a read and a write complete at the same edge the order is free, so a read of the register being written returns the old or the new value.
