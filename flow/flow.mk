@@ -401,11 +401,12 @@ paths: $(PATHS_ODB)
 .PHONY: pictures
 
 # Routed layout and global-route congestion pictures for the documents
-# The GUI draws offscreen. The pictures are committed under doc/figures.
-PICTURES := doc/figures/routed.png doc/figures/congestion.png
+# The GUI draws offscreen. The pictures are committed under doc/figures, the final revision's with the prefix final_.
+PICTURE_PREFIX := $(if $(filter final,$(REVISION)),final_)
+PICTURES := doc/figures/$(PICTURE_PREFIX)routed.png doc/figures/$(PICTURE_PREFIX)congestion.png
 
 pictures: $(DESIGN_DIR)/6_final.odb
-	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE=routed PICTURE_PNG=$(CURDIR)/doc/figures/routed.png \
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE=routed PICTURE_PNG=$(CURDIR)/doc/figures/$(PICTURE_PREFIX)routed.png \
 	    THREADS=$(REPORT_THREADS) $(OPENROAD) flow/pictures.tcl 2>&1 | $(PROGRESS)
-	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE=congestion PICTURE_PNG=$(CURDIR)/doc/figures/congestion.png \
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE=congestion PICTURE_PNG=$(CURDIR)/doc/figures/$(PICTURE_PREFIX)congestion.png \
 	    THREADS=$(REPORT_THREADS) $(OPENROAD) flow/pictures.tcl 2>&1 | $(PROGRESS)
