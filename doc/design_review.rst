@@ -612,7 +612,7 @@ Release 1.3 of the final revision was found to stop sending responses in the cas
      - Fixed. An idle source takes a class 1 place for its reclaim only while it holds a credit,
        or for the first release request of its idle period, besides any source with ``owed``
        above 0 (the Darbuka-NI interface, section "Reclaim"). The first request of an idle period
-       keeps the bound of DR-19.
+       keeps the bound of DR-19. Release 1.4's final revision (run release-8) carries the fix.
      - Bench run ``aging,pool_cap_busy,pool_cap_refund,pool_idle_borrowers``, whose last test
        takes the case in both variants, with every request answered within 5,000 cycles of the
        memory answering. The bench's reference model fails a release request that returns nothing

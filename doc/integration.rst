@@ -41,7 +41,15 @@ registers, keep the port nets and the input ports' paths, and then swap cells fo
 RTL, outline and pins are those of release 1.0. Run release-6 built both revisions from the RTL in a
 fresh clone with one ``make signoff RECORD=1``; both ended SIGNOFF PASS in both modes at SS, TT and
 FF, the own checks passed, ``signoff run --release`` passed on each build, and ``make views-check``
-passed on both (the Darbuka-NI release 1.3 record). Release 1.3 is the hand-off: use its views.
+passed on both (the Darbuka-NI release 1.3 record).
+Release 1.4 (commit fea1900) hands off the final revision with the mended reclaim rule (DR-35
+in "Darbuka-NI design review", and `Open items`_) and keeps release 1.3's base. Run release-8 laid
+the final revision out, with closing rounds that also repair hold on the input ports' paths; it
+ended SIGNOFF PASS in both modes at SS, TT and FF, the own checks passed, ``signoff run --release``
+passed on its build, and ``make views-check`` passed (the Darbuka-NI release 1.4 record). The
+final revision keeps the outline, pins and pin order of the base. Release 1.4 is the hand-off: use
+the views of run release-8 for the final revision and those of release 1.3 (run release-6) for the
+base.
 Run release-7 (commit 2a2c37e), whose closing rounds also repair hold on the input ports' paths,
 ended SIGNOFF PASS on both revisions but is no release, because the final revision's hold cells
 came to 418.3 um2 against their 418 um2 budget (the record of run release-7). The
@@ -165,7 +173,8 @@ Note these limits of the views, which the figures in `Checking the views`_ measu
 * Up to release 1.1, a few outputs are driven by small cells across long wires to their pins, whose
   clock-to-output the view misses by 5 to 8 ps. From release 1.2 on, each output whose driver
   stands 10 um or more from its pin has a BUFx4 beside the pin, and every output lies within 2.3 ps
-  (release 1.2) and 2.5 ps (release 1.3) of the flat timing (see `Checking the views`_).
+  (release 1.2), 2.5 ps (release 1.3) and 2.1 ps (release 1.4's final revision) of the flat timing
+  (see `Checking the views`_).
 * ``VDD`` and ``VSS`` are listed as inputs without arcs.
 
 Checking the views
@@ -204,9 +213,9 @@ SS flat timing and must fail on the setup and hold figures.
 The tables give the view less the flat figure, as the range over all timed ports, from ``make views``
 and ``make views-check`` on the routed builds of run release-1 (release 1.0, commit 93b2287), first
 the final revision, then the base, then on both revisions of run release-3 (release 1.1, commit
-3047b6e), then on both revisions of run release-4 (release 1.2, commit f943b07), and last on both
-revisions of run release-6 (release 1.3, commit 4e0e623). "Fail, N ports" counts the ports more than
-5 ps off without derates.
+3047b6e), then on both revisions of run release-4 (release 1.2, commit f943b07), then on both
+revisions of run release-6 (release 1.3, commit 4e0e623), and last on the final revision of run
+release-8 (release 1.4). "Fail, N ports" counts the ports more than 5 ps off without derates.
 
 Final revision, run release-1:
 
@@ -729,6 +738,72 @@ tables by -30.4 to -17.4 ps at SS and -16.5 to -10.2 ps at FF on the final revis
 -16.5 ps and -16.7 to -9.5 ps on the base. The fault run failed in setup (1,012 ports of the final
 revision, 1,113 of the base), hold (1,130 and 1,104), max and min (every output), as it must.
 
+Final revision, run release-8 (release 1.4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 22 26
+
+   * - Corner
+     - Figure
+     - Ports
+     - Against flat, no derates
+     - Against flat with derates
+     - Result
+   * - SS
+     - setup
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -40.0 to -9.1 ps
+     - pass
+   * - SS
+     - hold
+     - 1,135
+     - +0.0 to +0.0 ps
+     - -29.9 to -9.4 ps
+     - pass
+   * - SS
+     - max
+     - 1,243
+     - -1.9 to -0.1 ps
+     - -33.3 to -21.6 ps
+     - pass
+   * - SS
+     - min
+     - 1,243
+     - -2.1 to -0.2 ps
+     - +19.4 to +30.0 ps
+     - pass
+   * - FF
+     - setup
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -23.4 to -5.8 ps
+     - pass
+   * - FF
+     - hold
+     - 1,135
+     - -0.0 to +0.0 ps
+     - -17.3 to -6.0 ps
+     - pass
+   * - FF
+     - max
+     - 1,243
+     - -1.8 to -0.2 ps
+     - -19.0 to -12.8 ps
+     - pass
+   * - FF
+     - min
+     - 1,243
+     - -1.9 to -0.2 ps
+     - +11.4 to +17.4 ps
+     - pass
+
+On release-8's final revision ``make views-check`` passes at both corners: every input arc lies
+within 0.05 ps of the flat timing and every output within 2.1 ps (worst ``axi_wdata[105]``). The
+early views moved the tables by -32.0 to -19.2 ps at SS and -17.1 to -10.7 ps at FF. The fault run
+failed in setup (1,122 ports), hold (1,109), max and min (every output), as it must.
+
 On release 1.0's builds, ``make views-check`` fails on both corners of both revisions. The input arcs match the flat
 timing exactly. The clock-to-output arcs that miss by more than 5 ps are those of the shared output
 nets listed under `Liberty views`_ (``link_out_lane_en[1]`` to ``[15]``, ``axi_bready`` and
@@ -858,8 +933,8 @@ that the top's flops on paths to and from the block are clocked at that mean arr
 clock gate is placed so that ``csr_clk`` reaches its registers at the same mean. The figures below
 come from ``make clock-report`` on the routed base of the clean run signoff-5 (release 1.0's design)
 on both revisions of the clean run release-3 (release 1.1) and on both revisions of the clean run
-release-4 (release 1.2) and of the clean run release-6 (release 1.3), each with the parasitics that
-its sign-off extracted.
+release-4 (release 1.2) and of the clean run release-6 (release 1.3), and on the final revision of
+run release-8 (release 1.4), each with the parasitics that its sign-off extracted.
 
 .. list-table::
    :header-rows: 1
@@ -953,6 +1028,18 @@ its sign-off extracted.
      - 424.1 to 431.1 ps
      - 241.0 to 246.6 ps
      - release-6, final
+   * - ``clk`` at the registers, range
+     - 340.4 to 425.5 ps
+     - 195.2 to 265.5 ps
+     - release-8, final
+   * - ``clk`` at the registers, mean
+     - 395.7 ps
+     - 232.2 ps
+     - release-8, final
+   * - ``csr_clk`` at its registers, range
+     - 416.2 to 422.7 ps
+     - 234.6 to 240.8 ps
+     - release-8, final
 
 The port registers lie within 24.3 ps of the mean at SS and 14.9 ps at FF (signoff-5). In release
 1.1 (run release-3) they lie within 31.0 ps at SS and 26.7 ps at FF in the base, and within 39.2 ps
@@ -962,7 +1049,10 @@ SS and 27.0 ps at FF in the base, and within 39.1 ps at SS and 26.7 ps at FF in 
 the final revision's mean arrival is 38.0 ps later than the base's at SS and 22.9 ps later at FF. In
 release 1.3 (run release-6) they lie within 31.2 ps at SS and 26.6 ps at FF in the base, and within
 35.9 ps at SS and 23.3 ps at FF in the final revision (the AXI port registers in both); the final
-revision's mean arrival is 37.3 ps later than the base's at SS and 22.3 ps later at FF. In release 1.1 the final revision's mean arrival is 39.5 ps later than
+revision's mean arrival is 37.3 ps later than the base's at SS and 22.3 ps later at FF. In the final
+revision of release 1.4 (run release-8) they lie within 32.3 ps at SS and 25.3 ps at FF (the AXI
+port registers), and its mean arrival is 12.2 ps later than that of release 1.4's base (release
+1.3's) at SS and 8.1 ps later at FF. In release 1.1 the final revision's mean arrival is 39.5 ps later than
 the base's at SS and 23.7 ps later at FF, so a top that serves both revisions must balance ``clk``
 to the revision it holds. Each new routed database changes these figures, and the Liberty views are to carry them.
 
@@ -1175,10 +1265,18 @@ array moved half a pitch in x, 1.85% and 1.72% in y, and 2.07% and 2.10% both wa
 case on both rails. On the base of that run it read 1.86% and 1.22%, 1.60% and 1.49%, 1.56% and
 1.49%, and 2.07% and 2.09%.
 
+On the final revision of release 1.4 (run release-8, 87.6 mW at SS), ``make ir-offsets
+REVISION=final`` read 1.95% and 1.72% (VDD and VSS) at the nominal place, 2.10% and 1.85% with the
+array moved half a pitch in x, 1.88% and 1.57% in y, and 2.07% and 2.10% both ways. Half a pitch
+both ways, which sign-off reads, stays the worst case for VSS, and VDD reads 0.03 points more with
+the array moved in x alone. Every case is below the 3% limit. The base of release 1.4 is that of
+release 1.3.
+
 Scan
 ----
 
-The block has full scan in 16 chains of 882 or 883 flops each (819 or 820 in the final revision). ``scan_in[i]`` feeds the first flop of
+The block has full scan in 16 chains of 882 or 883 flops each (820 or 821 in the final revision of
+release 1.4). ``scan_in[i]`` feeds the first flop of
 chain i and the last flop drives ``scan_out[i]`` through a buffer at the pin. The scan flops have
 only an inverted output, so the data is inverted once at each flop of a chain. The memories and the
 clock gates are outside the chains. The chains are stitched after the clock tree is built, so the
@@ -1268,30 +1366,31 @@ timing of each step is in the Darbuka-NI interface, section "Switching the pool 
 Open items
 ----------
 
-* Release 1.3's final revision can stop sending responses with the pool on. When every source
-  that holds a loan has all its credits inside the block and then goes idle, each is asked for its
-  loan again and again, answers 0 each time, and the release requests take every outbound flit, so
-  no response leaves (DR-35 in "Darbuka-NI design review"). It takes a response wait longer than
-  IDLE_TIMEOUT, about 2,100 cycles at the reset value of 1024 with every source busy. The RTL patch
-  of the final revision is mended, but that RTL has no signed-off layout yet. With release 1.3,
-  keep IDLE_TIMEOUT above the longest time that the memory controller can hold a response plus the
+* The final revision of release 1.3 and earlier can stop sending responses with the pool on. When
+  every source that holds a loan has all its credits inside the block and then goes idle, each is
+  asked for its loan again and again, answers 0 each time, and the release requests take every
+  outbound flit, so no response leaves (DR-35 in "Darbuka-NI design review"). It takes a response
+  wait longer than IDLE_TIMEOUT, about 2,100 cycles at the reset value of 1024 with every source
+  busy. Release 1.4's final revision is mended. If you hold an earlier final revision, keep
+  IDLE_TIMEOUT above the longest time that the memory controller can hold a response plus the
   credit round trip, as the rule below asks, or leave the pool off.
 * ``make views-check`` fails on release 1.0's views at the shared output nets (up to 80 ps), and on
-  release 1.1's views by at most 8.0 ps on outputs only; it passes on release 1.2's and release
-  1.3's views, every port arc within 2.3 ps and 2.5 ps of the flat timing, as `Checking the views`_
-  shows.
+  release 1.1's views by at most 8.0 ps on outputs only; it passes on the views of release 1.2, of
+  release 1.3 and of release 1.4's final revision, every port arc within 2.3 ps, 2.5 ps and 2.1 ps
+  of the flat timing, as `Checking the views`_ shows.
   With an earlier release's views, time the block's outputs at the top with the netlist and the
   SPEF.
 * The sign-off command's notes on closing (section "asap7, at 20,000 cells and more") report hold
   inside a block 4 to 6 ps worse in flat timing at a top than in the block alone; this was not
-  measured for Darbuka-NI. In release 1.3 the paths from registers end at +6.0 ps of hold at FF in
-  both revisions, which leaves that margin. The paths from input ports keep the hold that the
-  timing ECO rounds leave: +0.8 ps (base) and +2.2 ps (final revision) at FF, and +3.8 ps on the
-  base at TT, on top of the 8 ps hold uncertainty of the constraints (run release-7, no release,
-  took them to +7.7 ps and +6.3 ps at FF). Keep the 8 ps hold uncertainty when you time the block
-  flat at the top, and time the paths into the block's inputs with the Liberty views' hold arcs.
-* The final revision's hold cells take 413.7 um2 of their 418 um2 budget (release 1.3): it passes,
-  with little room. In run release-7 they took 418.3 um2 and failed. Its clk port skew at SS is 35.9 ps against the 41.7 ps that sign-off allows.
+  measured for Darbuka-NI. In release 1.4's final revision every path ends at +6.0 ps of hold or
+  more at FF, which leaves that margin. In its base (release 1.3's) the paths from registers end at
+  +6.0 ps at FF, and the paths from input ports keep the hold that the timing ECO rounds leave:
+  +0.8 ps at FF and +3.8 ps at TT, on top of the 8 ps hold uncertainty of the constraints. Keep the
+  8 ps hold uncertainty when you time the block flat at the top, and time the paths into the block's
+  inputs with the Liberty views' hold arcs.
+* The final revision's hold cells take 392.5 um2 of their 418 um2 budget in release 1.4 (413.7 um2
+  in release 1.3, and 418.3 um2 in run release-7, which failed). Its clk port skew at SS is 32.3 ps
+  against the 41.7 ps that sign-off allows.
 * The IR drop rests on an assumed bump array. It must be checked against the chip's bump map.
 * The register file views are typical only, and the timing figures that involve them are
   estimates. The GDS holds the register files as empty cells.

@@ -78,6 +78,8 @@ release-7        2026-12-24  14       sign-off   +9.7 ps     0 ps       +6.0 ps 
 release-7        2026-12-24  14       sign-off   +14.5 ps    0 ps       +6.0 ps     0         0      final, 71,336 cells         input-hold-1
 release-8        2026-12-24  14       route      +8.5 ps     0 ps       +3.0 ps     0         none   final, mended reclaim rule  reclaim-1
 release-8        2026-12-24  14       ECO        +20.2 ps    0 ps       +7.4 ps     not kept  n.k.   final, ECO round 1 of 3     reclaim-1
+release-8        2026-12-25  14       sign-off   +20.0 ps    0 ps       +6.0 ps     0         0      final, 69,629 cells         release-1.4
+recovery-1       2026-12-25  14       ECO        +19.5 ps    0 ps       +6.0 ps     not kept  n.k.   final, 69,575 cells         reclaim-1
 ===============  ==========  =======  =========  ==========  =========  ==========  ========  =====  ==========================  ===============
 
 place-1 ran the RTL of commit 15c492f with the first synthesis script. place-2 to place-4 ran the
@@ -156,9 +158,13 @@ fresh clone of commit 2a2c37e, whose closing rounds also repair hold on the inpu
 (the record of run release-7): both revisions ended SIGNOFF PASS, the base passed every own check,
 and the final revision's hold cells failed ``make targets`` (418.3 um2 against 418 um2), so no
 release was made; its rows give the worst of all modes and corners. release-8 lays out the final revision of commit 7b7e2f0,
-whose RTL patch mends the reclaim rule (DR-35); its rows are the flow's own figures at SS after the
-repair on the global routes and after the first timing ECO round, and it had not finished when its
-record was written.
+whose RTL patch mends the reclaim rule (DR-35): its first rows are the flow's own figures at SS
+after the repair on the global routes and after the first timing ECO round, and its third the worst
+of all modes and corners at sign-off (SIGNOFF PASS), after the run had been stopped in its third
+timing ECO round and taken up from its saved databases; its final revision is that of release 1.4.
+recovery-1 is the hold buffer recovery (``ECO_HOLD_RECOVERY = 1``) and the closing rounds on a copy of
+release-8's routed slew ECO design; its row gives the closing rounds' own figures (setup at SS,
+hold at FF), and it was not signed off.
 
 Clean runs and CI
 =================
@@ -178,7 +184,9 @@ release-6   4e0e623  1.3      3 h 44 min  2 h 04 min   3 h 07 min    8.6        
 release-7   2a2c37e  none     4 h 08 min  2 h 19 min   3 h 26 min    7.7         14.3 GiB
 ==========  =======  =======  ==========  ===========  ============  ==========  ===========
 
-release-1 ran on an otherwise idle machine, release-2 beside other runs; release-2's final revision
+Run release-8, which laid out the final revision alone and was taken up after a stop, is not a
+clean run and is not listed; its record gives its stage times. release-1 ran on an otherwise idle
+machine, release-2 beside other runs; release-2's final revision
 stopped in its third ECO round after 1 h 59 min. ``make signoff-revision RECORD=1 CORES=8`` took
 2 h 14 min for the base alone (run signoff-5) and 3 h 1 min for the final revision before the clock
 ECO (run final-signoff-1), each beside other runs. release-7 ended with exit status 2 on the final
@@ -210,6 +218,8 @@ d48dcf9       2026-12-24  1,491 s   both revisions side by side, the base's part
                                     checks (2cfcf47 with d48dcf9's ``.ci/run`` and bench patch)
 af6d4d5       2026-12-25  1,577 s   both revisions side by side, the base's part 1,226 s, beside run
                                     release-8's layout and a clean run of the base
+fea1900       2026-12-25  1,484 s   both revisions side by side, the base's part 1,093 s, beside run
+                                    release-8's routing
 ============  ==========  ========  ==============================================================
 
 RTL freeze

@@ -23,15 +23,15 @@ darbuka_ni_final,bench_requests_inside_pool_off,18
 darbuka_ni_final,bench_requests_inside_pool_on,76
 darbuka_ni_final,bench_response_flits_per_cycle,0.9994
 darbuka_ni_final,bench_response_latency_cycles,6
-darbuka_ni_final,cell_area_um2,10950.6
+darbuka_ni_final,cell_area_um2,10825.9
 darbuka_ni_final,core_area_um2,36130.4
 darbuka_ni_final,die_area_um2,37791.4
 darbuka_ni_final,excepted_endpoints,0
 darbuka_ni_final,exceptions,4
-darbuka_ni_final,hold_slack_ns,0.002159
+darbuka_ni_final,hold_slack_ns,0.00602
 darbuka_ni_final,period_ns,0.8333
-darbuka_ni_final,power_mw,87.7962
-darbuka_ni_final,setup_slack_ns,0.014026
-darbuka_ni_final,synth_cells,57622
-darbuka_ni_final,timed_endpoints,58548
-darbuka_ni_final,wire_length_um,585420
+darbuka_ni_final,power_mw,87.6392
+darbuka_ni_final,setup_slack_ns,0.020027
+darbuka_ni_final,synth_cells,57800
+darbuka_ni_final,timed_endpoints,58604
+darbuka_ni_final,wire_length_um,579371

@@ -11,80 +11,70 @@ northeast notch holds the memory controller's scheduler.
 
 ![Routed final revision](doc/figures/final_routed.png)
 
-The picture is the routed final revision at 14 sources, the design of the clean run release-6
-(release 1.3, commit 4e0e623), drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
+The picture is the routed final revision at 14 sources, the design of run release-8 (release 1.4),
+drawn by `flow/pictures.tcl` (PICTURE=routed) on that build: the
 request bank in the west arm with the link table below it, and the reorder bank in the south arm,
 beside the notch, with the NoC link on the west edge and the register port and clocks on the south
-edge. `doc/figures/routed.png` is the routed base revision of the same run, and
-`doc/figures/congestion.png` and `doc/figures/final_congestion.png` are the global-route congestion
-maps of the base and of the final revision of that run (`make pictures`).
+edge. `doc/figures/routed.png` is the routed base revision of release 1.4 and 1.3 (run release-6),
+and `doc/figures/congestion.png` and `doc/figures/final_congestion.png` are the global-route
+congestion maps of the base of run release-6 and of the final revision of run release-8 (`make
+pictures`).
 
 ## Status
 
-Release 1.3 (commit 4e0e623, run release-6; the Darbuka-NI release 1.3 record in `runs/`) is the
-signed-off hand-off of both revisions: one `make signoff RECORD=1` in a fresh clone rebuilt both
-from the RTL to GDS in 3 h 44 min, both ended SIGNOFF PASS in both modes at SS, TT and FF, every own
-check of both passed, `signoff run --release` passed on each build, and `make views-check` passed on
-both. The final revision, with the shared credit pool, is the one that tapes out. Release 1.3
-changes the layout of both revisions against release 1.2 (commit f943b07, run release-4), not their
-RTL: both revisions end with two closing ECO rounds that repair hold at FF, in both modes, to a
-margin of 6 ps on the paths from registers, keep the paths from input ports as the timing ECO rounds
-leave them, and end with setup swaps at SS (commit 6755a51), since sign-off's notes on closing found
-hold inside a block 4 to 6 ps worse in flat timing at a top. Release 1.2 put a BUFx4 beside the pin
-of each far-driven output; release 1.1 (commit 3047b6e) gave each output port that shared its net a
-buffer of its own; release 1.0 is commit 93b2287 (run release-1).
+Release 1.4 (commit fea1900; the Darbuka-NI release 1.4 record in `runs/`) is the signed-off
+hand-off of both revisions. Its final revision, the one that tapes out, has the reclaim rule of
+commit 7b7e2f0 (DR-35 in the design review). With the pool on, an idle borrower that holds no credit
+and is owed none is now asked for its loan once while it stays idle, and again only with a credit
+returned to it. Release 1.3 asked such a source again and again, which could keep class 1 full and
+stop every response. The bench run `aging,pool_cap_busy,pool_cap_refund,pool_idle_borrowers`, the
+bench's reference model and both pool models fail release 1.3's rule and pass the mended one.
 
-The final revision of release 1.3 has a fault found since (DR-35 in the design review, the
-integration notes' open items): with the pool on, idle borrowers that hold no credit and are owed
-none could be asked for their loans again and again, keep class 1 full, and stop every response.
-Commit 7b7e2f0 mends the final revision's RTL patch: such a source is asked once while it stays
-idle, and again only with a credit returned to it. The bench run
-`aging,pool_cap_busy,pool_cap_refund,pool_idle_borrowers`, the bench's reference model and both
-pool models fail release 1.3's rule and pass the mended one. **The mended final revision is not
-signed off.** Its clean layout run (run release-8, the final revision alone from the layout inputs
-of commit 7b7e2f0; the record of run release-8 in `runs/`) had reached the timing ECO rounds when
-this commit was made, and no sign-off of it exists. The base's RTL is unchanged, and release 1.3's
-base stays its signed-off hand-off.
+Run release-8 laid the final revision out (the record of run release-8 in `runs/`). It ended
+SIGNOFF PASS in both modes at SS, TT and FF, every own check passed, `signoff run --release` passed
+on its build, and `make views-check` passed. The run was stopped in its third timing ECO round and
+taken up from its saved databases, with every stage's inputs unchanged. Its closing rounds also
+repair hold on the paths from input ports on `clk` (commit 2a2c37e), so every path ends at +6.0 ps
+of hold or more at FF, and its hold cells take 392.5 um2 of their 418 um2 budget.
 
-The flow after release 1.3 is not signed off. Commit 2a2c37e adds two passes to each closing round
-that repair hold on the paths from input ports on `clk` to the same 6 ps margin, with SS and FF
-loaded so that a buffer goes only where setup at SS keeps 50 ps (`flow/eco_input_hold.tcl`). Its
-clean run release-7 (the record of run release-7 in `runs/`) ended SIGNOFF PASS on both revisions,
-and the base passed every own check, with hold at FF of +6.0 ps and setup at SS of +9.7 ps. The
-final revision's hold cells came to 418.3 um2 against its 418 um2 budget, so `make targets` failed
-and no release was made. Commit 040e9a1 then writes each database with its nets' pins in name order,
-the cause that run found of the runs' not repeating. Two settings of `flow/config.mk`, both off by
-default and not yet used in a finished run, address the hold cells: `ECO_INPUT_HOLD = 0` leaves the
-input hold passes out, as in release 1.3, and `ECO_HOLD_RECOVERY = 1` removes, before the closing
-rounds, the hold buffers whose endpoints keep 10 ps of hold with their delay taken out, at SS, TT and
-FF in both modes (`flow/eco_hold_recovery.tcl`). On a copy of run release-8's design after its first
-timing ECO round it removed 57 buffers (5.8 um2); routed and extracted again, their endpoints kept at
-least +7.7 ps of hold at FF and the design's worst hold did not move (the record of run release-8).
+The base's RTL is that of release 1.0, and release 1.4's base is the layout of release 1.3 (commit
+4e0e623, run release-6; the Darbuka-NI release 1.3 record). At release 1.4's commit `make signoff`
+builds the base with the final revision's flow above. Run release-7 signed a base of that flow off
+before the pin order of commit 040e9a1, and no release has one. The base's figures below are
+release-6's. The earlier releases are 1.3 (commit 4e0e623, run release-6), 1.2 (f943b07,
+release-4), 1.1 (3047b6e, release-3) and 1.0 (93b2287, release-1), each with its record in `runs/`.
 
-The table gives each revision's figures from run release-6 (commit 4e0e623), unless a row names
-another run.
+Two settings of `flow/config.mk`, both off by default, bear on the hold cells. `ECO_INPUT_HOLD = 0`
+leaves the input hold passes out, as in release 1.3. `ECO_HOLD_RECOVERY = 1` removes, before the
+closing rounds, the hold buffers whose endpoints keep 10 ps of hold with their delay taken out, at
+SS, TT and FF in both modes (`flow/eco_hold_recovery.tcl`). On a copy of run release-8's routed
+slew ECO design it removed 55 buffers, and after the closing rounds the layout had 387.0 um2 of hold
+cells against run release-8's 392.5 um2. That layout was not signed off.
+
+The table gives the base's figures from run release-6 (release 1.3, commit 4e0e623) and the final
+revision's from run release-8 (release 1.4), unless a row names another run.
 
 | Target | Limit | Base, measured | Base run | Final, measured | Final run |
 |---|---|---|---|---|---|
-| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-6 (bench) | 1.0 pool off; at least 0.99 pool on | release-6 (bench) |
-| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-6 (bench) | 0.9994 pool off; at least 0.99 pool on | release-6 (bench) |
-| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-6 (bench) | 6 and 6 pool off; at most 7 pool on | release-6 (bench) |
-| Setup, core clock 833 ps, routed | no negative slack | SS +6.4 ps, TT +123.6 ps, FF +181.3 ps (shift: +5.51 ns) | release-6 | SS +14.0 ps, TT +136.1 ps, FF +191.3 ps (shift: +5.43 ns) | release-6 |
-| Hold, both modes, routed | no negative slack | SS +9.4 ps, TT +3.8 ps, FF +0.8 ps, each on an input port path; from registers SS +12.3 ps, TT +10.6 ps, FF +6.0 ps | release-6 | SS +13.5 ps, TT +9.0 ps, FF +2.2 ps; from registers SS +13.5 ps, TT +9.0 ps, FF +6.0 ps (FF on an input port path) | release-6 |
-| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.2 ps at SS, 0 of 2,275 port registers over | release-6 | 35.9 ps at SS, 0 of 2,273 port registers over | release-6 |
-| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 295.6 ps at SS, 297.0 ps at FF; 17.4 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 614 outputs | release-6 | 298.0 ps at SS, 297.8 ps at FF; 13.7 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 582 outputs | release-6 |
-| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-6 |
-| SLVT share of cells | at most 28% | 5.5% | own checks of release-6 (`make targets`) | 7.2% | own checks of release-6 |
-| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.8% routed | own checks of release-6 | 54.8% placed, 60.7% routed | own checks of release-6 |
-| Placed cells | about 48,000 (synthesized: 47,336 base, 57,622 final) | 57,087 against the plan's 56,000 (+1.9%) | release-6 | 71,251 against the plan's 69,900 (+1.9%) | release-6 |
-| Hold cells | at most 418 um2 | 3,033 cells, 285.3 um2 (scan links 1,093, input ports 1,312, register to register 628) | own checks of release-6 (`make targets`) | 4,150 cells, 413.7 um2 (scan links 1,245, input ports 1,908, register to register 997) | own checks of release-6 |
-| Power at SS, sustained workload | none set | 81.5 mW, 56.5 mW of it in the SRAMs | release-6 | 87.8 mW, 59.6 mW of it in the SRAMs | release-6 |
-| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-6 | VDD 2.07%, VSS 2.10%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-6 |
-| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-6 | pass, pass, 0 | release-6 |
-| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-6 | 99.25% / 99.02% | release-6 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-6 | 30 of 30 / 20 of 20 | release-6 |
-| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-6) | 76 | final bench, pool on (release-6) |
-| Liberty views against flat timing | none set; `make views-check` allows 5 ps | pass: inputs within 0.05 ps, outputs within 1.8 ps | views of release-6 | pass: inputs within 0.05 ps, outputs within 2.5 ps | views of release-6 |
+| Request flits per cycle, sustained workload | at least 0.99 | 1.0 | release-6 (bench) | 1.0 pool off; at least 0.99 pool on | release-8 (bench) |
+| Response flits per cycle, sustained workload | at least 0.99 | 0.9994 | release-6 (bench) | 0.9994 pool off; at least 0.99 pool on | release-8 (bench) |
+| Request and response latency, uncontended | at most 7 cycles | 6 and 6 | release-6 (bench) | 6 and 6 pool off; at most 7 pool on | release-8 (bench) |
+| Setup, core clock 833 ps, routed | no negative slack | SS +6.4 ps, TT +123.6 ps, FF +181.3 ps (shift: +5.51 ns) | release-6 | SS +20.0 ps, TT +144.8 ps, FF +210.5 ps (shift: +5.41 ns) | release-8 |
+| Hold, both modes, routed | no negative slack | SS +9.4 ps, TT +3.8 ps, FF +0.8 ps, each on an input port path; from registers SS +12.3 ps, TT +10.6 ps, FF +6.0 ps | release-6 | SS +11.7 ps, TT +10.2 ps, FF +6.0 ps, input port paths included | release-8 |
+| Clock port skew, port registers | at most 41.7 ps from the mean arrival | 31.2 ps at SS, 0 of 2,275 port registers over | release-6 | 32.3 ps at SS, 0 of 2,267 port registers over | release-8 |
+| Slew, capacitance, port buffers | at most 320 ps, Liberty's limits, a buffer at every port | 295.6 ps at SS, 297.0 ps at FF; 17.4 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 614 outputs | release-6 | 294.3 ps at SS, 282.3 ps at FF; 12.3 fF; every port buffered, each output on a driver of its own, and a buffer beside the pin of 580 outputs | release-8 |
+| Outline, pins and pin order of the base | unchanged | | | unchanged (frozen check, 4 of 4) | release-8 |
+| SLVT share of cells | at most 28% | 5.5% | own checks of release-6 (`make targets`) | 8.0% | own checks of release-8 |
+| Utilization of the L | 50% base, about 54% final, at placement | 50.3% placed, 55.8% routed | own checks of release-6 | 54.4% placed, 60.2% routed | own checks of release-8 |
+| Placed cells | about 48,000 (synthesized: 47,336 base, 57,800 final) | 57,087 against the plan's 56,000 (+1.9%) | release-6 | 69,629 against the plan's 69,900 (-0.4%) | release-8 |
+| Hold cells | at most 418 um2 | 3,033 cells, 285.3 um2 (scan links 1,093, input ports 1,312, register to register 628) | own checks of release-6 (`make targets`) | 3,997 cells, 392.5 um2 (scan links 1,160, input ports 2,138, register to register 699) | own checks of release-8 |
+| Power at SS, sustained workload | none set | 81.5 mW, 56.5 mW of it in the SRAMs | release-6 | 87.6 mW, 59.6 mW of it in the SRAMs | release-8 |
+| Static IR drop per rail, each SRAM 3 mW | at most 3% | VDD 2.07%, VSS 2.09%, with the bump array moved half a pitch both ways, the worst of the four offsets that `make ir-offsets` ran on this build | release-6 | VDD 2.07%, VSS 2.10%, with the bump array moved half a pitch both ways; of the four offsets that `make ir-offsets` ran on this build, half a pitch in x alone gave VDD 2.10% | release-8 |
+| DRC, LVS, router violations | clean | pass (the deck on sign-off's sample of windows), pass, 0 | release-6 | pass, pass, 0 | release-8 |
+| Coverage of RTL lines / branches | at least 90% / 90% | 99.06% / 98.73% | release-6 | 99.25% / 99.02% | release-8 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | release-6 | 30 of 30 / 20 of 20 | release-8 |
+| Requests one source holds in the block, others idle | none set | 18 | final bench, pool off (release-6) | 76 | final bench, pool on (release-8) |
+| Liberty views against flat timing | none set; `make views-check` allows 5 ps | pass: inputs within 0.05 ps, outputs within 1.8 ps | views of release-6 | pass: inputs within 0.05 ps, outputs within 2.1 ps | views of release-8 |
 | Protocol models | no error | all four pass, 18 seeded bugs caught | `make model`, `make model-bugs` (commit of the mended reclaim rule, 2026-12-24) | | |
 
 The final revision's bench has 12 runs, the pool's runs among them. With the pool on, the runs
@@ -100,43 +90,47 @@ every input port and scan input, a buffer of its own for each output port that s
 scan chains ordered by clock leaf, a clock tree with the memories clocked ahead, three repair
 passes, routing, ECO rounds that route only their changed nets with the other wires kept, a buffer
 beside the pin of each far-driven output, the slew ECO, two closing rounds with a 6 ps hold margin
-at FF on the paths from registers, and fill; for the final revision also the clock ECO and a third
-ECO round. Run release-6 signed both revisions off from one clean checkout (release 1.3); the
-project's own checks pass on both of its designs: the scan
-shift simulation through all 16 chains of the final netlist, the four-state simulations of the RTL
-and of the synthesized netlist, the floorplan check, `make targets` and `make clock-report`. The
-hand-off views of both revisions are built by `make views` and pass `make views-check`.
+at FF on the paths from registers and then on the input ports' paths, and fill; for the final
+revision also the clock ECO and a third ECO round. Run release-6 signed both revisions off from one
+clean checkout (release 1.3), and run release-8 the final revision of release 1.4. The project's own
+checks pass on the designs of release 1.4: the scan shift simulation through all 16 chains of the
+final netlist, the four-state simulations of the RTL and of the synthesized netlist, the floorplan
+check, `make targets` and `make clock-report`. The hand-off views of both revisions are built by
+`make views` and pass `make views-check`.
 
 What is open (`signoff/pending` is empty; every open item below is the project's own):
 
-- The mended final revision (commit 7b7e2f0 and later) has no layout that is signed off. A clean
-  `make signoff RECORD=1` builds and signs off both revisions; run release-8 was the first try and
-  did not finish (its record gives where it stood).
-- CI takes longer than its 20-minute aim since it checks both revisions: 1,491 s for commit d48dcf9
-  and 1,577 s for commit af6d4d5, each beside layout runs, and no run on an otherwise idle machine
-  yet (runs table, section "Clean runs and CI").
-- The final revision's hold cells take 413.7 um2 of their 418 um2 budget in release 1.3 (run
-  release-6), with about 70 HB1xp67 cells to spare. With the input hold passes of commit 2a2c37e
-  they took 418.3 um2 in run release-7, 15 HB1xp67 from those passes and the rest from the spread
-  between runs, and failed `make targets`. The hold cells must shrink before the input ports' paths
-  can get their margin in the final revision. Its clk port skew at SS was 35.9 ps in release-6 and
-  34.9 ps in release-7, against 41.7 ps.
-- In release 1.3 the paths from input ports keep the hold that the timing ECO rounds leave: at FF
-  +0.8 ps on the base and +2.2 ps on the final revision, and +3.8 ps on the base at TT from
-  `scan_in[6]`, on top of the 8 ps hold uncertainty of the constraints. The paths from registers end
-  at +6.0 ps at FF on both revisions, the margin that the sign-off command's notes on closing
-  advise for hold inside a block under flat timing at a top. Run release-7 took the input ports'
-  paths to +7.7 ps (base) and +6.3 ps (final) at FF, but is no release (see above).
+- The base of release 1.4 is release 1.3's, laid out with the flow of commit 6755a51. The base has
+  not been signed off with the flow of release 1.4's commit, and no clean `make signoff RECORD=1` of
+  that commit has built both revisions. Such a run of commit be996ce, whose flow is the same,
+  started on 2026-12-25 and had not finished when release 1.4 was recorded.
+- Run release-8, whose final revision is release 1.4's, was stopped in its third timing ECO round
+  and taken up from its saved databases, so its layout does not come from one uninterrupted run.
+- CI takes longer than its 20-minute aim since it checks both revisions: 1,491 s for commit d48dcf9,
+  1,577 s for commit af6d4d5 and 1,484 s for commit fea1900, each beside layout runs, and no run on
+  an otherwise idle machine yet (runs table, section "Clean runs and CI").
+- The final revision's hold cells take 392.5 um2 of their 418 um2 budget in run release-8, with the
+  input hold passes in. They took 413.7 um2 in release 1.3 without those passes and 418.3 um2 in run
+  release-7 with them, which failed `make targets`. Runs spread by several um2, so the margin is not
+  assured for a later run.
+- In release 1.4's base, as in release 1.3, the paths from input ports keep the hold that the timing
+  ECO rounds leave: +0.8 ps at FF and +3.8 ps at TT from `scan_in[6]`, on top of the 8 ps hold
+  uncertainty of the constraints. The paths from registers end at +6.0 ps at FF, the margin that
+  the sign-off command's notes on closing advise for hold inside a block under flat timing at a
+  top. The final revision of release 1.4 has that margin on every path.
+- On release 1.4's final revision the bump array moved half a pitch in x alone reads 2.10% of VDD
+  drop, 0.03 points above the case of half a pitch both ways that sign-off reads; every case passes
+  the 3% limit, and the committed feed points were left as they are.
 - The base's setup at SS is +6.4 ps in release 1.3, 3.4 ps less than in release 1.2; its closing
   rounds found no swap to make.
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
   misses a pin; the ECO rounds then repair setup again on placement estimates (commits 1fc30e9 and
-  91f5d40). It did not occur in run release-4; in runs release-3 and release-6 it struck the final
-  revision's third round, and the closing rounds made up for it.
+  91f5d40). It did not occur in run release-4; in runs release-3, release-6 and release-8 it struck
+  the final revision's third round, and the closing rounds made up for it.
 - The closing rounds' cell swaps (`flow/eco_sizing.tcl`) weigh setup at SS only: a faster cell also
   shortens the short paths through it, and the last round's swaps come after its hold passes, so a
-  swap can take hold slack that nothing repairs before sign-off. In run release-6 the final
-  revision's last round kept 11 swaps, and hold at FF on the paths from registers ended at +6.0 ps.
+  swap can take hold slack that nothing repairs before sign-off. In run release-8 the final
+  revision's last round kept 7 swaps, and hold at FF ended at +6.0 ps.
 - The clock ECO bounds a gate's move by the setup slack of its registers only, not by that of its
   own enable, and the ECO's buffering repair sizes new nets without their wires (a gate clone lost
   48 ps in run final-signoff-5's second round; the second and third rounds of run release-2 lost 28
@@ -150,7 +144,7 @@ What is open (`signoff/pending` is empty; every open item below is the project's
   at 8 threads, then routed differently (the record of run release-7, "Repeatability"). Commit
   040e9a1 sorts every net's pins before each database is written. Until a clean run of it has been
   compared with another, repeatability is not shown.
-- The output pin buffers stand 10 to 14.4 um from their pins, not beside them, because the rows
+- The output pin buffers stand 10 to 14.5 um from their pins, not beside them, because the rows
   along the pins are full; the views check passes with them, and the stage stops if one lands
   further than 20 um away.
 
@@ -204,8 +198,8 @@ mutants run beside synthesis and placement, and the final revision's placement t
 clean clone, run with only `PATH` in its environment on 2026-12-24, CI of commit d48dcf9 passed in
 24.9 minutes (1,491 s), which is over the 20-minute aim. The base's part took 1,178 s. Beside it ran
 another run's layout of the final revision on 8 threads and Murphi model checks on 4. CI of commit
-af6d4d5 passed in 1,577 s beside two layout runs. The time on an otherwise idle machine has not been
-measured. The runs table lists these runs and earlier ones.
+af6d4d5 passed in 1,577 s beside two layout runs, and CI of commit fea1900 in 1,484 s beside one.
+The time on an otherwise idle machine has not been measured. The runs table lists these runs and earlier ones.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
