@@ -220,6 +220,8 @@ af6d4d5       2026-12-25  1,577 s   both revisions side by side, the base's part
                                     release-8's layout and a clean run of the base
 fea1900       2026-12-25  1,484 s   both revisions side by side, the base's part 1,093 s, beside run
                                     release-8's routing
+0571af3       2026-12-25  1,401 s   both revisions side by side, the base's part 1,038 s, beside the
+                                    clean run of commit be996ce (release 1.4's record)
 ============  ==========  ========  ==============================================================
 
 RTL freeze

@@ -107,8 +107,9 @@ What is open (`signoff/pending` is empty; every open item below is the project's
 - Run release-8, whose final revision is release 1.4's, was stopped in its third timing ECO round
   and taken up from its saved databases, so its layout does not come from one uninterrupted run.
 - CI takes longer than its 20-minute aim since it checks both revisions: 1,491 s for commit d48dcf9,
-  1,577 s for commit af6d4d5 and 1,484 s for commit fea1900, each beside layout runs, and no run on
-  an otherwise idle machine yet (runs table, section "Clean runs and CI").
+  1,577 s for commit af6d4d5, 1,484 s for commit fea1900 and 1,401 s for commit 0571af3, each beside
+  layout runs, and no run on an otherwise idle machine yet (runs table, section "Clean runs and
+  CI").
 - The final revision's hold cells take 392.5 um2 of their 418 um2 budget in run release-8, with the
   input hold passes in. They took 413.7 um2 in release 1.3 without those passes and 418.3 um2 in run
   release-7 with them, which failed `make targets`. Runs spread by several um2, so the margin is not
@@ -198,7 +199,8 @@ mutants run beside synthesis and placement, and the final revision's placement t
 clean clone, run with only `PATH` in its environment on 2026-12-24, CI of commit d48dcf9 passed in
 24.9 minutes (1,491 s), which is over the 20-minute aim. The base's part took 1,178 s. Beside it ran
 another run's layout of the final revision on 8 threads and Murphi model checks on 4. CI of commit
-af6d4d5 passed in 1,577 s beside two layout runs, and CI of commit fea1900 in 1,484 s beside one.
+af6d4d5 passed in 1,577 s beside two layout runs, and CI of commits fea1900 and 0571af3 in 1,484 s
+and 1,401 s beside one.
 The time on an otherwise idle machine has not been measured. The runs table lists these runs and earlier ones.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
