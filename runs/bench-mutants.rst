@@ -158,3 +158,73 @@ with ``pool_cap_refund``               30 of 30      20 of 20        99.247 %   
 The run with ``aging`` and ``pool_cap_busy`` grows from 5673 to 12171 cycles. The guard that one
 round lands in the meeting cycle was seen to fail with the sweep cut short. The switch-on case of
 the same flag stays unchecked, and gate-level simulation was not run.
+
+Register port: reads queued among writes
+----------------------------------------
+
+A one-line fault in the register port (issue 32) passed every test of CI at commit da808a5: in
+``rtl/ni_csr_port.v``, line 238, the count of writes waiting ahead of the oldest queued read, which
+goes down by one when a write starts, went down only when it was already 0::
+
+    old: ar_writes_ahead_0 <= ar_writes_ahead_0 - {1'b0, ar_writes_ahead_0 != 2'd0};
+    new: ar_writes_ahead_0 <= ar_writes_ahead_0 - {1'b0, ar_writes_ahead_0 == 2'd0};
+
+With it, a read that is complete while a complete write waits for the port is never started, and
+the port answers no read again until a port reset. The ports show it, as a read that gets no
+response. No test had built that case: the single-access master sends a read only after the write
+ahead of it has started, and the pipelined master of run ``registers`` sent its reads after every
+write had been answered. Sign-off's mutant check did not draw this line among its 30 mutants.
+
+The bench task ``reads_among_writes`` now follows the pipelined writes and reads of run
+``registers`` (seed 8) in both revisions. The first write's response is held for 80 or 100 register
+clock edges, so the second write holds the port in its response state and the later accesses wait
+in the port's queues. Section "Register port" of "Darbuka-NI interface" fixes each outcome:
+
+* Four THRESHOLD writes (3 to 6), then a read once all four are in: the read must return 6. The
+  reference model's edges must show the read complete after the fourth write and before the third
+  one starts, so that two writes wait ahead of it.
+* Writes of 8 and 9, then a write of 10, a read, a write of 11 and a read, each sent once the one
+  before is in: the reads must return 10 and 11, with the model's edges showing the first read
+  between the third and fourth writes and both reads complete before the third write starts. This
+  puts a read with writes ahead of it in each of the two read queue places.
+* A write of 12 and a read of THRESHOLD taken at the same edge, which the model must mark as such:
+  the read may return 11 or 12, and both must be answered OKAY.
+
+Every read must be answered within 4,000 ``clk`` cycles. Each check was seen to fail on a bad input,
+built from copies of the RTL or bench that were not kept, with the bench built by Verilator from the
+sources of ``design.json`` and run as ``+test=registers +seed=8``:
+
+==============================================================  =====================================================
+Bad input                                                       Failure
+==============================================================  =====================================================
+the fault above (line 238)                                      first read never answered (0 of 1 read responses)
+the same fault in the second place's count (line 243)           second read of the second part never answered
+writes ahead of a new read counted as none                      the model's check: a read response it had not placed
+bench sending the first part's read with the writes             read complete before the fourth write; read 3, not 6
+bench sending the same-edge read one register clock edge later  the port took them at different edges
+==============================================================  =====================================================
+
+``signoff run signoff/darbuka_ni.toml --only lock,design,bench,coverage,mutants -j 4`` (``make
+bench``) on a copy of the checkout with the fault of line 238 failed::
+
+    fail run/test=registers,seed=8: BENCH FAIL cycle 8384: read behind two waiting writes: 0 of 1 read and 4 of 4 write responses after 4000 cycles
+
+``make bench`` and ``make bench REVISION=final`` with the new bench and the unchanged RTL passed
+lock, design, bench (15 of 15), coverage and mutants on 2026-12-26 with 4 processes each:
+
+=====================================  ============  ==============  ==========  =========
+Bench                                  All modules   Control logic   Lines       Branches
+=====================================  ============  ==============  ==========  =========
+base, bench of da808a5                 30 of 30      20 of 20        99.06 %     98.728 %
+base, with ``reads_among_writes``      30 of 30      20 of 20        99.06 %     98.728 %
+final, bench of da808a5                30 of 30      20 of 20        99.248 %    99.022 %
+final, with ``reads_among_writes``     30 of 30      20 of 20        99.141 %    98.826 %
+=====================================  ============  ==============  ==========  =========
+
+The rows of da808a5 are ``make bench`` and ``make bench REVISION=final`` rerun on that commit the
+same day for this comparison. Run ``registers`` grows from 5,225 to 5,869 cycles in the base. In the final revision one
+line and one branch are no longer reached: the arm ``loaned[s] ? due_reach`` of the credit-due flag
+in ``rtl/ni_credit_counters.v`` (line 316 of the patched source), the cycle of a loan to a source
+with no ask and no refill. Before, only run ``registers,pool_switch`` reached it, once, in the
+random traffic of ``pool_switch``; the new task moves that traffic to other cycles. No directed
+test reaches it.

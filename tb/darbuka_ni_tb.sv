@@ -2601,6 +2601,110 @@ module darbuka_ni_tb;
     end
   endtask
 
+  // Wait until the pins have taken the given numbers of write addresses, write
+  // data and read addresses, and then two register clock edges more, by which
+  // the port has taken them from its pin registers.
+  task automatic pipe_wait_sent(int writes, int reads, string what);
+    int waited;
+    waited = 0;
+    while ((pipe_aw_sent < writes || pipe_w_sent < writes || pipe_ar_sent < reads) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (pipe_aw_sent < writes || pipe_w_sent < writes || pipe_ar_sent < reads) begin
+      fail($sformatf("%s: %0d write addresses, %0d write data and %0d read addresses taken after %0d cycles, expected %0d, %0d and %0d",
+                     what, pipe_aw_sent, pipe_w_sent, pipe_ar_sent, waited, writes, writes, reads));
+    end
+    csr_tick();
+    csr_tick();
+  endtask
+
+  // The port serves reads and writes in the order in which they are complete,
+  // and a read is answered however many writes were waiting ahead of it. The
+  // first write's response is held, so the second write holds the port and the
+  // later accesses wait in its queues. A write and a read of one register taken
+  // at the same edge are served in either order.
+  task automatic reads_among_writes();
+    bit [33:0] seen;
+    $display("cycle %0d: reads queued among writes, then a write and a read at one edge", cycle);
+
+    // one read complete after two waiting writes
+    pipe_start(20, 40, 80);
+    for (int i = 0; i < 4; i++) begin
+      model.threshold_written(3 + i);
+      pipe_write(REG_THRESHOLD, 3 + i, 4'hF);
+    end
+    pipe_wait_sent(4, 0, "read behind two waiting writes");
+    pipe_read(REG_THRESHOLD);
+    pipe_wait(1, 4, 4000, "read behind two waiting writes");
+    for (int i = 0; i < 4 && i < pipe_b_received.size(); i++) begin
+      check_pipe_write(i, AXI_OKAY, "THRESHOLD write ahead of a read");
+    end
+    if (pipe_r_received.size() == 1 && pipe_b_access.size() == 4) begin
+      if (!(pipe_r_access[0].complete > pipe_b_access[3].complete
+            && pipe_r_access[0].complete < pipe_b_access[2].start)) begin
+        fail($sformatf("read behind two waiting writes: read complete at edge %0d, fourth write complete at %0d, third write started at %0d",
+                       pipe_r_access[0].complete, pipe_b_access[3].complete, pipe_b_access[2].start));
+      end
+      check_pipe_read(0, 6, AXI_OKAY, "THRESHOLD read behind two waiting writes");
+    end
+    pipe_stop();
+
+    // write 10, read, write 11, read, all waiting together
+    pipe_start(20, 40, 100);
+    for (int i = 0; i < 2; i++) begin
+      model.threshold_written(8 + i);
+      pipe_write(REG_THRESHOLD, 8 + i, 4'hF);
+    end
+    pipe_wait_sent(2, 0, "reads between waiting writes");
+    model.threshold_written(10);
+    pipe_write(REG_THRESHOLD, 10, 4'hF);
+    pipe_wait_sent(3, 0, "reads between waiting writes");
+    pipe_read(REG_THRESHOLD);
+    pipe_wait_sent(3, 1, "reads between waiting writes");
+    model.threshold_written(11);
+    pipe_write(REG_THRESHOLD, 11, 4'hF);
+    pipe_wait_sent(4, 1, "reads between waiting writes");
+    pipe_read(REG_THRESHOLD);
+    pipe_wait(2, 4, 4000, "reads between waiting writes");
+    for (int i = 0; i < 4 && i < pipe_b_received.size(); i++) begin
+      check_pipe_write(i, AXI_OKAY, "THRESHOLD write between reads");
+    end
+    if (pipe_r_received.size() == 2 && pipe_b_access.size() == 4) begin
+      if (!(pipe_r_access[0].complete > pipe_b_access[2].complete
+            && pipe_r_access[0].complete < pipe_b_access[3].complete
+            && pipe_r_access[1].complete > pipe_b_access[3].complete
+            && pipe_r_access[1].complete < pipe_b_access[2].start)) begin
+        fail($sformatf("reads between waiting writes: reads complete at edges %0d and %0d, third and fourth writes at %0d and %0d, third write started at %0d",
+                       pipe_r_access[0].complete, pipe_r_access[1].complete, pipe_b_access[2].complete,
+                       pipe_b_access[3].complete, pipe_b_access[2].start));
+      end
+      check_pipe_read(0, 10, AXI_OKAY, "THRESHOLD read between writes of 10 and 11");
+      check_pipe_read(1, 11, AXI_OKAY, "THRESHOLD read after the write of 11");
+    end
+    pipe_stop();
+
+    // a write and a read taken at the same edge
+    pipe_start(0, 0, 0);
+    model.threshold_written(12);
+    pipe_write(REG_THRESHOLD, 12, 4'hF);
+    pipe_read(REG_THRESHOLD);
+    pipe_wait(1, 1, 400, "write and read at one edge");
+    if (pipe_r_received.size() == 1 && pipe_b_received.size() == 1) begin
+      if (!pipe_r_access[0].order_free) begin
+        fail("write and read at one edge: the port took them at different edges");
+      end
+      check_pipe_write(0, AXI_OKAY, "THRESHOLD write beside a read");
+      seen = pipe_r_received[0];
+      if (seen !== {32'd11, AXI_OKAY} && seen !== {32'd12, AXI_OKAY}) begin
+        fail($sformatf("write and read at one edge: THRESHOLD reads %08h resp %0d, expected 11 or 12 with OKAY",
+                       seen[33:2], seen[1:0]));
+      end
+    end
+    pipe_stop();
+    $display("cycle %0d: reads among writes answered in order", cycle);
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [1:0] resp;
@@ -2699,6 +2803,7 @@ module darbuka_ni_tb;
     expect_register(REG_ERROR_COUNT, 2, AXI_OKAY, "ERROR_COUNT after a write");
 
     pipelined_registers();
+    reads_among_writes();
 
     // run some traffic for the counters
     write_register(REG_THRESHOLD, credits / 2, 4'hF, AXI_OKAY, "THRESHOLD back");

@@ -83,6 +83,15 @@ The requests-in-block row is the case that the pool improves: one source can hol
 the block instead of 18, while its read throughput stays bound by its 9 reorder entries, which the
 pool does not lend.
 
+Since release 1.4 the bench run `registers` of both revisions also queues register reads among
+waiting writes (task `reads_among_writes`, issue 32): a read behind two waiting writes, reads in
+both places of the read queue with writes ahead of each, and a write and a read taken at the same
+edge. It catches a one-line fault of the register port's count of writes ahead of a read that no
+other test catches (section "Register port: reads queued among writes" of the mutant record
+in `runs/`). The RTL did not change. Release 1.4 was signed off with the bench before it; `make
+bench` of both revisions passes with it at lines / branches 99.06% / 98.728% (base) and 99.141% /
+98.826% (final), mutants 30 of 30 and 20 of 20 in each.
+
 What is closed for both revisions: the specification, the interface and the protocol models of
 both, the RTL (the base's frozen at commit f7e2b83, with its figures in the runs table, section "RTL freeze"; the final revision's as patches in `eco/`) with their
 benches of 12 runs, the constraints of both modes, and the flow from synthesis to GDS: a buffer at
@@ -122,6 +131,10 @@ What is open (`signoff/pending` is empty; every open item below is the project's
 - On release 1.4's final revision the bump array moved half a pitch in x alone reads 2.10% of VDD
   drop, 0.03 points above the case of half a pitch both ways that sign-off reads; every case passes
   the 3% limit, and the committed feed points were left as they are.
+- In the final revision no bench run reaches the arm `loaned[s] ? due_reach` of the credit-due
+  flag in `rtl/ni_credit_counters.v`, the cycle of a loan to a source with no ask and no refill.
+  Only the random traffic of run `registers,pool_switch` reached it, once, until `reads_among_writes`
+  moved that traffic to other cycles; no directed test reaches it.
 - The base's setup at SS is +6.4 ps in release 1.3, 3.4 ps less than in release 1.2; its closing
   rounds found no swap to make.
 - The resizer's RSZ-0074 stops `repair_timing` when the incremental global route of a short net
