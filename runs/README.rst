@@ -222,6 +222,9 @@ fea1900       2026-12-25  1,484 s   both revisions side by side, the base's part
                                     release-8's routing
 0571af3       2026-12-25  1,401 s   both revisions side by side, the base's part 1,038 s, beside the
                                     clean run of commit be996ce (release 1.4's record)
+a8d571a       2026-12-26  647 s     nothing: both revisions side by side, the base's part 452 s
+                                    (``PATH`` and ``FLOW_HOME``, the machine's flow home, in its
+                                    environment)
 ============  ==========  ========  ==============================================================
 
 RTL freeze

@@ -115,10 +115,10 @@ What is open (`signoff/pending` is empty; every open item below is the project's
   started on 2026-12-25 and had not finished when release 1.4 was recorded.
 - Run release-8, whose final revision is release 1.4's, was stopped in its third timing ECO round
   and taken up from its saved databases, so its layout does not come from one uninterrupted run.
-- CI takes longer than its 20-minute aim since it checks both revisions: 1,491 s for commit d48dcf9,
-  1,577 s for commit af6d4d5, 1,484 s for commit fea1900 and 1,401 s for commit 0571af3, each beside
-  layout runs, and no run on an otherwise idle machine yet (runs table, section "Clean runs and
-  CI").
+- CI keeps its 20-minute aim only on an otherwise idle machine: 647 s for commit a8d571a with
+  nothing beside it, but 1,491 s for commit d48dcf9, 1,577 s for commit af6d4d5, 1,484 s for commit
+  fea1900 and 1,401 s for commit 0571af3, each beside layout runs (runs table, section "Clean runs
+  and CI").
 - The final revision's hold cells take 392.5 um2 of their 418 um2 budget in run release-8, with the
   input hold passes in. They took 413.7 um2 in release 1.3 without those passes and 418.3 um2 in run
   release-7 with them, which failed `make targets`. Runs spread by several um2, so the margin is not
@@ -213,8 +213,8 @@ clean clone, run with only `PATH` in its environment on 2026-12-24, CI of commit
 24.9 minutes (1,491 s), which is over the 20-minute aim. The base's part took 1,178 s. Beside it ran
 another run's layout of the final revision on 8 threads and Murphi model checks on 4. CI of commit
 af6d4d5 passed in 1,577 s beside two layout runs, and CI of commits fea1900 and 0571af3 in 1,484 s
-and 1,401 s beside one.
-The time on an otherwise idle machine has not been measured. The runs table lists these runs and earlier ones.
+and 1,401 s beside one. On an otherwise idle machine CI of commit a8d571a passed in 647 s on
+2026-12-26, the base's part in 452 s. The runs table lists these runs and earlier ones.
 `build/` is kept out of the repository; make it a link to a folder of your own if you want the results elsewhere.
 
 ## Layout
